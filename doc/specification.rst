@@ -1,0 +1,415 @@
+Specification
+=============
+
+balabac-dsmac is the downstream MAC front end of a DOCSIS 3.0 cable modem SoC. Sixteen downstream channels arrive from
+the demodulators in four groups of four. Each group is served by a hardened partition, ``dsmac_group``, which finds the
+MPEG transport packets of its channels, rebuilds the MAC frames, decrypts them (BPI+, DES and AES-128 in CBC mode) and
+checks their CRC-32. The top, ``dsmac``, stores the frames of all groups in one packet buffer, puts the frames of every
+bonded DSID back into sequence order, and hands them to the host DMA on a 64-bit AXI4-Stream port. Software programs
+DSIDs, SAIDs and keys over AXI4-Lite. The block is built in IHP SG13G2 for a 120 MHz core clock.
+
+The ports, formats and registers are in the Interface chapter. This chapter explains how the block is built and why its
+sizes are what they are.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Clocks
+     - SRAMs
+     - Planned placed cells
+   * - partition
+     - ``dsmac_group``
+     - ``u_group0`` to ``u_group3``
+     - core, grp
+     - 2
+     - 18,000
+   * - top
+     - ``dsmac``
+     - 1
+     - core, ctl
+     - 6
+     - 11,000 of its own
+
+The partition is hardened once and placed four times. It has no parameters, and its constraint set names its clocks
+``core`` and ``grp`` so that one set serves every copy. The top has one sizing parameter, ``DSID_CONTEXTS``, the number of
+resequencer contexts (8 to 24). It moves the top's size more than anything else, so we set it from the first synthesis
+(see Size).
+
+Data rates
+----------
+
+A group clock of 55.6 MHz is eight times the symbol rate, and a channel delivers one byte every eight group cycles, so a
+channel carries 6.95 MB/s (55.6 Mbit/s) and a partition 27.8 MB/s (222 Mbit/s). The ingest accepts one byte every group
+cycle, eight times line rate, so that a burst from the demodulator is never refused.
+
+.. list-table:: Rates at the main points
+   :header-rows: 1
+
+   * - Point
+     - Capacity
+     - Load at line rate
+   * - channel buffer port A (one 32-bit word per grp cycle, four ingests)
+     - 222 MB/s
+     - 27.8 MB/s (12.5%)
+   * - deframer (one byte per core cycle)
+     - 120 MB/s
+     - 27.8 MB/s
+   * - decryption engine (16 bytes per 44 core cycles)
+     - 43.6 MB/s (349 Mbit/s)
+     - 27.8 MB/s (64%)
+   * - packet writer at the top (one 64-bit word per core cycle)
+     - 960 MB/s
+     - 111 MB/s from four partitions, about 0.12 words per cycle
+   * - release to AXI4-Stream
+     - 960 MB/s
+     - the same, in bursts
+
+The engine serves its four channels round-robin by block, so each channel is guaranteed a quarter of it (10.9 MB/s, about
+87 Mbit/s), well above its 6.95 MB/s.
+
+Partition
+---------
+
+Ingest
+~~~~~~
+
+Each channel has an ingest on its group clock. The pins are registered first. The packet sync, filter and error rules of
+the Interface chapter decide whether a packet is kept. A kept packet is packed into 47 words of 32 bits. Word 0 holds the
+three transport header bytes after the sync byte and, in place of the sync byte, a flags byte that tells the deframer what
+happened since the previous kept packet.
+
+.. list-table:: Flags byte (word 0, bits 7:0)
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 2:0
+     - packets discarded for a full channel buffer since the previous kept packet (saturates at 7)
+   * - 5:3
+     - uncorrectable packets discarded since the previous kept packet (saturates at 7)
+   * - 6
+     - the previous kept packet was cut by an error and stuffed with 0xFF
+   * - 7
+     - a packet start was missed or the continuity counter broke
+
+Words 1 to 46 hold the 184 payload bytes, first byte in bits 7:0. A packet is admitted at its first byte only if its
+channel has 47 free words, so a packet is either written whole or not at all, and the deframer's count of 47 words per
+packet never slips (an admitted packet that is cut by an error is still written whole, with 0xFF in place of the rest).
+Any nonzero flag except bit 6 alone means that bytes are missing, and the deframer ends the frame in progress as failed
+and waits for the next pointer field. We count every event on the core side from these flags, so the only signals that
+cross from grp to core are the Gray pointers and synchronized single bits.
+
+Channel buffer
+~~~~~~~~~~~~~~
+
+One two-port 512x32 SRAM serves the four channels, 128 words each (2.7 packets). Port A writes on the group clock and is
+shared by the four ingests round-robin. At line rate a channel needs one word every 32 group cycles. At the ingest's full
+rate of one byte a cycle it needs one word every four cycles, so four channels at full rate use port A exactly. Port B
+reads on the core clock for the deframer.
+
+Each channel has an 8-bit write pointer on grp and an 8-bit read pointer on core (7 bits of address and a wrap bit). Both
+are kept in Gray code and cross through two-flop synchronizers, 8 buses a partition and 32 in the block. The write pointer
+advances in the group cycle after the word's write edge, so the reader never reads a word in the cycle it is written. The
+pointer registers have no asynchronous reset, so a pointer seen from the other side only ever moves by one Gray step. How
+a reset of one side empties the buffer without a multi-bit jump is in Resets.
+
+Latency
+  From the pin to the deframer a word takes at most 4 group cycles (pin register, packing, port A write, pointer
+  register) plus 7 core cycles (two synchronizer stages and up to one cycle of phase, the compare and read request, the
+  SRAM cycle and the capture register), when no other channel contends for port A or port B.
+
+Deframer
+~~~~~~~~
+
+The deframer runs on the core clock with one context per channel. It reads port B round-robin over the channels that
+have words waiting and whose output queue has room, and walks each channel's packets: flags, transport header, pointer
+field, payload. It finds MAC frames as the Interface chapter describes, accumulates the HCS over the header, and parses the
+extended header for the BPI+ element (key sequence, enable, SAID) and the downstream service element (DSID, traffic
+priority, sequence change count, sequence number). The SAID is looked up in the 16-entry SAID table.
+
+A good header gives a frame descriptor word (the Interface chapter's layout) and then the PDU, cut into 16-byte blocks for
+the engine: the first 12 bytes and every byte of an unencrypted frame as clear blocks, and the encrypted part in blocks of
+16 with the first and last marked. A bad HCS drops the frame, counts it, and sends the context back to hunting for a
+pointer field. Each channel has a queue of two blocks, so the deframer works ahead while the engine is busy with another
+channel. When a channel's queue is full, that channel is not read, its channel buffer fills, and the ingest then discards
+whole packets. A frame is never broken by back-pressure.
+
+BPI+ decryption
+~~~~~~~~~~~~~~~
+
+One engine serves the four channels, one 16-byte block at a time, round-robin between channels with a block waiting.
+AES-128 runs a 32-bit round datapath, one column a cycle and four cycles a round, in both directions. Decryption runs the
+inverse cipher with the key schedule unrolled backwards from round key 10, which is cached per channel with the key.
+Residual blocks and runt frames need the forward cipher (see Decryption in the Interface chapter), which is why both
+directions are built. DES runs one round a cycle.
+
+The key store is one 256x32 single-port SRAM: 16 SAIDs, two key sequences each, eight words (key, IV). A key load reads
+the store at the start of a frame, or when the frame's key differs from the channel's cached key. Within a frame the
+engine never reads the store, so the steady-state loop is 10 rounds of 4 cycles plus the cycles to take a block in and
+hand it out, at most 44 core cycles a block. A configuration write to the store wins over the engine's read in the same
+cycle and marks every channel cache of that key entry stale. A frame already started finishes with the key and IV it
+loaded, and the next frame that starts loads the new ones.
+
+CRC-32 and frame output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The decrypted blocks go through a CRC-32 check with one state per channel. The frame output packs each channel's bytes into
+64-bit words and sends them on ``frm_``, channels interleaved word by word. The descriptor word goes first and the status
+with the last word. A frame that fails its CRC still ends with a last word marked failed, so that the top consumes its
+sequence number. The output stage is reset by the core reset only. When a group reset is seen on the core side, every
+started frame of the group's channels is ended with a last word marked aborted, and the blocks of those channels still in
+the engine are discarded as they come out.
+
+Configuration
+~~~~~~~~~~~~~
+
+The ``cfg_`` port reaches the SAID table, the key store and the counters. Counters are 16 bits, per channel, and are all
+kept on the core side.
+
+Top
+---
+
+Merge and packet writer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four ``frm_`` streams are merged round-robin into one write stream of one word a cycle. The packet buffer is one pool
+of 256 pages of 64 bytes (8 words) over four 512x64 SRAM banks, 16 KB in all. Any frame can take a page in any bank. The
+writer keeps an open page chain for each of the 16 channels and takes a page when the previous one is full. The head page
+of a frame holds the descriptor word (with the group filled in) followed by the PDU.
+
+A frame of L bytes takes 1 + ceil(L / 8) words, so a 1518-byte frame takes 191 words, or 24 pages. The pool therefore holds
+about ten maximum-length frames in progress or held. When a frame needs a page beyond its head and none is free, it is
+ended as failed: its pages are handed on to be freed, the rest of its words are discarded, the event is counted, and its
+sequence number is consumed at the resequencer. A frame whose head page cannot be allocated waits, with ``frm_ready`` low
+to its partition, until the release engine frees a page. The release engine frees pages independently of the writer (held
+frames leave at the latest when their skew timer expires), so the wait is bounded and cannot deadlock. In every other case
+``frm_ready`` drops only when a release read takes the bank that the writer needs.
+
+Descriptor store
+~~~~~~~~~~~~~~~~
+
+The 256x64 descriptor store has one entry a page, and the page index is the descriptor index.
+
+.. list-table:: Descriptor fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Written by
+   * - 7:0
+     - next page
+     - writer
+   * - 8
+     - last page of the frame
+     - writer
+   * - 11:9
+     - words used in this page minus 1
+     - writer
+   * - 12
+     - head page
+     - writer
+   * - 14:13
+     - status (0 good, 1 failed, 2 aborted, 3 no page)
+     - writer
+   * - 22:15
+     - link between held frames
+     - resequencer
+   * - 27:23
+     - context
+     - resequencer
+   * - 43:28
+     - sequence number
+     - writer
+   * - 44
+     - sequence change count
+     - writer
+   * - 45, 46
+     - sequence number present, DSID present
+     - writer
+
+The store is single-ported. The writer, the resequencer and the release engine share it through an arbiter. The writer and
+the resequencer write only their own fields, with the SRAM's bit mask.
+
+Release
+~~~~~~~
+
+The release engine takes released and discarded frames from the resequencer in the order it decides them. A released frame
+is streamed page by page at one word a cycle. The next page's descriptor is fetched while the current page streams, and
+each page is freed once it has been read. The first read of the next frame issues in the cycle after the last read of the
+current one, so a backlog leaves with no gap between frames. A discarded frame's pages are freed by walking its
+descriptors. ``m_axis_tready`` is registered at the pin, and a skid buffer of four words takes the beats that are already
+on their way when ``tready`` falls. A release read has priority over the writer at a bank.
+
+Registers
+~~~~~~~~~
+
+The AXI4-Lite registers run on the ctl clock (60 MHz). Requests to a partition leave over its ``cfg_`` port on the core
+clock. ctl is core divided by two and the two are timed as one synchronous system, so no synchronizer sits between them.
+The counters are kept on the core side and read synchronously.
+
+.. include:: resequencer.rst
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Clock
+     - Role
+   * - channel buffer (partition)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.5 x 219.8
+     - A grp, B core
+     - 4 x 128 words
+   * - key store (partition)
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.6 x 118.8
+     - core
+     - 16 SAIDs x 2 key sequences x (key, IV)
+   * - packet banks 0 to 3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.5 x 191.3
+     - core
+     - 64 pages each, one pool
+   * - reorder window
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.8 x 191.3
+     - core
+     - shared by all contexts
+   * - descriptor store
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.5 x 118.8
+     - core
+     - one entry a page
+
+Every signal pin of these macros is on the bottom edge. At the slow corner the 512-word macros take 6.3 to 6.9 ns from
+clock to data out (the two-port one is the slowest) and the 256-word ones 5.1 to 5.5 ns, against a period of 8.333 ns. So
+every read is captured in a register inside the wrapper with no logic between the data pins and that register, and a read
+requested in cycle t is available in cycle t+2. The capture register is placed at the pins. A_DLY and B_DLY are tied to 1
+and the BIST pins are tied off.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC name
+     - Source
+     - Period (ns)
+     - Mode
+     - Insertion target
+     - Skew target
+   * - core
+     - ``core_clk``, southwest corner
+     - 8.333
+     - func
+     - 4.3 to 5.1 ns
+     - 0.8 ns over core and ctl
+   * - ctl
+     - divider on core, at the core root
+     - 16.667
+     - func
+     - as core
+     - with core
+   * - grp0 to grp3 (grp in the partition)
+     - ``grp<g>_clk``, north edge
+     - 17.98
+     - func
+     - at most 3.0 ns
+     - 0.5 ns
+   * - scan
+     - ``scan_clk``
+     - 40.0
+     - shift
+     -
+     -
+
+Every root has a ``clock_mux`` that selects ``scan_clk`` when ``scan_mode`` is 1: the core root at the ``core_clk`` pin,
+the ctl root after the divider, and each partition's grp root at its ``grp_clk`` pin. The ctl generated clock is defined
+on its mux output. Clock gates are ``clock_gate`` wrappers on sg13g2_slgcp_1, whose test enable is ``scan_en``.
+
+Core insertion budget
+  Every core and ctl sink must see the clock between 4.3 and 5.1 ns after the ``core_clk`` pin at the slow corner. The
+  top's trunk is an H-tree from the southwest root along the logic band to the four partitions' ``core_clk`` pins, with
+  branches of equal length, taking 2.6 to 2.9 ns. Each partition's own tree takes 1.7 to 2.2 ns from its pin, and is
+  padded at its root when it comes out shorter, so a partition sink lands between 2.6 + 1.7 = 4.3 ns and 2.9 + 2.2 =
+  5.1 ns. The top's own sinks hang on taps of the trunk whose delay is matched to the partitions' mean (about 4.7 ns). Port
+  registers of the core and ctl domains sit at that mean, so a neighbour clocked at the 5.1 ns cap is at most 0.8 ns later
+  than our port registers. The locked port budgets rely on that. The ctl divider sits at the root and is a clock source,
+  not a sink, for the skew figures.
+
+.. include:: budgets.rst
+
+Resets
+------
+
+Resets are ``core_rst_n`` (core and ctl) and ``grp0_rst_n`` to ``grp3_rst_n`` (in the partition ``core_rst_n`` and
+``grp_rst_n``), active low. Each is asserted asynchronously and released synchronously through a ``reset_sync`` wrapper in
+its own domain. When ``scan_mode`` is 1, ``reset_sync`` passes its reset pin straight through and its flops stay out of
+the scan chains, so shifting never resets a domain.
+
+The channel buffer needs more care, because its two sides are reset by different pins. An asynchronous clear of a Gray
+pointer would change several bits at once, and the other side could sample a value in between (a write pointer at 85,
+Gray 0111_1111, clearing to 0 could be read as 0100_0000, which decodes as 127, and 42 stale words would be read as new).
+So the pointer registers have no asynchronous reset. Each raw reset pin goes through a two-flop synchronizer into the
+other domain (and into its own, for the pointer logic), and the buffer is emptied synchronously:
+
+- While the core side sees either reset, it sets each read pointer equal to the synchronized write pointer. The write
+  pointer does not move then, because the ingest is in reset or has stopped writing.
+- The ingest stops writing within three group cycles of seeing the core reset and drops its packet in progress. It starts
+  again at the first packet start after the reset has ended.
+- The write pointer holds its value through a group reset alone. Both pointers are cleared only while both resets are seen,
+  which at power-up is the case because all resets are asserted together.
+
+The minimum reset pulse of 16 cycles of the slowest clock (288 ns) covers the synchronizers and the last words that the
+ingest may write before it sees the core reset. The observable outcome of each reset alone is in the Interface chapter.
+
+Scan
+----
+
+Scan is inserted after synthesis by the project's own odb scripts: flops are replaced in the floorplan stage and stitched
+by location after global placement. There is one chain set per clock domain, at most 800 flops a chain, with a lockup latch
+(sg13g2_dllrq_1) wherever a chain changes domain. No chain ends on a synchronizer's first stage. The partition has 8 chains
+(6 core, 2 grp) and the top 8 of its own (6 core, 2 ctl), so the top has 40 scan inputs and outputs. The scan ports stand
+in the RTL of both levels, with the outputs tied low there, so that the partition's abstract and its RTL agree.
+
+Floorplan
+---------
+
+The partition core is 1.2:1 at 52% utilization (cells and macros over the core). Its two macros take 150,673 um2 (channel
+buffer) and 49,492 um2 (key store), 200,165 um2 in all. At the planned 18,000 cells and 16 um2 a cell the core would be
+(288,000 + 200,165) / 0.52 = 938,800 um2, or about 1061 x 884 um. The first synthesis replaces the cell estimate (see Size).
+
+The channel buffer sits flush with the north edge, centred, with its pins facing south. The ``demod_`` pins sit on the
+north edge beside it, channels 0 and 1 to the west and 2 and 3 to the east. The ingest and buffer logic sits in the band
+under the buffer, then the deframer, decryption and CRC to the south. The key store sits flush with the south edge in the
+southwest corner, mirrored so that its pins face north. The ``frm_`` and ``cfg_`` pins sit on the south edge east of it,
+at the same offset in every copy. Signals route on Metal1 to Metal5. The grid runs Metal5 straps over the macros and
+TopMetal1, which carries the partition's supply pins.
+
+The top places the four partitions in a row along the north edge with channels of at most 30 um. The top SRAMs stand in
+one row flush with the south edge, mirrored so that their pins face north, west to east: bank 0, bank 1, reorder window, a
+gap of about 200 um, descriptor store, bank 2, bank 3. The top's logic fills the band between the partitions and the SRAM
+row, so every partition's south-edge pins and every SRAM's pins open straight into it and no signal crosses a macro. The
+``m_axis_`` and ``s_axil_`` pins sit on the south edge in the gap, under the resequencer and release logic. ``core_clk``,
+``core_rst_n`` and the scan ports sit on the west edge at the height of the band. The SRAM row needs 5 x 784.5 + 236.8 =
+4159 um plus the gap and the channels, so the die is as wide as the larger of the partition row and the SRAM row, about
+4560 um, and about 3.5 times as wide as it is tall. Top signals use Metal1 to TopMetal1, TopMetal2 carries power, and the
+grid joins the partitions' TopMetal1 pins from TopMetal2.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail. Because the drops of the two levels add, the budget is split: 1.5% inside a
+partition and 1.5% in the top. The top is fed from its TopMetal2 straps, which the SoC grid meets.
