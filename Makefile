@@ -13,7 +13,7 @@ model-test:
 	$(PYTHON) -m model.selftest
 
 cases:
-	$(PYTHON) tests/gen_cases.py
+	$(PYTHON) -m model.cases
 
 # Murphi models of the resequencer (outside CI)
 model:

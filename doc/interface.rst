@@ -235,14 +235,20 @@ last beat with no gap. ``m_axis_tready`` is registered at the pin, so ``tvalid``
 ``tready`` falls before beats stop; those beats wait in the block and are not lost.
 
 Latency
-  With no other traffic, the last byte of a frame at a ``demod`` pin reaches the deframer within 4 group cycles plus 7
-  core cycles, and the frame's last beat leaves ``m_axis_`` within a further 40 plus ``ceil(L / 8) + 1`` core cycles for
-  a frame sent in clear, and a further 44 core cycles for every 16 bytes of an encrypted frame.
+  The ingest packs four bytes of a channel into one 32-bit word. With no other traffic, a word reaches the deframer
+  within 4 group cycles plus 7 core cycles after the pin cycle of its last (fourth) byte. The last beat of a frame leaves
+  ``m_axis_`` within a further 40 plus ``ceil(L / 8) + 1`` core cycles after the word that holds the frame's last byte
+  reaches the deframer, for a frame sent in clear, and a further 44 core cycles for every 16 bytes of an encrypted frame.
+  A frame's last byte can sit anywhere in its word, so the word completes only when the next three bytes of the channel
+  (stuffing or the next frame) have arrived.
 
 AXI4-Lite registers
 -------------------
 
-The port follows AXI4-Lite with a 16-bit byte address and 32-bit data on the ctl clock. One transaction is served at a
+The port follows AXI4-Lite with a 16-bit byte address and 32-bit data on the ctl clock (``s_axil_awaddr``,
+``awprot``, ``awvalid``, ``awready``, ``wdata``, ``wstrb``, ``wvalid``, ``wready``, ``bresp``, ``bvalid``, ``bready``,
+``araddr``, ``arprot``, ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid``, ``rready``). The protection bits are
+ignored. One transaction is served at a
 time. A write needs its address and data together: ``awready`` and ``wready`` rise in the same cycle. When a write and a
 read are both waiting, the write goes first. Byte strobes are ignored and every write writes the whole register. Every
 response is OKAY. Reads of unmapped addresses return 0 and writes to them do nothing.

@@ -1,0 +1,58 @@
+# Unit testbenches of the top, run with Verilator against the PDK's functional SRAM and cell models
+
+REPO := $(abspath ../../..)
+BUILD_DIR ?= $(REPO)/build/unit/top
+SEED ?= 1
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+MODELS := \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+COMMON := $(REPO)/rtl/common
+TOP := $(REPO)/rtl/top
+
+BUFFER_RTL := \
+  $(COMMON)/sram_1p_512x64.sv \
+  $(COMMON)/sram_1p_256x64.sv \
+  $(TOP)/dsmac_fifo.sv \
+  $(TOP)/dsmac_input_buffer.sv \
+  $(TOP)/dsmac_writer.sv \
+  $(TOP)/dsmac_page_pool.sv \
+  $(TOP)/dsmac_frame_queue.sv \
+  $(TOP)/dsmac_descriptor_arbiter.sv \
+  $(TOP)/dsmac_release.sv \
+  $(TOP)/dsmac_stream_out.sv \
+  $(TOP)/dsmac_buffer.sv
+
+REGISTERS_RTL := \
+  $(TOP)/dsmac_registers.sv \
+  $(TOP)/dsmac_config_bridge.sv \
+  $(TOP)/dsmac_counters.sv
+
+VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD -DFUNCTIONAL \
+  --x-assign unique --x-initial unique -j 2
+
+.PHONY: all buffer registers models
+
+all: buffer registers
+
+# Without the kit models nothing can be built, and that must fail rather than pass
+models:
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@for f in $(MODELS); do test -f $$f || { echo "missing $$f"; exit 1; }; done
+
+$(BUILD_DIR)/buffer/Vtb_buffer: tb_buffer.sv $(BUFFER_RTL) | models
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD_DIR)/buffer --top-module tb_buffer tb_buffer.sv $(BUFFER_RTL) $(MODELS)
+
+$(BUILD_DIR)/registers/Vtb_registers: tb_registers.sv $(REGISTERS_RTL)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD_DIR)/registers --top-module tb_registers tb_registers.sv $(REGISTERS_RTL)
+
+buffer: $(BUILD_DIR)/buffer/Vtb_buffer
+	$< +verilator+seed+$(SEED) +verilator+rand+reset+2
+
+registers: $(BUILD_DIR)/registers/Vtb_registers
+	$< +verilator+seed+$(SEED) +verilator+rand+reset+2
