@@ -302,7 +302,8 @@ response is OKAY. Reads of unmapped addresses return 0 and writes to them do not
      - CONTEXT_STATE i
      - RO
      - 0
-     - ``[15:0]`` expected sequence number, ``[21]`` sequence change count, ``[22]`` in sync, ``[31:23]`` frames held
+     - ``[15:0]`` expected sequence number, ``[19:18]`` phase (0 normal, 1 change, 2 straggle), ``[20]`` skew timer
+       running, ``[21]`` sequence change count, ``[22]`` in sync, ``[31:23]`` frames held
    * - 0x0200 + 4k
      - COUNTER k
      - RO
@@ -325,7 +326,7 @@ response is OKAY. Reads of unmapped addresses return 0 and writes to them do not
    * - k
      - Event
    * - 0
-     - frame released to ``m_axis_``
+     - frame released to ``m_axis_`` (counted at its last beat)
    * - 1
      - frame discarded as late or duplicate (behind the expected number)
    * - 2
@@ -335,11 +336,11 @@ response is OKAY. Reads of unmapped addresses return 0 and writes to them do not
    * - 4
      - loss of sequence (a frame 256 to 32767 ahead)
    * - 5
-     - sequence change count change
+     - sequence change count change completed
    * - 6
      - frame discarded for an unknown DSID
    * - 7
-     - old-count straggler discarded after a change
+     - old-count straggler discarded after a change, or new-count frame outside the change range discarded
    * - 8
      - frame failed for lack of a free page
    * - 9

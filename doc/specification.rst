@@ -186,15 +186,23 @@ of a frame holds the descriptor word (with the group filled in) followed by the 
 A frame of L bytes takes 1 + ceil(L / 8) words, so a 1518-byte frame takes 191 words, or 24 pages. The pool therefore holds
 about ten maximum-length frames in progress or held. When a frame needs a page beyond its head and none is free, it is
 ended as failed: its pages are handed on to be freed, the rest of its words are discarded, the event is counted, and its
-sequence number is consumed at the resequencer. A frame whose head page cannot be allocated waits, with ``frm_ready`` low
-to its partition, until the release engine frees a page. The release engine frees pages independently of the writer (held
-frames leave at the latest when their skew timer expires), so the wait is bounded and cannot deadlock. In every other case
-``frm_ready`` drops only when a release read takes the bank that the writer needs.
+sequence number is consumed at the resequencer.
+
+A head page is never refused for good, because one page per channel is held back: a page beyond a frame's head is taken
+only while more than 16 pages are free, and a head page may take any free page. Without that reserve the pool can deadlock.
+Twelve channels, three per partition, can hold all 256 pages in open chains while each partition's next word is the head
+of a frame on its fourth channel. That word waits, the words that would close the twelve chains queue behind it, and no
+page is ever freed. With the reserve, a waiting head always finds a page that a failed or finished frame returns.
+
+Each partition's words pass through a two-word buffer, and ``frm_ready`` is that buffer's room. So ``frm_ready`` drops when
+the partition's word loses the round-robin, when a release read takes the bank it needs, when a head page waits, or when
+the queue of finished frames towards the resequencer is nearly full.
 
 Descriptor store
 ~~~~~~~~~~~~~~~~
 
-The 256x64 descriptor store has one entry a page, and the page index is the descriptor index.
+The 256x64 descriptor store has one entry a page, and the page index is the descriptor index. Status is written in the head and
+last pages of a frame, the sequence fields in the head page only.
 
 .. list-table:: Descriptor fields
    :header-rows: 1
@@ -233,7 +241,9 @@ The 256x64 descriptor store has one entry a page, and the page index is the desc
      - sequence number present, DSID present
      - writer
 
-The store is single-ported. The writer, the resequencer and the release engine share it through an arbiter. The writer and
+The store is single-ported. The writer, the resequencer and the release engine share it through an arbiter that serves
+the release engine first and the other two in turn. A request is granted in the cycle it is made when nothing ahead of it
+waits, and read data follows two cycles after the grant. The writer and
 the resequencer write only their own fields, with the SRAM's bit mask.
 
 Release
@@ -243,7 +253,7 @@ The release engine takes released and discarded frames from the resequencer in t
 is streamed page by page at one word a cycle. The next page's descriptor is fetched while the current page streams, and
 each page is freed once it has been read. The first read of the next frame issues in the cycle after the last read of the
 current one, so a backlog leaves with no gap between frames. A discarded frame's pages are freed by walking its
-descriptors. ``m_axis_tready`` is registered at the pin, and a skid buffer of four words takes the beats that are already
+descriptors. ``m_axis_tready`` is registered at the pin, and a skid buffer of six words takes the beats that are already
 on their way when ``tready`` falls. A release read has priority over the writer at a bank.
 
 Registers

@@ -1366,7 +1366,11 @@ module dsmac_tb;
     int last_event_cycle;
     int waits;
 
-    // Pins in reset
+    // Pins in reset. The resets start high and fall at 0.5 ns, so every asynchronous reset sees its falling edge
+    // even in a two-state simulator, where a reset that is low from time zero never triggers.
+    core_rst_n = 1'b1;
+    grp_rst_n = 4'b1111;
+    #0.5;
     core_rst_n = 1'b0;
     grp_rst_n = 4'b0000;
     scan_clk = 1'b0;

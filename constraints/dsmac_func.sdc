@@ -1,0 +1,110 @@
+# dsmac, functional mode
+
+# Clocks
+create_clock -name core -period 8.333 [get_ports core_clk]
+
+# ctl is core divided by two at the core root. It is created on the output of its clock_mux, because the tree builder
+# fails on a clock created at the divider flop's own output.
+create_generated_clock -name ctl -source [get_ports core_clk] -divide_by 2 [get_pins u_ctl_root/u_cell/X]
+
+foreach group {0 1 2 3} {
+    create_clock -name grp$group -period 17.98 [get_ports grp${group}_clk]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 0.25 [get_clocks core]
+set_clock_uncertainty -setup 0.5 [get_clocks {ctl grp*}]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test controls
+# scan_mode low selects the functional clock at every root and the synchronized resets.
+set_case_analysis 0 [get_ports scan_mode]
+
+# scan_en is held low so that the crossing check sees no scan mux in front of a synchronizer.
+# The flow exports SCAN_ENABLE_FREE=1 to leave it free, so that shift paths get hold repair at these clocks.
+set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
+if {!$scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# AXI4-Stream and ctl_phase on core
+set core_outside [at_mean_arrival core]
+set_input_delay {*}$core_outside -max 4.8 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports m_axis_tready]
+set core_outputs [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid ctl_phase}]
+set_output_delay {*}$core_outside -max 4.2 $core_outputs
+set_output_delay {*}$core_outside -min -0.8 $core_outputs
+
+# AXI4-Lite on ctl
+set ctl_outside [at_mean_arrival ctl]
+set ctl_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set ctl_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+set_input_delay {*}$ctl_outside -max 8.3 $ctl_inputs
+set_input_delay {*}$ctl_outside -min 0.0 $ctl_inputs
+set_output_delay {*}$ctl_outside -max 8.0 $ctl_outputs
+set_output_delay {*}$ctl_outside -min -0.8 $ctl_outputs
+
+# Demodulator groups on grp0 to grp3
+# These budgets count from the grp<g>_clk pin, not from the registers.
+foreach group {0 1 2 3} {
+    set demod_inputs [get_ports "demod${group}_data* demod${group}_valid* demod${group}_sync* demod${group}_error*"]
+    set_input_delay -clock grp$group -max 13.1 $demod_inputs
+    set_input_delay -clock grp$group -min 8.6 $demod_inputs
+}
+
+# Scan ports
+# Partition g has chains 8g to 8g+7, the last two on its grp clock. Chains 32 to 37 are our core chains and 38, 39 our
+# ctl chains. These delays take effect only while scan_en is free.
+proc scan_ports {direction bits} {
+    get_ports [lmap bit $bits { string cat scan_ $direction {[} $bit {]} }]
+}
+
+set core_chains {0 1 2 3 4 5 8 9 10 11 12 13 16 17 18 19 20 21 24 25 26 27 28 29 32 33 34 35 36 37}
+set_input_delay {*}$core_outside -max 4.167 [scan_ports in $core_chains]
+set_input_delay {*}$core_outside -min 0.0 [scan_ports in $core_chains]
+set_output_delay {*}$core_outside -max 4.167 [scan_ports out $core_chains]
+set_output_delay {*}$core_outside -min 0.0 [scan_ports out $core_chains]
+set_input_delay {*}$ctl_outside -max 8.333 [scan_ports in {38 39}]
+set_input_delay {*}$ctl_outside -min 0.0 [scan_ports in {38 39}]
+set_output_delay {*}$ctl_outside -max 8.333 [scan_ports out {38 39}]
+set_output_delay {*}$ctl_outside -min 0.0 [scan_ports out {38 39}]
+foreach group {0 1 2 3} {
+    set grp_outside [at_mean_arrival grp$group]
+    set grp_chains [list [expr {8 * $group + 6}] [expr {8 * $group + 7}]]
+    set_input_delay {*}$grp_outside -max 8.99 [scan_ports in $grp_chains]
+    set_input_delay {*}$grp_outside -min 0.0 [scan_ports in $grp_chains]
+    set_output_delay {*}$grp_outside -max 8.99 [scan_ports out $grp_chains]
+    set_output_delay {*}$grp_outside -min 0.0 [scan_ports out $grp_chains]
+}
+
+if {$scan_enable_free} {
+    set_input_delay {*}$core_outside -max 4.167 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$ctl_outside -max 8.333 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ctl_outside -min 0.0 -add_delay [get_ports scan_en]
+    foreach group {0 1 2 3} {
+        set_input_delay {*}[at_mean_arrival grp$group] -max 8.99 -add_delay [get_ports scan_en]
+        set_input_delay {*}[at_mean_arrival grp$group] -min 0.0 -add_delay [get_ports scan_en]
+    }
+}
+
+# Resets
+# core_rst_n and grp0_rst_n to grp3_rst_n are asynchronous. In this mode they reach only reset synchronizers and the
+# two-flop synchronizers in the partitions, so we bound the whole route from the pin to those flops.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n grp*_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n grp*_rst_n}]

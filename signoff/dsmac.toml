@@ -1,0 +1,73 @@
+# Block top (dsmac) with its four hardened partitions
+include = "signoff/dsmac.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dsmac/synth.v"
+odb = "build/dsmac/final.odb"
+gds = "build/dsmac/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsmac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsmac_shift.sdc"]
+
+# Port budgets beyond the specification's limits
+# Scan ports in this mode carry only the shift paths that the flow times while scan_en is free.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.167]
+output_ns = [0.0, 4.167]
+
+# Partition, hardened once and placed four times
+[[macro]]
+name = "dsmac_group"
+lef = "build/dsmac_group/views/dsmac_group.lef"
+gds = "build/dsmac_group/views/dsmac_group.gds"
+lib = { slow = "build/dsmac_group/views/dsmac_group_slow.lib", fast = "build/dsmac_group/views/dsmac_group_fast.lib", typical = "build/dsmac_group/views/dsmac_group_typ.lib" }
+
+# Kit SRAMs of the top
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Kit SRAMs inside the partition
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through reset_sync in the core and ctl domains"
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "the reset is held released while the chains shift, and reset_sync passes it straight through"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement, so only the layout has chains"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "sg13g2_dllrq_1 lockup latches where a chain changes clock"
