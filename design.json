@@ -17,10 +17,11 @@
     "rtl/group/aes_mix_column.sv",
     "rtl/group/aes_sbox.sv",
     "rtl/group/block_queue.sv",
+    "rtl/group/bpi_channel_state.sv",
     "rtl/group/bpi_decrypt.sv",
     "rtl/group/buffer_reader.sv",
     "rtl/group/buffer_writer.sv",
-    "rtl/group/crc32_check.sv",
+    "rtl/group/crc32_step.sv",
     "rtl/group/deframer.sv",
     "rtl/group/des_core.sv",
     "rtl/group/des_sbox.sv",

@@ -83,6 +83,11 @@ class Run:
         self.name = name
         self.rng = random.Random(seed)
         self.timelines = {(g, c): Timeline() for g in range(4) for c in range(4)}
+
+        # Streams open with idle cycles, because the first grp cycles after the reset pin rises are still inside
+        # the synchronous release and a byte there is not taken.
+        for timeline in self.timelines.values():
+            timeline.idle(8)
         self.packers = {(g, c): Packer() for g in range(4) for c in range(4)}
         self.events = []
         self.now = 0

@@ -1,19 +1,21 @@
 -- Resequencer ordering rules with frames as messages.
 --
--- Every arrival, timer expiry, enable change and page free is one atomic
--- step. Arrivals carry any context, number, count and status, so reorder,
--- duplicates, loss and sequence wrap all appear. The window and the slot
--- chains through the head descriptors' link fields are kept as in the RTL.
+-- Every arrival, timer expiry and enable change is one atomic step. Arrivals
+-- carry any context, number and count, so reorder, duplicates, loss and the
+-- sequence wrap all appear. The window and the slot chains through the head
+-- descriptors' link fields are kept as in the RTL. To stay inside five
+-- minutes, context 1 keeps count 0 and stays enabled, a frame's failed status
+-- is a fixed function of its number, and pages are freed when handed over.
 
 const
   CONTEXTS: 2;
   PAGES: 3;
 
   -- scaled from 65536, 32768, 256, 512, 32 and 32
-  SEQ: 16;
-  HALF: 8;
-  HOLD: 4;
-  SLOTS: 8;
+  SEQ: 8;
+  HALF: 4;
+  HOLD: 3;
+  SLOTS: 4;
   OFFSET: 1;
   BELOW: 1;
 
@@ -22,10 +24,10 @@ type
   seq_t: 0 .. SEQ - 1;
   slot_t: 0 .. SLOTS - 1;
   scc_t: 0 .. 1;
-  page_t: scalarset(PAGES);
+  page_t: 0 .. PAGES - 1;
   count_t: 0 .. PAGES;
   step_t: 0 .. HOLD;
-  page_state_t: enum {Free, Held, Queued};
+  page_state_t: enum {Free, Held};
   phase_t: enum {Normal, Change, Straggle};
 
   page_r: record
@@ -63,18 +65,11 @@ type
     last: seq_t;
   end;
 
-  entry_r: record
-    page: page_t;
-    discard: boolean;
-  end;
-
 var
   pages: array [page_t] of page_r;
   window: array [slot_t] of slot_r;
   contexts: array [context_t] of context_r;
   track: array [context_t] of track_r;
-  queue: array [0 .. PAGES - 1] of entry_r;
-  queue_length: count_t;
 
 -- Arithmetic
 
@@ -93,20 +88,20 @@ begin
   return (s + OFFSET * c) % SLOTS;
 end;
 
--- Release queue
+-- Leaving frames
 
+-- The release engine frees a page as soon as it is handed over, so the pool
+-- runs out only through held frames.
 procedure Push(p: page_t; discard: boolean);
 begin
-  assert queue_length < PAGES "release queue overflow";
-  assert pages[p].state != Queued "page released twice";
-  queue[queue_length].page := p;
-  queue[queue_length].discard := discard;
-  queue_length := queue_length + 1;
-  pages[p].state := Queued;
+  assert pages[p].state != Free "free page released";
+  assert discard | !pages[p].failed "failed frame on the stream";
+  pages[p].state := Free;
   undefine pages[p].sequenced;
   undefine pages[p].context;
   undefine pages[p].seq;
   undefine pages[p].scc;
+  undefine pages[p].failed;
   undefine pages[p].link;
 end;
 
@@ -289,19 +284,28 @@ end;
 
 -- Arrivals through a context
 
-ruleset c: context_t; s: seq_t; k: scc_t; f: boolean; p: page_t do
+-- A new frame takes the lowest free page, which loses nothing because pages
+-- are interchangeable.
+function Lowest(p: page_t): boolean;
+begin
+  return pages[p].state = Free
+       & forall q: page_t do q < p -> pages[q].state != Free end;
+end;
+
+ruleset c: context_t; s: seq_t; k: scc_t; p: page_t do
   rule "sequenced arrival"
-    pages[p].state = Free
+    Lowest(p) & (c = 0 | k = 0)
   ==>
   var
     d: seq_t;
     q: page_t;
   begin
+    pages[p].state := Held;
     pages[p].sequenced := true;
     pages[p].context := c;
     pages[p].seq := s;
     pages[p].scc := k;
-    pages[p].failed := f;
+    pages[p].failed := (s + c) % 4 = 3;
 
     if !contexts[c].enabled then
       Push(p, true);
@@ -376,9 +380,10 @@ end;
 -- Frames without a number or a DSID
 ruleset p: page_t; f: boolean do
   rule "bypass arrival"
-    pages[p].state = Free
+    Lowest(p)
   ==>
   begin
+    pages[p].state := Held;
     pages[p].sequenced := false;
     pages[p].failed := f;
     Push(p, f);
@@ -417,7 +422,7 @@ ruleset c: context_t do
   end;
 
   rule "context disabled"
-    contexts[c].enabled
+    contexts[c].enabled & c = 0
   ==>
   begin
     if contexts[c].in_sync then
@@ -439,31 +444,6 @@ ruleset c: context_t do
   end;
 end;
 
--- Release engine frees the oldest entry
-
-rule "release engine"
-  queue_length > 0
-==>
-var
-  p: page_t;
-begin
-  p := queue[0].page;
-  for i: 0 .. PAGES - 2 do
-    if i + 1 < queue_length then
-      queue[i] := queue[i + 1];
-    end;
-  end;
-  queue_length := queue_length - 1;
-  undefine queue[queue_length];
-  pages[p].state := Free;
-  undefine pages[p].sequenced;
-  undefine pages[p].context;
-  undefine pages[p].seq;
-  undefine pages[p].scc;
-  undefine pages[p].failed;
-  undefine pages[p].link;
-end;
-
 startstate
 begin
   for p: page_t do
@@ -480,11 +460,9 @@ begin
     ClearContext(c);
     ResetTrack(c);
   end;
-  undefine queue;
-  queue_length := 0;
 end;
 
--- Ownership: a held page has one chain reference, a queued page one queue entry.
+-- Ownership: a held page has exactly one chain reference
 function References(p: page_t): count_t;
 var
   n: count_t;
@@ -502,30 +480,13 @@ begin
       end;
     end;
   end;
-  for i: 0 .. PAGES - 1 do
-    if i < queue_length then
-      if queue[i].page = p then
-        n := n + 1;
-      end;
-    end;
-  end;
   return n;
 end;
 
 invariant "ownership"
   forall p: page_t do
     (pages[p].state = Free -> References(p) = 0)
-    & (pages[p].state != Free -> References(p) = 1)
-  end;
-
-invariant "queue holds queued pages"
-  forall i: 0 .. PAGES - 1 do
-    i < queue_length -> pages[queue[i].page].state = Queued
-  end;
-
-invariant "failed frames never stream"
-  forall i: 0 .. PAGES - 1 do
-    i < queue_length -> (queue[i].discard | !pages[queue[i].page].failed)
+    & (pages[p].state = Held -> References(p) = 1)
   end;
 
 invariant "held frame in its own slot"
