@@ -68,24 +68,24 @@ foreach group {0 1 2 3} {
 }
 
 # Scan ports
-# Partition g has chains 8g to 8g+7, the last two on its grp clock. Chains 32 to 37 are our core chains and 38, 39 our
-# ctl chains. These delays take effect only while scan_en is free.
+# Partition g has chains 12g to 12g+11, the last two on its grp clock. Chains 48 to 57 are our core chains and 58, 59
+# our ctl chains. These delays take effect only while scan_en is free.
 proc scan_ports {direction bits} {
     get_ports [lmap bit $bits { string cat scan_ $direction {[} $bit {]} }]
 }
 
-set core_chains {0 1 2 3 4 5 8 9 10 11 12 13 16 17 18 19 20 21 24 25 26 27 28 29 32 33 34 35 36 37}
+set core_chains {0 1 2 3 4 5 6 7 8 9 12 13 14 15 16 17 18 19 20 21 24 25 26 27 28 29 30 31 32 33 36 37 38 39 40 41 42 43 44 45 48 49 50 51 52 53 54 55 56 57}
 set_input_delay {*}$core_outside -max 4.167 [scan_ports in $core_chains]
 set_input_delay {*}$core_outside -min 0.0 [scan_ports in $core_chains]
 set_output_delay {*}$core_outside -max 4.167 [scan_ports out $core_chains]
 set_output_delay {*}$core_outside -min 0.0 [scan_ports out $core_chains]
-set_input_delay {*}$ctl_outside -max 8.333 [scan_ports in {38 39}]
-set_input_delay {*}$ctl_outside -min 0.0 [scan_ports in {38 39}]
-set_output_delay {*}$ctl_outside -max 8.333 [scan_ports out {38 39}]
-set_output_delay {*}$ctl_outside -min 0.0 [scan_ports out {38 39}]
+set_input_delay {*}$ctl_outside -max 8.333 [scan_ports in {58 59}]
+set_input_delay {*}$ctl_outside -min 0.0 [scan_ports in {58 59}]
+set_output_delay {*}$ctl_outside -max 8.333 [scan_ports out {58 59}]
+set_output_delay {*}$ctl_outside -min 0.0 [scan_ports out {58 59}]
 foreach group {0 1 2 3} {
     set grp_outside [at_mean_arrival grp$group]
-    set grp_chains [list [expr {8 * $group + 6}] [expr {8 * $group + 7}]]
+    set grp_chains [list [expr {12 * $group + 10}] [expr {12 * $group + 11}]]
     set_input_delay {*}$grp_outside -max 8.99 [scan_ports in $grp_chains]
     set_input_delay {*}$grp_outside -min 0.0 [scan_ports in $grp_chains]
     set_output_delay {*}$grp_outside -max 8.99 [scan_ports out $grp_chains]

@@ -52,12 +52,12 @@ set_input_delay -clock grp -max 13.5 $demod_inputs
 set_input_delay -clock grp -min 8.2 $demod_inputs
 
 # Scan ports
-# Chains 0 to 5 run on core and 6 and 7 on grp. These delays take effect only while scan_en is free.
+# Chains 0 to 9 run on core and 10 and 11 on grp. These delays take effect only while scan_en is free.
 set grp_outside [at_mean_arrival grp]
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set grp_scan_in [get_ports {scan_in[6] scan_in[7]}]
-set grp_scan_out [get_ports {scan_out[6] scan_out[7]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set grp_scan_in [get_ports {scan_in[10] scan_in[11]}]
+set grp_scan_out [get_ports {scan_out[10] scan_out[11]}]
 set_input_delay {*}$core_outside -max 4.167 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max 4.167 $core_scan_out

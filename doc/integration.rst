@@ -46,6 +46,6 @@ rail at the top and 1.5% inside each partition, so the block's own drop stays wi
 Scan
 ----
 
-40 chains: ``scan_in[8g+k]`` and ``scan_out[8g+k]`` are chain k of partition g (chains 0 to 5 on the core clock, 6 and 7
-on the group clock), bits 32 to 37 the top's core chains and 38 and 39 its ctl chains. Hold ``scan_mode`` at 1 and pulse
-``scan_en`` to shift.
+60 chains: ``scan_in[12g+k]`` and ``scan_out[12g+k]`` are chain k of partition g (chains 0 to 9 on the core clock, 10 and
+11 on the group clock), bits 48 to 57 the top's core chains and 58 and 59 its ctl chains. Hold ``scan_mode`` at 1 and
+pulse ``scan_en`` to shift.

@@ -78,12 +78,13 @@ Packet filter
 
 Error inside a packet
   If ``error`` rises after the first byte of a kept packet, that byte and the rest of the packet are replaced by 0xFF and
-  the next kept packet carries a flag, so the MAC frame that the packet cuts fails.
+  the next kept packet carries a flag. No byte is missing, so the MAC frame that the packet cuts runs to its length,
+  fails its CRC-32 and is counted as a CRC-32 failure.
 
 Continuity
   The continuity counter (byte 3, bits 3:0) of consecutive kept packets of a channel must step by one. A step of any
-  other size, a missing packet start, a discarded packet or a cut packet tells the deframer that data is missing, and the
-  MAC frame in progress on that channel ends as failed (see Frame status).
+  other size, a missing packet start or a discarded packet tells the deframer that data is missing, and the MAC frame in
+  progress on that channel ends as failed (see Frame status).
 
 MAC frames
 ----------
@@ -377,7 +378,9 @@ Partition configuration words
      - 0x47525030
 
 Counts 1 and 2 are accumulated from per-packet flags that saturate at 7 between two kept packets, so a longer run of
-discarded packets is counted as 7.
+discarded packets is counted as 7. A packet and the events in its flags are counted when the deframer reads the
+packet's first word. A packet that a group reset cuts short is therefore counted as kept when its first word was read
+before the core side saw the reset, and the words that were read before then are deframed as usual.
 
 Where requests meet
 -------------------
@@ -456,7 +459,7 @@ Partition ports
      - in
      -
    * - ``scan_in``, ``scan_out``
-     - 8
+     - 12
      - in, out
      - scan
    * - ``frm_valid``, ``frm_ready``
@@ -521,8 +524,8 @@ new request while a read is outstanding. Writes have no response.
 Scan
 ----
 
-``scan_in[k]`` and ``scan_out[k]`` are the ends of chain k. At the top, bits 8g to 8g+7 belong to partition g (its chains
-0 to 5 on the core clock, 6 and 7 on its group clock) and bits 32 to 37 to the top's core chains, 38 and 39 to its ctl
-chains. With ``scan_mode`` = 1 every clock root takes ``scan_clk`` and every reset synchronizer passes its reset pin
-straight through, so a shift never resets a domain. ``scan_en`` = 1 shifts. In the RTL the outputs are 0 and the chains
-are added by the implementation flow.
+``scan_in[k]`` and ``scan_out[k]`` are the ends of chain k. Each level has twelve chains. In the partition, chains 0 to 9
+run on the core clock and 10 and 11 on its group clock. At the top, bits 12g to 12g+11 belong to partition g, bits 48 to 57
+to the top's core chains and 58 and 59 to its ctl chains. With ``scan_mode`` = 1 every clock root takes ``scan_clk`` and
+every reset synchronizer passes its reset pin straight through, so a shift never resets a domain. ``scan_en`` = 1 shifts.
+In the RTL the outputs are 0 and the chains are added by the implementation flow.

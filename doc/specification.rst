@@ -390,8 +390,9 @@ Scan
 
 Scan is inserted after synthesis by the project's own odb scripts: flops are replaced in the floorplan stage and stitched
 by location after global placement. There is one chain set per clock domain, at most 800 flops a chain, with a lockup latch
-(sg13g2_dllrq_1) wherever a chain changes domain. No chain ends on a synchronizer's first stage. The partition has 8 chains
-(6 core, 2 grp) and the top 8 of its own (6 core, 2 ctl), so the top has 40 scan inputs and outputs. The scan ports stand
+(sg13g2_dllrq_1) wherever a chain changes domain. No chain ends on a synchronizer's first stage. The first synthesis gave the
+partition 7,203 core flops and 659 group flops, so it has 12 chains (10 core of at most 721 flops, 2 grp), and the top
+has 12 of its own (10 core, 2 ctl) for about 4,800 core flops. The top therefore has 60 scan inputs and outputs. The scan ports stand
 in the RTL of both levels, with the outputs tied low there, so that the partition's abstract and its RTL agree.
 
 Floorplan

@@ -109,8 +109,8 @@ module dsmac_tb;
   logic scan_clk;
   logic scan_mode;
   logic scan_en;
-  logic [39:0] scan_in;
-  wire [39:0] scan_out;
+  logic [59:0] scan_in;
+  wire [59:0] scan_out;
 
   dsmac dut (
     .core_clk(core_clk),

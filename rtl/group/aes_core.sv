@@ -1,20 +1,20 @@
-// AES-128 engine with a 32-bit round datapath. A block takes ten rounds of four cycles, one column a cycle, in either
-// direction, after a load cycle and a cycle that takes the first key schedule step. We keep the state in place and
-// rotate it by a column every cycle, so ShiftRows becomes fixed wiring, and collect the new columns in a shift
-// register until the round ends. The round key rotates with the state and takes one schedule step per round, forward
-// from round key 0 to encrypt and backward from round key 10 to decrypt. SubWord for a step is made a cycle ahead in
-// the forward S-boxes, which decryption leaves free, so encryption spends one more cycle a round on it. An expansion
-// runs the schedule forward from the cipher key, two cycles a step, and presents round key 10 on next_key at its end.
+// AES-128 with a 32-bit round datapath, one column a cycle and four cycles a round in either direction, after a load
+// cycle and a first key step. We rotate the state by a column every cycle, so ShiftRows is fixed wiring, and collect
+// the new columns in a shift register until the round ends. The round key rotates with the state and steps once a
+// round, backward from round key 10 to decrypt and forward from round key 0 to encrypt or to expand a cipher key into
+// round key 10. The forward S-boxes, idle while we decrypt, make SubWord a cycle ahead of each step, so encryption
+// takes one more cycle a round.
 module aes_core (
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         start_ahead,
+  input  logic [31:0]  start_word_ahead,
   input  logic         start,
   input  logic         start_decrypt,
   input  logic         start_expand,
   input  logic [127:0] start_text,
   input  logic [127:0] start_key,
-  input  logic [31:0]  start_word,
   input  logic [127:0] output_mask,
   input  logic         hold,
   input  logic         abort,
@@ -38,18 +38,13 @@ module aes_core (
   logic         last_round;
 
   logic         key_turn;
-  logic         key_turn_ahead;
+  logic         key_turn_next;
 
   assign last_round = round == 4'd9;
   assign last_cycle = busy && !preparing && !substituting && last_round && (expanding || column == 2'd3);
   assign advance = busy && !preparing && !hold;
 
-  // Cycles in which the forward S-boxes serve the key schedule: the start, every other expansion cycle, column 2
-  // of a decryption round, and the cycle that encryption inserts before column 3. Apart from the start, the turn is
-  // known a cycle ahead and registered, since it selects the S-box inputs.
-  assign key_turn = start || key_turn_ahead;
-
-  // Round constant of the next step: the first at the start, the round end otherwise
+  // Round constant of the next step
   logic [3:0] constant_index;
   logic [7:0] round_constant;
 
@@ -81,22 +76,42 @@ module aes_core (
     endcase
   end
 
-  // SubWord(RotWord(w)) for the next step, w being word 3 of the key that the step starts from (word 3 xor word 2
-  // going backward). At the start w comes registered as start_word. The key turns a word every column, so in column 2
-  // its words 1 and 0 are those words 3 and 2, and in the cycle before column 3 its word 0 is word 3.
+  // SubWord(RotWord(w)) for the next step, w being word 3 of the key the step starts from, or word 3 xor word 2 going
+  // backward. It is made in the start cycle, every other expansion cycle, column 2 of a decryption round and the cycle
+  // that encryption inserts before column 3. The turn and w are registered a cycle ahead because they select the S-box
+  // inputs. The key turns a word every column, so seen from column 1 its words 2 and 1 are words 3 and 2 of the round
+  // key, and seen from column 2 its word 1 is word 3.
   logic [31:0] last_word;
+  logic [31:0] last_word_next;
   logic [31:0] rotated_last_word;
   logic [31:0] substituted_word;
 
   always_comb begin
-    if (start) begin
-      last_word = start_word;
-    end else if (expanding) begin
-      last_word = round_key[127:96];
-    end else if (decrypting) begin
-      last_word = round_key[63:32] ^ round_key[31:0];
+    key_turn_next = 1'b0;
+    last_word_next = round_key[63:32];
+    if (start_ahead) begin
+      key_turn_next = 1'b1;
+      last_word_next = start_word_ahead;
+    end else if (advance && !substituting && !last_cycle) begin
+      if (expanding) begin
+        key_turn_next = 1'b1;
+        last_word_next = next_key[127:96];
+      end else if (decrypting) begin
+        key_turn_next = column == 2'd1;
+        last_word_next = round_key[95:64] ^ round_key[63:32];
+      end else begin
+        key_turn_next = column == 2'd2 && !last_round;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_turn <= 1'b0;
+      last_word <= '0;
     end else begin
-      last_word = round_key[31:0];
+      key_turn <= key_turn_next && !abort;
+      last_word <= last_word_next;
     end
   end
 
@@ -202,7 +217,6 @@ module aes_core (
       busy <= 1'b0;
       preparing <= 1'b0;
       substituting <= 1'b0;
-      key_turn_ahead <= 1'b0;
       expanding <= 1'b0;
       decrypting <= 1'b0;
       round <= 4'd0;
@@ -211,7 +225,6 @@ module aes_core (
       busy <= 1'b1;
       preparing <= !start_expand;
       substituting <= 1'b0;
-      key_turn_ahead <= 1'b0;
       expanding <= start_expand;
       decrypting <= start_decrypt && !start_expand;
       round <= 4'd0;
@@ -220,7 +233,6 @@ module aes_core (
       busy <= 1'b0;
       preparing <= 1'b0;
       substituting <= 1'b0;
-      key_turn_ahead <= 1'b0;
       expanding <= 1'b0;
     end else if (preparing) begin
       preparing <= 1'b0;
@@ -231,13 +243,11 @@ module aes_core (
       end
       if (expanding) begin
         substituting <= !substituting;
-        key_turn_ahead <= !substituting && !last_cycle;
         if (!substituting) begin
           round <= round + 4'd1;
         end
       end else if (substituting) begin
         substituting <= 1'b0;
-        key_turn_ahead <= 1'b0;
       end else begin
         if (column == 2'd3) begin
           round <= round + 4'd1;
@@ -246,7 +256,6 @@ module aes_core (
         if (!decrypting && column == 2'd2 && !last_round) begin
           substituting <= 1'b1;
         end
-        key_turn_ahead <= decrypting ? column == 2'd1 : column == 2'd2 && !last_round;
       end
     end
   end

@@ -4,7 +4,8 @@ module aes_inverse_sbox (
   output logic [7:0] data_out
 );
 
-  localparam logic [7:0] TABLE [256] = '{
+  // Entry 0 first, sixteen entries a line
+  localparam logic [2047:0] TABLE = {
     8'h52, 8'h09, 8'h6a, 8'hd5, 8'h30, 8'h36, 8'ha5, 8'h38, 8'hbf, 8'h40, 8'ha3, 8'h9e, 8'h81, 8'hf3, 8'hd7, 8'hfb,
     8'h7c, 8'he3, 8'h39, 8'h82, 8'h9b, 8'h2f, 8'hff, 8'h87, 8'h34, 8'h8e, 8'h43, 8'h44, 8'hc4, 8'hde, 8'he9, 8'hcb,
     8'h54, 8'h7b, 8'h94, 8'h32, 8'ha6, 8'hc2, 8'h23, 8'h3d, 8'hee, 8'h4c, 8'h95, 8'h0b, 8'h42, 8'hfa, 8'hc3, 8'h4e,
@@ -23,6 +24,6 @@ module aes_inverse_sbox (
     8'h17, 8'h2b, 8'h04, 8'h7e, 8'hba, 8'h77, 8'hd6, 8'h26, 8'he1, 8'h69, 8'h14, 8'h63, 8'h55, 8'h21, 8'h0c, 8'h7d
   };
 
-  assign data_out = TABLE[data_in];
+  assign data_out = TABLE[8 * (8'd255 - data_in) +: 8];
 
 endmodule

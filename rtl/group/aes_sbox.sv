@@ -4,7 +4,8 @@ module aes_sbox (
   output logic [7:0] data_out
 );
 
-  localparam logic [7:0] TABLE [256] = '{
+  // Entry 0 first, sixteen entries a line
+  localparam logic [2047:0] TABLE = {
     8'h63, 8'h7c, 8'h77, 8'h7b, 8'hf2, 8'h6b, 8'h6f, 8'hc5, 8'h30, 8'h01, 8'h67, 8'h2b, 8'hfe, 8'hd7, 8'hab, 8'h76,
     8'hca, 8'h82, 8'hc9, 8'h7d, 8'hfa, 8'h59, 8'h47, 8'hf0, 8'had, 8'hd4, 8'ha2, 8'haf, 8'h9c, 8'ha4, 8'h72, 8'hc0,
     8'hb7, 8'hfd, 8'h93, 8'h26, 8'h36, 8'h3f, 8'hf7, 8'hcc, 8'h34, 8'ha5, 8'he5, 8'hf1, 8'h71, 8'hd8, 8'h31, 8'h15,
@@ -23,6 +24,6 @@ module aes_sbox (
     8'h8c, 8'ha1, 8'h89, 8'h0d, 8'hbf, 8'he6, 8'h42, 8'h68, 8'h41, 8'h99, 8'h2d, 8'h0f, 8'hb0, 8'h54, 8'hbb, 8'h16
   };
 
-  assign data_out = TABLE[data_in];
+  assign data_out = TABLE[8 * (8'd255 - data_in) +: 8];
 
 endmodule

@@ -46,7 +46,7 @@ module block_queue (
   assign out_mode = entry_mode[head];
   assign out_key = entry_key[head];
 
-  // Byte lanes have no reset; an entry is read only after its bytes are written
+  // Byte lanes have no reset, since an entry is read only after its bytes are written
   always_ff @(posedge clk) begin
     if (write) begin
       entry_data[tail][8 * lane +: 8] <= write_byte;

@@ -42,13 +42,24 @@ module bpi_decrypt (
   logic [7:0]  write_address;
   logic [31:0] write_word;
 
+  // Blocks offered by the channels
+  logic [127:0] offered_data [4];
+  logic [4:0]   offered_bytes [4];
+  logic [1:0]   offered_mode [4];
+  logic [4:0]   offered_key [4];
+
   // Per-channel state
-  logic [3:0][127:0] chain_value;
-  logic [3:0][127:0] cipher_key;
-  logic [3:0][127:0] last_round_key;
-  logic [3:0][4:0]   key_tag;
-  logic [3:0]        key_is_des;
-  logic [3:0]        key_valid;
+  logic [127:0] chain_value [4];
+  logic [127:0] cipher_key [4];
+  logic [127:0] last_round_key [4];
+  logic [4:0]   key_tag [4];
+  logic [3:0]   key_is_des;
+  logic [3:0]   key_valid;
+  logic [127:0] chain_data;
+  logic         chain_write_low;
+  logic         chain_write_high;
+  logic         key_done;
+  logic         expansion_done;
 
   // Stage
   logic [2:0]   stage_state;
@@ -143,6 +154,7 @@ module bpi_decrypt (
   logic [127:0] start_key;
   logic [127:0] start_text;
   logic [127:0] chain_mask;
+  logic         aes_start_next;
   logic [63:0]  start_key_top;
   logic [31:0]  start_word;
 
@@ -164,6 +176,13 @@ module bpi_decrypt (
   assign stage_full_aes = stage_bytes[4];
   assign stage_des_one = stage_bytes[4] || stage_bytes[3];
   assign stage_des_two = stage_bytes[4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_offered
+    assign offered_data[c] = block_data[c];
+    assign offered_bytes[c] = block_bytes[c];
+    assign offered_mode[c] = block_mode[c];
+    assign offered_key[c] = block_key[c];
+  end
 
   // Arbiter. The grant is registered, so a channel must hold block_valid until it sees block_ready.
   assign block_ready = grant;
@@ -234,8 +253,8 @@ module bpi_decrypt (
       return_word_1 <= 3'd0;
       return_word_2 <= 3'd0;
     end else begin
-      return_valid_1 <= read_request && !restart;
-      return_valid_2 <= return_valid_1 && !restart;
+      return_valid_1 <= read_request;
+      return_valid_2 <= return_valid_1;
       return_word_1 <= read_word;
       return_word_2 <= return_word_1;
       if (restart) begin
@@ -295,7 +314,7 @@ module bpi_decrypt (
     end else begin
       block_start <= block_start_next;
       expand_start <= expand_start_next;
-      aes_start <= expand_start_next || (block_start_next && !stage_des);
+      aes_start <= aes_start_next;
       select_last_round_key <= stage_select & {4{block_start_next && uses_last_round_key}};
       select_cipher_key <= stage_select & {4{expand_start_next || (block_start_next && !uses_last_round_key)}};
       select_chain_text <= stage_select & {4{block_start_next && text_from_chain}};
@@ -318,22 +337,12 @@ module bpi_decrypt (
     end
   end
 
-  // Word 3 of the start key (xor word 2 to decrypt) is registered with the start, so that the first SubWord of the
-  // key schedule does not wait for the operand muxes.
+  // The AES core registers word 3 of the start key (xor word 2 to decrypt) a cycle ahead, for its first SubWord
+  assign aes_start_next = expand_start_next || (block_start_next && !stage_des);
   assign start_key_top = (uses_last_round_key && !expand_start_next) ? last_round_key[stage_channel][127:64]
                                                                        : cipher_key[stage_channel][127:64];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_word <= '0;
-    end else if (block_start_next || expand_start_next) begin
-      if (uses_last_round_key && !expand_start_next) begin
-        start_word <= start_key_top[63:32] ^ start_key_top[31:0];
-      end else begin
-        start_word <= start_key_top[63:32];
-      end
-    end
-  end
+  assign start_word = (uses_last_round_key && !expand_start_next) ? start_key_top[63:32] ^ start_key_top[31:0]
+                                                                    : start_key_top[63:32];
 
   // An expansion whose load restarted is dropped, even one that starts in the cycle of the restart
   assign aes_abort = aes_expanding && stage_state != STAGE_EXPAND;
@@ -359,12 +368,13 @@ module bpi_decrypt (
   aes_core u_aes (
     .clk(clk),
     .rst_n(rst_n),
+    .start_ahead(aes_start_next),
+    .start_word_ahead(start_word),
     .start(aes_start),
     .start_decrypt(aes_start_decrypt),
     .start_expand(aes_start_expand),
     .start_text(start_text),
     .start_key(start_key),
-    .start_word(start_word),
     .output_mask(mask),
     .hold(aes_hold),
     .abort(aes_abort),
@@ -438,12 +448,13 @@ module bpi_decrypt (
       stage_key <= 5'd0;
     end else if (transfer) begin
       stage_channel <= transfer_channel;
-      stage_data <= block_data[transfer_channel];
-      stage_bytes <= block_bytes[transfer_channel];
+      stage_data <= offered_data[transfer_channel];
+      stage_bytes <= offered_bytes[transfer_channel];
       stage_last <= block_last[transfer_channel];
-      stage_mode <= block_mode[transfer_channel];
-      stage_key <= block_key[transfer_channel];
-      if (block_first[transfer_channel] && (block_mode[transfer_channel] == MODE_DES || block_mode[transfer_channel] == MODE_AES)) begin
+      stage_mode <= offered_mode[transfer_channel];
+      stage_key <= offered_key[transfer_channel];
+      if (block_first[transfer_channel]
+          && (offered_mode[transfer_channel] == MODE_DES || offered_mode[transfer_channel] == MODE_AES)) begin
         stage_state <= STAGE_CHECK;
       end else begin
         stage_state <= STAGE_READY;
@@ -478,56 +489,42 @@ module bpi_decrypt (
   end
 
   // Channel registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chain_value <= '0;
-      cipher_key <= '0;
-      last_round_key <= '0;
-      key_tag <= '0;
-      key_is_des <= '0;
-      key_valid <= '0;
-    end else begin
-      if (stage_state == STAGE_CHECK && !restart && !stage_hit) begin
-        key_valid[stage_channel] <= 1'b0;
-        key_tag[stage_channel] <= stage_key;
-        key_is_des[stage_channel] <= stage_des;
-      end
+  assign key_done = load_done && !restart && need_key && stage_des;
+  assign expansion_done = aes_expanding && aes_last && stage_state == STAGE_EXPAND && !restart;
+  assign chain_write_low = block_start && (stage_des ? stage_des_one : stage_full_aes);
+  assign chain_write_high = block_start && !stage_des && stage_full_aes;
+  assign chain_data = {stage_data[127:64], (stage_des && stage_des_two) ? stage_data[127:64] : stage_data[63:0]};
 
-      if (return_valid_2 && !restart) begin
-        if (return_word_2[2]) begin
-          chain_value[stage_channel][32 * return_word_2[1:0] +: 32] <= store_read_data;
-        end else begin
-          cipher_key[stage_channel][32 * return_word_2[1:0] +: 32] <= store_read_data;
-        end
-      end
+  // Words still on their way when a load restarts land before the new load starts, which overwrites them
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    logic selected;
 
-      if (load_done && !restart && need_key && stage_des) begin
-        key_valid[stage_channel] <= 1'b1;
-      end
+    assign selected = stage_channel == 2'(c);
 
-      if (aes_expanding && aes_last && stage_state == STAGE_EXPAND && !restart) begin
-        last_round_key[stage_channel] <= aes_next_key;
-        key_valid[stage_channel] <= 1'b1;
-      end
-
-      if (block_start) begin
-        if (stage_des) begin
-          if (stage_des_two) begin
-            chain_value[stage_channel][63:0] <= stage_data[127:64];
-          end else if (stage_des_one) begin
-            chain_value[stage_channel][63:0] <= stage_data[63:0];
-          end
-        end else if (stage_full_aes) begin
-          chain_value[stage_channel] <= stage_data;
-        end
-      end
-
-      for (int c = 0; c < 4; c++) begin
-        if (write_pending && write_address[7:3] == key_tag[c]) begin
-          key_valid[c] <= 1'b0;
-        end
-      end
-    end
+    bpi_channel_state u_state (
+      .clk(clk),
+      .rst_n(rst_n),
+      .word_write(selected && return_valid_2),
+      .word_index(return_word_2),
+      .word_data(store_read_data),
+      .tag_write(selected && stage_state == STAGE_CHECK && !restart && !stage_hit),
+      .tag(stage_key),
+      .tag_des(stage_des),
+      .key_done(selected && key_done),
+      .expansion_done(selected && expansion_done),
+      .expanded_key(aes_next_key),
+      .chain_write_low(selected && chain_write_low),
+      .chain_write_high(selected && chain_write_high),
+      .chain_data(chain_data),
+      .store_write(write_pending),
+      .store_index(write_address[7:3]),
+      .chain_value(chain_value[c]),
+      .cipher_key(cipher_key[c]),
+      .last_round_key(last_round_key[c]),
+      .key_tag(key_tag[c]),
+      .key_is_des(key_is_des[c]),
+      .key_valid(key_valid[c])
+    );
   end
 
   // Result
@@ -547,7 +544,11 @@ module bpi_decrypt (
     end else if (des_write) begin
       result_valid <= 1'b1;
       result_channel <= block_channel;
-      result_data <= (des_in_second ? {des_result ^ mask[127:64], mask[63:0]} : {64'd0, des_result ^ mask[63:0]}) & byte_mask;
+      if (des_in_second) begin
+        result_data <= {des_result ^ mask[127:64], mask[63:0]} & byte_mask;
+      end else begin
+        result_data <= {64'd0, des_result ^ mask[63:0]} & byte_mask;
+      end
       result_bytes <= block_bytes_held;
       result_last <= block_last_held;
     end else if (clear_write) begin

@@ -1,7 +1,7 @@
 // Read side of the channel buffer. Port B is shared round-robin by the channels that have a word waiting and that the
 // deframer can take, with at most one word of a channel in flight, so the deframer context is current when the next
 // read of that channel issues. A word lands in its channel's slot two cycles after the request. The read pointer moves
-// one cycle after the read edge and is published in Gray code; while either reset is seen, both read pointers follow
+// one cycle after the read edge and is published in Gray code. While either reset is seen, both read pointers follow
 // the synchronized write pointer.
 module buffer_reader (
   input  logic             clk,

@@ -1,6 +1,6 @@
-// Write side of the channel buffer. The four ingests share port A round-robin, each behind a one-word holding register, and
-// channel c writes words 128c to 128c+127. A channel's write pointer moves one cycle after the write edge of its word
-// and is published in Gray code. The pointer flops have no asynchronous reset: they hold through a group reset and
+// Write side of the channel buffer. The four ingests share port A round-robin, each behind a one-word holding register,
+// and channel c writes words 128c to 128c+127. A channel's write pointer moves one cycle after the write edge of its
+// word and is published in Gray code. The pointer flops have no asynchronous reset. They hold through a group reset and
 // clear only while both resets are seen, so the core side never sees them jump.
 module buffer_writer (
   input  logic             clk,

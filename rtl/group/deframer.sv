@@ -1,9 +1,9 @@
 // MAC frame deframer shared by the four channels. It takes one word at a time from the channel slots and works through
-// it a byte per cycle (a packet header word in one cycle) against that channel's context, so channels interleave by
-// word. Header fields go straight into the channel's frame information queue, which the frame output reads, and PDU
-// bytes fill the channel's block queue: 16-byte clear blocks, or for a frame with a key a 12-byte clear block and then
-// encrypted blocks. Data missing at a packet header ends the frame in progress with a short last block and marks it,
-// and the channel hunts for the next pointer field.
+// it a byte per cycle (a packet header word in one cycle) with that channel's context, so channels interleave by word.
+// Header fields go straight into the channel's frame information queue, and PDU bytes fill its block queue as 16-byte
+// clear blocks, or as a 12-byte clear block and then encrypted blocks for a frame with a key. Data missing at a packet
+// header ends the frame in progress with a short last block marked as failed, and the channel hunts for a pointer
+// field.
 module deframer (
   input  logic                clk,
   input  logic                reset_n,
@@ -73,6 +73,7 @@ module deframer (
   logic [3:0][11:0] context_count;
   logic [3:0]       context_ehdr_on;
   logic [3:0][7:0]  context_mac_parm;
+  logic [3:0][8:0]  context_hcs_start;
   logic [3:0][15:0] context_length;
   logic [3:0][15:0] context_hcs;
   logic [3:0]       context_header_bad;
@@ -123,13 +124,14 @@ module deframer (
   logic [1:0] channel;
   logic [1:0] byte_index;
 
-  // Current context
+  // Context of the word in progress, loaded when the word starts and stored when it ends
   logic [2:0]  state;
   logic [5:0]  packet_word;
   logic        pusi;
   logic [11:0] count;
   logic        ehdr_on;
   logic [7:0]  mac_parm;
+  logic [8:0]  hcs_start;
   logic [15:0] length;
   logic [15:0] hcs;
   logic        header_bad;
@@ -147,38 +149,15 @@ module deframer (
   logic        first_pending;
   logic [4:0]  block_fill;
 
-  assign state = context_state[channel];
-  assign packet_word = context_packet_word[channel];
-  assign pusi = context_pusi[channel];
-  assign count = context_count[channel];
-  assign ehdr_on = context_ehdr_on[channel];
-  assign mac_parm = context_mac_parm[channel];
-  assign length = context_length[channel];
-  assign hcs = context_hcs[channel];
-  assign header_bad = context_header_bad[channel];
-  assign element_type = context_element_type[channel];
-  assign element_length = context_element_length[channel];
-  assign element_left = context_element_left[channel];
-  assign element_position = context_element_position[channel];
-  assign bpi_enable = context_bpi_enable[channel];
-  assign key_sequence = context_key_sequence[channel];
-  assign said = context_said[channel];
-  assign key_index = context_key_index[channel];
-  assign key_mode = context_key_mode[channel];
-  assign key_ok = context_key_ok[channel];
-  assign encrypt = context_encrypt[channel];
-  assign first_pending = context_first_pending[channel];
-  assign block_fill = context_block_fill[channel];
 
-  // Current word and byte
+  // Current word, copied from its slot when it starts and shifted a byte per step
   logic [31:0] word;
   logic [7:0]  data;
   logic        header_word;
   logic        pointer_byte;
   logic [7:0]  flags;
 
-  assign word = slot_data[channel];
-  assign data = word[8 * byte_index +: 8];
+  assign data = word[7:0];
   assign header_word = packet_word == 6'd0;
   assign pointer_byte = pusi && packet_word == 6'd1 && byte_index == 2'd0;
   assign flags = word[7:0];
@@ -204,17 +183,15 @@ module deframer (
   // Header positions
   logic [8:0]  header_index;
   logic [8:0]  ehdr_length;
-  logic [8:0]  hcs_start;
   logic [15:0] hcs_next;
   logic [16:0] pdu_length;
   logic        header_ok;
 
   assign header_index = state == IDLE ? 9'd0 : count[8:0];
   assign ehdr_length = ehdr_on ? {1'b0, mac_parm} : 9'd0;
-  assign hcs_start = 9'd4 + ehdr_length;
-  assign hcs_next = crc16_step(state == IDLE ? 16'hFFFF : hcs, data);
+  assign hcs_next = crc16_step(hcs, data);
   assign pdu_length = {1'b0, length} - {8'd0, ehdr_length};
-  assign header_ok = hcs_next == HCS_RESIDUE && !header_bad && pdu_length != 17'd0 && pdu_length <= 17'd2047;
+  assign header_ok = hcs_next == HCS_RESIDUE && !header_bad;
 
   // PDU positions
   logic [11:0] offset_next;
@@ -240,6 +217,7 @@ module deframer (
   logic [11:0] count_next;
   logic        ehdr_on_next;
   logic [7:0]  mac_parm_next;
+  logic [8:0]  hcs_start_next;
   logic [15:0] length_next;
   logic [15:0] hcs_store;
   logic        header_bad_next;
@@ -273,6 +251,7 @@ module deframer (
     count_next = count;
     ehdr_on_next = ehdr_on;
     mac_parm_next = mac_parm;
+    hcs_start_next = hcs_start;
     length_next = length;
     hcs_store = hcs;
     header_bad_next = header_bad;
@@ -307,7 +286,8 @@ module deframer (
       // Packet header word: flags, payload unit start
       pusi_next = word[14];
       packet_word_next = 6'd1;
-      if (flags != 8'd0) begin
+      // A cut packet alone (bit 6) loses no bytes, so the frame runs on and fails its CRC-32.
+      if (flags[7] || flags[5:0] != 6'd0) begin
         if (state == PDU) begin
           close_request = 1'b1;
           block_bytes = block_fill != 5'd0 ? block_fill : 5'd1;
@@ -328,6 +308,7 @@ module deframer (
         if (state == HUNT && data <= POINTER_LIMIT) begin
           state_next = data == 8'd0 ? IDLE : SKIP;
           count_next = {4'd0, data};
+          hcs_store = 16'hFFFF;
         end
       end else begin
         case (state)
@@ -355,6 +336,7 @@ module deframer (
                 info_value = {data[7:6], 54'd0};
               end else if (header_index == 9'd1) begin
                 mac_parm_next = data;
+                hcs_start_next = 9'd4 + (ehdr_on ? {1'b0, data} : 9'd0);
               end else if (header_index == 9'd2) begin
                 length_next[15:8] = data;
               end else if (header_index == 9'd3) begin
@@ -380,7 +362,7 @@ module deframer (
                       default: said_next = said;
                     endcase
                   end
-                  if (element_type == 4'd8 && (element_length == 4'd1 || element_length == 4'd3 || element_length == 4'd5)) begin
+                  if (element_type == 4'd8 && element_length[0] && element_length <= 4'd5) begin
                     info_write = 1'b1;
                     case (element_position)
                       3'd0: begin
@@ -415,22 +397,22 @@ module deframer (
                   end
                 end
               end else if (header_index == hcs_start) begin
-                // First HCS byte: elements must end with the extended header
-                header_bad_next = element_left != 4'd0;
+                // First HCS byte: elements must end with the extended header, and the PDU length is checked
+                header_bad_next = element_left != 4'd0 || pdu_length == 17'd0 || pdu_length > 17'd2047;
+                length_next = pdu_length[15:0];
                 key_index_next = lookup_index;
                 key_mode_next = lookup_mode;
                 key_ok_next = lookup_hit && (lookup_mode == 2'd1 || lookup_mode == 2'd2);
               end else begin
-                // Second HCS byte
+                // Second HCS byte. Length and encryption are written either way, and only a good header commits.
+                info_write = 1'b1;
+                info_mask[50:39] = 12'hFFF;
+                info_value[50:40] = length[10:0];
+                info_value[39] = bpi_enable;
                 if (header_ok) begin
                   info_commit = 1'b1;
-                  info_write = 1'b1;
-                  info_mask[50:39] = 12'hFFF;
-                  info_value[50:40] = pdu_length[10:0];
-                  info_value[39] = bpi_enable;
                   state_next = PDU;
                   count_next = 12'd0;
-                  length_next = {5'd0, pdu_length[10:0]};
                   block_fill_next = 5'd0;
                   encrypt_next = bpi_enable && key_ok;
                   first_pending_next = 1'b1;
@@ -459,6 +441,7 @@ module deframer (
             end
             if (frame_end) begin
               state_next = IDLE;
+              hcs_store = 16'hFFFF;
             end
           end
 
@@ -478,8 +461,8 @@ module deframer (
   assign block_key = {key_index, key_sequence};
 
   // Stall on registered state only, so that the byte decode does not steer every context flop. Inside a PDU the
-  // block queue must have a free tail, and outside it the information queue a free entry. The read issue rule keeps
-  // both from happening except after a frame of two bytes or fewer; the check stays so that a stall never loses data.
+  // block queue must have a free tail, and outside it the information queue a free entry. The read issue rule avoids
+  // both stalls except after a frame of two bytes or fewer, and the check stays so that a stall never loses data.
   assign advance = active
                    && !(state == PDU && queue_tail_busy[channel])
                    && !(state != PDU && !header_word && info_count[channel] == 2'd2);
@@ -517,6 +500,7 @@ module deframer (
       channel <= 2'd0;
       byte_index <= 2'd0;
       priority_channel <= 2'd0;
+      word <= 32'd0;
     end else if (flush) begin
       active <= 1'b0;
       byte_index <= 2'd0;
@@ -526,13 +510,15 @@ module deframer (
       if (pick_found) begin
         channel <= pick_channel;
         priority_channel <= pick_channel + 2'd1;
+        word <= slot_data[pick_channel];
       end
     end else if (advance) begin
       byte_index <= byte_index + 2'd1;
+      word <= {8'd0, word[31:8]};
     end
   end
 
-  // Context write-back
+  // Context store, written when a word ends
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       context_state <= '0;
@@ -541,6 +527,7 @@ module deframer (
       context_count <= '0;
       context_ehdr_on <= '0;
       context_mac_parm <= '0;
+      context_hcs_start <= '0;
       context_length <= '0;
       context_hcs <= '0;
       context_header_bad <= '0;
@@ -561,29 +548,111 @@ module deframer (
       context_state <= '0;
       context_packet_word <= '0;
       context_block_fill <= '0;
+    end else if (last_step) begin
+        context_state[channel] <= state_next;
+        context_packet_word[channel] <= packet_word_next;
+        context_pusi[channel] <= pusi_next;
+        context_count[channel] <= count_next;
+        context_ehdr_on[channel] <= ehdr_on_next;
+        context_mac_parm[channel] <= mac_parm_next;
+        context_hcs_start[channel] <= hcs_start_next;
+        context_length[channel] <= length_next;
+        context_hcs[channel] <= hcs_store;
+        context_header_bad[channel] <= header_bad_next;
+        context_element_type[channel] <= element_type_next;
+        context_element_length[channel] <= element_length_next;
+        context_element_left[channel] <= element_left_next;
+        context_element_position[channel] <= element_position_next;
+        context_bpi_enable[channel] <= bpi_enable_next;
+        context_key_sequence[channel] <= key_sequence_next;
+        context_said[channel] <= said_next;
+        context_key_index[channel] <= key_index_next;
+        context_key_mode[channel] <= key_mode_next;
+        context_key_ok[channel] <= key_ok_next;
+        context_encrypt[channel] <= encrypt_next;
+        context_first_pending[channel] <= first_pending_next;
+        context_block_fill[channel] <= block_fill_next;
+    end
+  end
+
+  // Working context
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= '0;
+      packet_word <= '0;
+      pusi <= '0;
+      count <= '0;
+      ehdr_on <= '0;
+      mac_parm <= '0;
+      hcs_start <= '0;
+      length <= '0;
+      hcs <= '0;
+      header_bad <= '0;
+      element_type <= '0;
+      element_length <= '0;
+      element_left <= '0;
+      element_position <= '0;
+      bpi_enable <= '0;
+      key_sequence <= '0;
+      said <= '0;
+      key_index <= '0;
+      key_mode <= '0;
+      key_ok <= '0;
+      encrypt <= '0;
+      first_pending <= '0;
+      block_fill <= '0;
+    end else if (flush) begin
+      state <= HUNT;
+      packet_word <= 6'd0;
+      block_fill <= 5'd0;
+    end else if ((!active || last_step) && pick_found) begin
+        state <= context_state[pick_channel];
+        packet_word <= context_packet_word[pick_channel];
+        pusi <= context_pusi[pick_channel];
+        count <= context_count[pick_channel];
+        ehdr_on <= context_ehdr_on[pick_channel];
+        mac_parm <= context_mac_parm[pick_channel];
+        hcs_start <= context_hcs_start[pick_channel];
+        length <= context_length[pick_channel];
+        hcs <= context_hcs[pick_channel];
+        header_bad <= context_header_bad[pick_channel];
+        element_type <= context_element_type[pick_channel];
+        element_length <= context_element_length[pick_channel];
+        element_left <= context_element_left[pick_channel];
+        element_position <= context_element_position[pick_channel];
+        bpi_enable <= context_bpi_enable[pick_channel];
+        key_sequence <= context_key_sequence[pick_channel];
+        said <= context_said[pick_channel];
+        key_index <= context_key_index[pick_channel];
+        key_mode <= context_key_mode[pick_channel];
+        key_ok <= context_key_ok[pick_channel];
+        encrypt <= context_encrypt[pick_channel];
+        first_pending <= context_first_pending[pick_channel];
+        block_fill <= context_block_fill[pick_channel];
     end else if (advance) begin
-      context_state[channel] <= state_next;
-      context_packet_word[channel] <= packet_word_next;
-      context_pusi[channel] <= pusi_next;
-      context_count[channel] <= count_next;
-      context_ehdr_on[channel] <= ehdr_on_next;
-      context_mac_parm[channel] <= mac_parm_next;
-      context_length[channel] <= length_next;
-      context_hcs[channel] <= hcs_store;
-      context_header_bad[channel] <= header_bad_next;
-      context_element_type[channel] <= element_type_next;
-      context_element_length[channel] <= element_length_next;
-      context_element_left[channel] <= element_left_next;
-      context_element_position[channel] <= element_position_next;
-      context_bpi_enable[channel] <= bpi_enable_next;
-      context_key_sequence[channel] <= key_sequence_next;
-      context_said[channel] <= said_next;
-      context_key_index[channel] <= key_index_next;
-      context_key_mode[channel] <= key_mode_next;
-      context_key_ok[channel] <= key_ok_next;
-      context_encrypt[channel] <= encrypt_next;
-      context_first_pending[channel] <= first_pending_next;
-      context_block_fill[channel] <= block_fill_next;
+        state <= state_next;
+        packet_word <= packet_word_next;
+        pusi <= pusi_next;
+        count <= count_next;
+        ehdr_on <= ehdr_on_next;
+        mac_parm <= mac_parm_next;
+        hcs_start <= hcs_start_next;
+        length <= length_next;
+        hcs <= hcs_store;
+        header_bad <= header_bad_next;
+        element_type <= element_type_next;
+        element_length <= element_length_next;
+        element_left <= element_left_next;
+        element_position <= element_position_next;
+        bpi_enable <= bpi_enable_next;
+        key_sequence <= key_sequence_next;
+        said <= said_next;
+        key_index <= key_index_next;
+        key_mode <= key_mode_next;
+        key_ok <= key_ok_next;
+        encrypt <= encrypt_next;
+        first_pending <= first_pending_next;
+        block_fill <= block_fill_next;
     end
   end
 
@@ -610,7 +679,8 @@ module deframer (
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (advance && info_write && channel == 2'(c)) begin
-          info_entry[c][info_write_index[c]] <= (info_entry[c][info_write_index[c]] & ~info_mask) | (info_value & info_mask);
+          info_entry[c][info_write_index[c]] <= (info_entry[c][info_write_index[c]] & ~info_mask)
+                                                | (info_value & info_mask);
         end
         if (commit[c]) begin
           info_entry_key_missing[c][info_write_index[c]] <= bpi_enable && !key_ok;

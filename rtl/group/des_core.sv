@@ -1,7 +1,7 @@
-// DES engine, one round a cycle. Blocks and keys use the block byte order of the engine (byte 0 in bits [7:0]), and
-// inside we number bits as the standard does, bit 1 being the most significant. Round keys are made on the fly:
-// encryption rotates C and D left before each round, decryption uses them first and rotates right. After sixteen
-// rounds C and D are back where they started, so a second block with the same key can start in the last cycle.
+// DES engine, one round a cycle. Blocks and keys use the byte order of the engine (byte 0 in bits [7:0]), and inside
+// we number bits as the standard does, bit 1 being the most significant. We make round keys on the fly, rotating C and
+// D left before each round to encrypt, and using them first and rotating right to decrypt. After sixteen rounds C and D
+// are back where they started, so a second block with the same key can start in the last cycle.
 module des_core (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,44 +18,45 @@ module des_core (
   output logic [63:0] result
 );
 
-  localparam int INITIAL [64] = '{
-    58, 50, 42, 34, 26, 18, 10, 2, 60, 52, 44, 36, 28, 20, 12, 4,
-    62, 54, 46, 38, 30, 22, 14, 6, 64, 56, 48, 40, 32, 24, 16, 8,
-    57, 49, 41, 33, 25, 17, 9, 1, 59, 51, 43, 35, 27, 19, 11, 3,
-    61, 53, 45, 37, 29, 21, 13, 5, 63, 55, 47, 39, 31, 23, 15, 7
+  // Permutation tables as printed in the standard, entry 1 first and bit numbers counted from 1
+  localparam logic [447:0] INITIAL = {
+    7'd58, 7'd50, 7'd42, 7'd34, 7'd26, 7'd18, 7'd10, 7'd2, 7'd60, 7'd52, 7'd44, 7'd36, 7'd28, 7'd20, 7'd12, 7'd4,
+    7'd62, 7'd54, 7'd46, 7'd38, 7'd30, 7'd22, 7'd14, 7'd6, 7'd64, 7'd56, 7'd48, 7'd40, 7'd32, 7'd24, 7'd16, 7'd8,
+    7'd57, 7'd49, 7'd41, 7'd33, 7'd25, 7'd17, 7'd9, 7'd1, 7'd59, 7'd51, 7'd43, 7'd35, 7'd27, 7'd19, 7'd11, 7'd3,
+    7'd61, 7'd53, 7'd45, 7'd37, 7'd29, 7'd21, 7'd13, 7'd5, 7'd63, 7'd55, 7'd47, 7'd39, 7'd31, 7'd23, 7'd15, 7'd7
   };
 
-  localparam int FINAL [64] = '{
-    40, 8, 48, 16, 56, 24, 64, 32, 39, 7, 47, 15, 55, 23, 63, 31,
-    38, 6, 46, 14, 54, 22, 62, 30, 37, 5, 45, 13, 53, 21, 61, 29,
-    36, 4, 44, 12, 52, 20, 60, 28, 35, 3, 43, 11, 51, 19, 59, 27,
-    34, 2, 42, 10, 50, 18, 58, 26, 33, 1, 41, 9, 49, 17, 57, 25
+  localparam logic [447:0] FINAL = {
+    7'd40, 7'd8, 7'd48, 7'd16, 7'd56, 7'd24, 7'd64, 7'd32, 7'd39, 7'd7, 7'd47, 7'd15, 7'd55, 7'd23, 7'd63, 7'd31,
+    7'd38, 7'd6, 7'd46, 7'd14, 7'd54, 7'd22, 7'd62, 7'd30, 7'd37, 7'd5, 7'd45, 7'd13, 7'd53, 7'd21, 7'd61, 7'd29,
+    7'd36, 7'd4, 7'd44, 7'd12, 7'd52, 7'd20, 7'd60, 7'd28, 7'd35, 7'd3, 7'd43, 7'd11, 7'd51, 7'd19, 7'd59, 7'd27,
+    7'd34, 7'd2, 7'd42, 7'd10, 7'd50, 7'd18, 7'd58, 7'd26, 7'd33, 7'd1, 7'd41, 7'd9, 7'd49, 7'd17, 7'd57, 7'd25
   };
 
-  localparam int EXPANSION [48] = '{
-    32, 1, 2, 3, 4, 5, 4, 5, 6, 7, 8, 9,
-    8, 9, 10, 11, 12, 13, 12, 13, 14, 15, 16, 17,
-    16, 17, 18, 19, 20, 21, 20, 21, 22, 23, 24, 25,
-    24, 25, 26, 27, 28, 29, 28, 29, 30, 31, 32, 1
+  localparam logic [287:0] EXPANSION = {
+    6'd32, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5, 6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9,
+    6'd8, 6'd9, 6'd10, 6'd11, 6'd12, 6'd13, 6'd12, 6'd13, 6'd14, 6'd15, 6'd16, 6'd17,
+    6'd16, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21, 6'd20, 6'd21, 6'd22, 6'd23, 6'd24, 6'd25,
+    6'd24, 6'd25, 6'd26, 6'd27, 6'd28, 6'd29, 6'd28, 6'd29, 6'd30, 6'd31, 6'd32, 6'd1
   };
 
-  localparam int PERMUTATION [32] = '{
-    16, 7, 20, 21, 29, 12, 28, 17, 1, 15, 23, 26, 5, 18, 31, 10,
-    2, 8, 24, 14, 32, 27, 3, 9, 19, 13, 30, 6, 22, 11, 4, 25
+  localparam logic [191:0] PERMUTATION = {
+    6'd16, 6'd7, 6'd20, 6'd21, 6'd29, 6'd12, 6'd28, 6'd17, 6'd1, 6'd15, 6'd23, 6'd26, 6'd5, 6'd18, 6'd31, 6'd10,
+    6'd2, 6'd8, 6'd24, 6'd14, 6'd32, 6'd27, 6'd3, 6'd9, 6'd19, 6'd13, 6'd30, 6'd6, 6'd22, 6'd11, 6'd4, 6'd25
   };
 
-  localparam int KEY_CHOICE_1 [56] = '{
-    57, 49, 41, 33, 25, 17, 9, 1, 58, 50, 42, 34, 26, 18,
-    10, 2, 59, 51, 43, 35, 27, 19, 11, 3, 60, 52, 44, 36,
-    63, 55, 47, 39, 31, 23, 15, 7, 62, 54, 46, 38, 30, 22,
-    14, 6, 61, 53, 45, 37, 29, 21, 13, 5, 28, 20, 12, 4
+  localparam logic [391:0] KEY_CHOICE_1 = {
+    7'd57, 7'd49, 7'd41, 7'd33, 7'd25, 7'd17, 7'd9, 7'd1, 7'd58, 7'd50, 7'd42, 7'd34, 7'd26, 7'd18,
+    7'd10, 7'd2, 7'd59, 7'd51, 7'd43, 7'd35, 7'd27, 7'd19, 7'd11, 7'd3, 7'd60, 7'd52, 7'd44, 7'd36,
+    7'd63, 7'd55, 7'd47, 7'd39, 7'd31, 7'd23, 7'd15, 7'd7, 7'd62, 7'd54, 7'd46, 7'd38, 7'd30, 7'd22,
+    7'd14, 7'd6, 7'd61, 7'd53, 7'd45, 7'd37, 7'd29, 7'd21, 7'd13, 7'd5, 7'd28, 7'd20, 7'd12, 7'd4
   };
 
-  localparam int KEY_CHOICE_2 [48] = '{
-    14, 17, 11, 24, 1, 5, 3, 28, 15, 6, 21, 10,
-    23, 19, 12, 4, 26, 8, 16, 7, 27, 20, 13, 2,
-    41, 52, 31, 37, 47, 55, 30, 40, 51, 45, 33, 48,
-    44, 49, 39, 56, 34, 53, 46, 42, 50, 36, 29, 32
+  localparam logic [287:0] KEY_CHOICE_2 = {
+    6'd14, 6'd17, 6'd11, 6'd24, 6'd1, 6'd5, 6'd3, 6'd28, 6'd15, 6'd6, 6'd21, 6'd10,
+    6'd23, 6'd19, 6'd12, 6'd4, 6'd26, 6'd8, 6'd16, 6'd7, 6'd27, 6'd20, 6'd13, 6'd2,
+    6'd41, 6'd52, 6'd31, 6'd37, 6'd47, 6'd55, 6'd30, 6'd40, 6'd51, 6'd45, 6'd33, 6'd48,
+    6'd44, 6'd49, 6'd39, 6'd56, 6'd34, 6'd53, 6'd46, 6'd42, 6'd50, 6'd36, 6'd29, 6'd32
   };
 
   function automatic logic [63:0] reverse_bytes(input logic [63:0] value);
@@ -83,11 +84,11 @@ module des_core (
   assign key_bits = reverse_bytes(start_key);
 
   for (genvar j = 0; j < 64; j++) begin : g_initial
-    assign permuted_text[63 - j] = text_bits[64 - INITIAL[j]];
+    assign permuted_text[63 - j] = text_bits[64 - INITIAL[7 * (63 - j) +: 7]];
   end
 
   for (genvar j = 0; j < 56; j++) begin : g_choice_1
-    assign chosen_key[55 - j] = key_bits[64 - KEY_CHOICE_1[j]];
+    assign chosen_key[55 - j] = key_bits[64 - KEY_CHOICE_1[7 * (55 - j) +: 7]];
   end
 
   // Round key, shifts of one in rounds 1, 2, 9 and 16
@@ -99,11 +100,11 @@ module des_core (
   logic [27:0] right_d;
   logic [55:0] shifted_key;
   logic [55:0] used_key;
-  logic [55:0] key_halves_next;
   logic [47:0] round_key;
 
   assign schedule_round = decrypting ? 4'd15 - round : round;
-  assign single_shift = schedule_round == 4'd0 || schedule_round == 4'd1 || schedule_round == 4'd8 || schedule_round == 4'd15;
+  assign single_shift = schedule_round == 4'd0 || schedule_round == 4'd1
+                        || schedule_round == 4'd8 || schedule_round == 4'd15;
 
   assign left_c = single_shift ? {key_halves[54:28], key_halves[55]} : {key_halves[53:28], key_halves[55:54]};
   assign left_d = single_shift ? {key_halves[26:0], key_halves[27]} : {key_halves[25:0], key_halves[27:26]};
@@ -112,10 +113,9 @@ module des_core (
 
   assign shifted_key = decrypting ? {right_c, right_d} : {left_c, left_d};
   assign used_key = decrypting ? key_halves : shifted_key;
-  assign key_halves_next = shifted_key;
 
   for (genvar j = 0; j < 48; j++) begin : g_choice_2
-    assign round_key[47 - j] = used_key[56 - KEY_CHOICE_2[j]];
+    assign round_key[47 - j] = used_key[56 - KEY_CHOICE_2[6 * (47 - j) +: 6]];
   end
 
   // Cipher function f(R, K)
@@ -131,7 +131,7 @@ module des_core (
   assign right = halves[31:0];
 
   for (genvar j = 0; j < 48; j++) begin : g_expansion
-    assign expanded[47 - j] = right[32 - EXPANSION[j]];
+    assign expanded[47 - j] = right[32 - EXPANSION[6 * (47 - j) +: 6]];
   end
 
   assign keyed = expanded ^ round_key;
@@ -146,7 +146,7 @@ module des_core (
   end
 
   for (genvar j = 0; j < 32; j++) begin : g_permutation
-    assign feistel[31 - j] = substituted[32 - PERMUTATION[j]];
+    assign feistel[31 - j] = substituted[32 - PERMUTATION[6 * (31 - j) +: 6]];
   end
 
   assign new_right = left ^ feistel;
@@ -158,7 +158,7 @@ module des_core (
   assign preoutput = {new_right, right};
 
   for (genvar j = 0; j < 64; j++) begin : g_final
-    assign output_bits[63 - j] = preoutput[64 - FINAL[j]];
+    assign output_bits[63 - j] = preoutput[64 - FINAL[7 * (63 - j) +: 7]];
   end
 
   assign result = reverse_bytes(output_bits);
@@ -195,7 +195,7 @@ module des_core (
       if (start && !start_keep_key) begin
         key_halves <= chosen_key;
       end else if (advance) begin
-        key_halves <= key_halves_next;
+        key_halves <= shifted_key;
       end
     end
   end

@@ -6,8 +6,8 @@ module des_sbox #(
   output logic [3:0] data_out
 );
 
-  // One row of the standard a line, four rows a box
-  localparam logic [3:0] TABLE [512] = '{
+  // One row of the standard a line, four rows a box, S1 first
+  localparam logic [2047:0] TABLE = {
     4'd14, 4'd4, 4'd13, 4'd1, 4'd2, 4'd15, 4'd11, 4'd8, 4'd3, 4'd10, 4'd6, 4'd12, 4'd5, 4'd9, 4'd0, 4'd7,
     4'd0, 4'd15, 4'd7, 4'd4, 4'd14, 4'd2, 4'd13, 4'd1, 4'd10, 4'd6, 4'd12, 4'd11, 4'd9, 4'd5, 4'd3, 4'd8,
     4'd4, 4'd1, 4'd14, 4'd8, 4'd13, 4'd6, 4'd2, 4'd11, 4'd15, 4'd12, 4'd9, 4'd7, 4'd3, 4'd10, 4'd5, 4'd0,
@@ -49,6 +49,6 @@ module des_sbox #(
   assign row = {data_in[5], data_in[0]};
   assign column = data_in[4:1];
   assign index = {3'(BOX - 1), row, column};
-  assign data_out = TABLE[index];
+  assign data_out = TABLE[4 * (9'd511 - index) +: 4];
 
 endmodule

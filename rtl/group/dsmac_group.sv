@@ -1,6 +1,6 @@
 // Channel-group partition: four transport stream channels in on the group clock, decrypted MAC frames out on the core
 // clock. The ingests write a two-port channel buffer that the deframer reads across the clock boundary behind Gray
-// pointers; frames then pass the block queues, the BPI+ engine, the CRC-32 check and the frame output. Each reset
+// pointers, and frames then pass the block queues, the BPI+ engine, the CRC-32 check and the frame output. Each reset
 // pin also reaches the other domain through a synchronizer, so that the pointer logic of both sides sees both resets.
 module dsmac_group (
   input  logic        grp_clk,
@@ -16,8 +16,8 @@ module dsmac_group (
   input  logic        scan_clk,
   input  logic        scan_mode,
   input  logic        scan_en,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out,
+  input  logic [11:0] scan_in,
+  output logic [11:0] scan_out,
 
   output logic        frm_valid,
   input  logic        frm_ready,
@@ -38,7 +38,7 @@ module dsmac_group (
 );
 
   // Chains are stitched by the implementation flow
-  assign scan_out = 8'd0;
+  assign scan_out = 12'd0;
 
   // Group clock root
   logic grp_root_clk;

@@ -150,7 +150,8 @@ module group_config (
       cfg_read_valid <= read_pending;
       if (read_pending) begin
         if (read_address[9:4] == 6'h10) begin
-          cfg_read_data <= {15'd0, said_valid[read_address[3:0]], said_mode[read_address[3:0]], said_value[read_address[3:0]]};
+          cfg_read_data <= {15'd0, said_valid[read_address[3:0]], said_mode[read_address[3:0]],
+                            said_value[read_address[3:0]]};
         end else if (read_address[9:5] == 5'h0C) begin
           cfg_read_data <= {16'd0, counter[read_address[4:3]][read_address[2:0]]};
         end else if (read_address == 10'h1A0) begin

@@ -10,8 +10,8 @@ module dsmac #(
   input  logic                       scan_clk,
   input  logic                       scan_mode,
   input  logic                       scan_en,
-  input  logic [39:0]                scan_in,
-  output logic [39:0]                scan_out,
+  input  logic [59:0]                scan_in,
+  output logic [59:0]                scan_out,
 
   input  logic                       grp0_clk,
   input  logic                       grp0_rst_n,
@@ -150,8 +150,8 @@ module dsmac #(
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:0]),
-    .scan_out(scan_out[7:0]),
+    .scan_in(scan_in[11:0]),
+    .scan_out(scan_out[11:0]),
     .frm_valid(frm_valid[0]),
     .frm_ready(frm_ready[0]),
     .frm_data(frm_data[0]),
@@ -181,8 +181,8 @@ module dsmac #(
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:8]),
-    .scan_out(scan_out[15:8]),
+    .scan_in(scan_in[23:12]),
+    .scan_out(scan_out[23:12]),
     .frm_valid(frm_valid[1]),
     .frm_ready(frm_ready[1]),
     .frm_data(frm_data[1]),
@@ -212,8 +212,8 @@ module dsmac #(
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:16]),
-    .scan_out(scan_out[23:16]),
+    .scan_in(scan_in[35:24]),
+    .scan_out(scan_out[35:24]),
     .frm_valid(frm_valid[2]),
     .frm_ready(frm_ready[2]),
     .frm_data(frm_data[2]),
@@ -243,8 +243,8 @@ module dsmac #(
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:24]),
-    .scan_out(scan_out[31:24]),
+    .scan_in(scan_in[47:36]),
+    .scan_out(scan_out[47:36]),
     .frm_valid(frm_valid[3]),
     .frm_ready(frm_ready[3]),
     .frm_data(frm_data[3]),
@@ -262,7 +262,7 @@ module dsmac #(
     .cfg_read_data(cfg_read_data[3])
   );
 
-  assign scan_out[39:32] = 8'h00;
+  assign scan_out[59:48] = 12'h000;
 
   // Packet buffer and release
   logic              arrival_valid;

@@ -133,12 +133,13 @@ module reseq #(
   // lookup register
   logic        lookup_valid;
   logic [7:0]  lookup_page;
-  logic [19:0] lookup_dsid;
   logic        lookup_dsid_present;
   logic [15:0] lookup_seq;
   logic        lookup_seq_present;
   logic        lookup_scc;
   logic        lookup_failed;
+  logic        arrival_hit;
+  logic [INDEX_BITS-1:0] arrival_index;
   logic        lookup_hit;
   logic [INDEX_BITS-1:0] lookup_index;
   logic        lookup_move;
@@ -194,10 +195,13 @@ module reseq #(
   logic [INDEX_BITS-1:0] sweep_index;
   logic [INDEX_BITS-1:0] sweep_at;
   logic        pending_any;
-  logic [INDEX_BITS-1:0] pending_index;
   logic        start_disable;
+  logic        start_sweep;
   logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS-1:0] engine_index;
   context_entry_t read_entry;
+  context_entry_t fresh_entry;
+  context_entry_t decide_entry_q;
 
   assign release_free = !release_valid || release_ready;
 
@@ -219,12 +223,13 @@ module reseq #(
   always_ff @(posedge clk) begin
     if (arrival_valid && arrival_ready) begin
       lookup_page <= arrival_page;
-      lookup_dsid <= arrival_dsid;
       lookup_dsid_present <= arrival_dsid_present;
       lookup_seq <= arrival_seq;
       lookup_seq_present <= arrival_seq_present;
       lookup_scc <= arrival_scc;
       lookup_failed <= arrival_failed;
+      lookup_hit <= arrival_hit;
+      lookup_index <= arrival_index;
     end
   end
 
@@ -232,12 +237,12 @@ module reseq #(
     .CONTEXTS(CONTEXTS),
     .INDEX_BITS(INDEX_BITS)
   ) u_lookup (
-    .dsid(lookup_dsid),
+    .dsid(arrival_dsid),
     .context_enable(context_enable),
     .context_blocked(disable_pending),
     .context_dsid(context_dsid),
-    .hit(lookup_hit),
-    .index(lookup_index)
+    .hit(arrival_hit),
+    .index(arrival_index)
   );
 
   // Context stage register
@@ -267,8 +272,22 @@ module reseq #(
 
   // Context table read
 
-  assign read_index = decide_valid ? decide_index : (start_disable ? pending_index : sweep_at);
+  // The frame's entry is read while it sits in the lookup register and kept
+  // up to date from the write port, so the context loop starts from a flop.
+  // The same read serves the engine when both stages are empty.
+  assign read_index = lookup_valid ? lookup_index : engine_index;
   assign read_entry = table_q[read_index];
+  assign fresh_entry = (update_valid && update_index == read_index) ? update_entry : read_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_entry_q <= '0;
+    end else if (lookup_move) begin
+      decide_entry_q <= fresh_entry;
+    end else if (update_valid && update_index == decide_index) begin
+      decide_entry_q <= update_entry;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -286,7 +305,6 @@ module reseq #(
 
   logic           decide_release;
   logic           decide_discard;
-  logic           decide_update;
   logic           decide_walk;
   walk_mode_t     decide_mode;
   follow_t        decide_follow;
@@ -298,19 +316,18 @@ module reseq #(
   logic [15:0]    next_seq;
 
   assign decide_fire = decide_valid && walk_state == IDLE && release_free;
-  assign distance = decide_seq - read_entry.expected;
-  assign base_distance = decide_seq - read_entry.aux;
+  assign distance = decide_seq - decide_entry_q.expected;
+  assign base_distance = decide_seq - decide_entry_q.aux;
   assign next_seq = decide_seq + 16'd1;
 
   always_comb begin
     decide_release = 1'b0;
     decide_discard = decide_failed;
-    decide_update = 1'b0;
     decide_walk = 1'b0;
     decide_mode = MODE_HOLD;
     decide_follow = FOLLOW_DONE;
     decide_position = decide_seq;
-    decide_entry = read_entry;
+    decide_entry = decide_entry_q;
     decide_event = '0;
 
     if (!decide_dsid_present || !decide_seq_present) begin
@@ -321,23 +338,22 @@ module reseq #(
         decide_discard = 1'b1;
         decide_event[EVENT_UNKNOWN] = 1'b1;
       end
-    end else if (!read_entry.in_sync) begin
+    end else if (!decide_entry_q.in_sync) begin
       decide_release = 1'b1;
-      decide_update = 1'b1;
       decide_entry.in_sync = 1'b1;
       decide_entry.scc = decide_scc;
       decide_entry.expected = next_seq;
-    end else if (decide_scc != read_entry.scc) begin
+    end else if (decide_scc != decide_entry_q.scc) begin
       // frame of another count
-      if (read_entry.phase == NORMAL) begin
+      if (decide_entry_q.phase == NORMAL) begin
         decide_walk = 1'b1;
         decide_entry.phase = CHANGE;
         decide_entry.aux = decide_seq - CHANGE_BELOW;
         decide_entry.timer = 1'b1;
         decide_entry.deadline = now + skew_wait;
-      end else if (read_entry.phase == CHANGE && base_distance != 16'd0 && base_distance < 16'd256) begin
+      end else if (decide_entry_q.phase == CHANGE && base_distance != 16'd0 && base_distance < 16'd256) begin
         decide_walk = 1'b1;
-      end else if (read_entry.phase == CHANGE) begin
+      end else if (decide_entry_q.phase == CHANGE) begin
         decide_release = 1'b1;
         decide_discard = 1'b1;
         decide_event[EVENT_OUT_OF_RANGE] = 1'b1;
@@ -348,30 +364,27 @@ module reseq #(
       end
     end else if (distance == 16'd0) begin
       decide_release = 1'b1;
-      decide_update = 1'b1;
       decide_entry.expected = next_seq;
-      if (read_entry.held != 8'd0) begin
-        decide_update = 1'b0;
+      if (decide_entry_q.held != 8'd0) begin
         decide_walk = 1'b1;
         decide_mode = MODE_DRAIN;
         decide_position = next_seq;
       end
     end else if (distance < 16'd256) begin
       decide_walk = 1'b1;
-      if (read_entry.held == 8'd0 && read_entry.phase != CHANGE) begin
+      if (decide_entry_q.held == 8'd0 && decide_entry_q.phase != CHANGE) begin
         decide_entry.timer = 1'b1;
         decide_entry.deadline = now + skew_wait;
       end
     end else if (distance < 16'd32768) begin
       decide_event[EVENT_LOSS] = 1'b1;
-      if (read_entry.held != 8'd0) begin
+      if (decide_entry_q.held != 8'd0) begin
         decide_walk = 1'b1;
         decide_mode = MODE_FLUSH;
         decide_follow = FOLLOW_LOSS;
-        decide_position = read_entry.expected + 16'd1;
+        decide_position = decide_entry_q.expected + 16'd1;
       end else begin
         decide_release = 1'b1;
-        decide_update = 1'b1;
         decide_entry.expected = next_seq;
       end
     end else begin
@@ -384,42 +397,67 @@ module reseq #(
   // Engine start selection
 
   // Sweep one context a cycle for an expired timer or a finished straggle
-  // wait. The result is used a cycle later, so it is dropped when that
-  // context was written in the cycle it was taken.
+  // wait, in two stages: the entry is read in the first and compared in the
+  // second, and the result is used a cycle later. A result is dropped when
+  // its context was written in any of those cycles.
+  logic                  sweep_timer;
+  logic [1:0]            sweep_phase;
+  logic [15:0]           sweep_deadline;
+  logic [15:0]           sweep_aux;
+  logic [INDEX_BITS-1:0] sweep_read_at;
+  logic                  sweep_written;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_index <= '0;
+      sweep_read_at <= '0;
+      sweep_timer <= 1'b0;
+      sweep_phase <= NORMAL;
+      sweep_deadline <= '0;
+      sweep_aux <= '0;
+      sweep_written <= 1'b0;
       sweep_at <= '0;
       sweep_hit <= 1'b0;
       sweep_straggle <= 1'b0;
     end else begin
       sweep_index <= (32'(sweep_index) == CONTEXTS - 1) ? '0 : sweep_index + 1'b1;
-      sweep_at <= sweep_index;
-      sweep_hit <= table_q[sweep_index].timer
-                   && !(16'(now - table_q[sweep_index].deadline) >= 16'd32768)
-                   && !(update_valid && update_index == sweep_index);
-      sweep_straggle <= table_q[sweep_index].phase == STRAGGLE
-                        && !(16'(now - table_q[sweep_index].aux) >= 16'd32768)
-                        && !(update_valid && update_index == sweep_index);
+      sweep_read_at <= sweep_index;
+      sweep_timer <= table_q[sweep_index].timer;
+      sweep_phase <= table_q[sweep_index].phase;
+      sweep_deadline <= table_q[sweep_index].deadline;
+      sweep_aux <= table_q[sweep_index].aux;
+      sweep_written <= update_valid && update_index == sweep_index;
+      sweep_at <= sweep_read_at;
+      sweep_hit <= sweep_timer
+                   && !(16'(now - sweep_deadline) >= 16'd32768)
+                   && !sweep_written
+                   && !(update_valid && update_index == sweep_read_at);
+      sweep_straggle <= sweep_phase == STRAGGLE
+                        && !(16'(now - sweep_aux) >= 16'd32768)
+                        && !sweep_written
+                        && !(update_valid && update_index == sweep_read_at);
     end
   end
 
+  // The engine's candidate context is registered so that it never lies in
+  // the select path of the context table read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_any <= 1'b0;
-      pending_index <= '0;
+      engine_index <= '0;
     end else begin
       pending_any <= |disable_pending;
-      pending_index <= '0;
+      engine_index <= sweep_read_at;
       for (int i = CONTEXTS - 1; i >= 0; i--) begin
         if (disable_pending[i]) begin
-          pending_index <= INDEX_BITS'(i);
+          engine_index <= INDEX_BITS'(i);
         end
       end
     end
   end
 
-  assign start_disable = pending_any && disable_pending[pending_index];
+  assign start_disable = pending_any && disable_pending[engine_index];
+  assign start_sweep = !pending_any && (sweep_hit || sweep_straggle);
 
   // Disable requests
 
@@ -574,11 +612,13 @@ module reseq #(
     update_entry = finish_entry;
     disable_done = 1'b0;
     disable_done_index = walk_index;
-    if (decide_fire && decide_update) begin
+    // The entry is written back on every decision, changed or not, so that
+    // the late compare result steers only the data and not the write enables.
+    if (decide_fire) begin
       update_valid = 1'b1;
       update_index = decide_index;
       update_entry = decide_entry;
-    end else if (walk_state == IDLE && !decide_valid && !start_disable && sweep_straggle && !sweep_hit) begin
+    end else if (walk_state == IDLE && !decide_valid && !lookup_valid && start_sweep && !sweep_hit) begin
       update_valid = 1'b1;
       update_index = sweep_at;
       update_entry = read_entry;
@@ -637,7 +677,7 @@ module reseq #(
       release_load_discard = walk_failed;
     end else if (walk_state == FINISH && walk_mode == MODE_FLUSH && walk_follow == FOLLOW_SWITCH) begin
       event_set[EVENT_SWITCH] = 1'b1;
-    end else if (walk_state == IDLE && !decide_valid && !start_disable && sweep_hit
+    end else if (walk_state == IDLE && !decide_valid && !lookup_valid && start_sweep && sweep_hit
                  && read_entry.phase != CHANGE) begin
       event_set[EVENT_SKIP] = 1'b1;
     end
@@ -701,28 +741,30 @@ module reseq #(
         end
 
         IDLE: begin
-          if (decide_fire && decide_walk) begin
-            walk_state <= READ;
+          if (decide_fire) begin
+            if (decide_walk) begin
+              walk_state <= READ;
+            end
             walk_mode <= decide_mode;
             walk_follow <= decide_follow;
             walk_index <= decide_index;
             walk_entry <= decide_entry;
             walk_scc <= decide_scc;
             position <= decide_position;
-            left <= read_entry.held;
+            left <= decide_entry_q.held;
             walk_page <= decide_page;
             walk_seq <= decide_seq;
             walk_failed <= decide_failed;
-          end else if (!decide_valid && start_disable) begin
+          end else if (!decide_valid && !lookup_valid && start_disable) begin
             walk_mode <= MODE_FLUSH;
             walk_follow <= FOLLOW_DISABLE_OLD;
-            walk_index <= pending_index;
+            walk_index <= engine_index;
             walk_entry <= read_entry;
             walk_scc <= read_entry.scc;
             position <= read_entry.expected + 16'd1;
             left <= read_entry.held;
             walk_state <= (read_entry.in_sync && read_entry.held != 8'd0) ? READ : FINISH;
-          end else if (!decide_valid && sweep_hit) begin
+          end else if (!decide_valid && !lookup_valid && start_sweep && sweep_hit) begin
             walk_index <= sweep_at;
             walk_entry <= read_entry;
             walk_scc <= read_entry.scc;

@@ -3,6 +3,8 @@ module bpi_decrypt_tb;
 
   localparam int STALL_LIMIT = 20000;
   localparam int RESET_CYCLES = 4;
+  // A waiting channel sees at most one grant already decided and three more in round-robin order
+  localparam int FAIR_GRANTS = 4;
 
   logic              clk;
   logic              rst_n;
@@ -69,6 +71,7 @@ module bpi_decrypt_tb;
     byte         kind;
     int          channel;
     int          count;
+    int          delay;
     logic [7:0]  address;
     logic [31:0] data;
   } write_entry_t;
@@ -83,6 +86,9 @@ module bpi_decrypt_tb;
   block_entry_t expected[$];
   write_entry_t writes[$];
   reset_entry_t resets[$];
+  string        required[$];
+  int           key_read_limit;
+  real          cycle_limit;
   int           ready_percent;
   int           gap_percent;
   int unsigned  random_state;
@@ -101,6 +107,7 @@ module bpi_decrypt_tb;
     string        line;
     string        tag;
     string        kind;
+    string        event_name;
     int           phase;
     int           seed;
     block_entry_t block;
@@ -120,7 +127,8 @@ module bpi_decrypt_tb;
         count = $sscanf(line, "C %d %d %d", ready_percent, gap_percent, seed);
         random_state = 32'(seed) * 32'd2654435761 + 32'd1;
       end else if (tag == "W") begin
-        count = $sscanf(line, "W %s %d %d %h %h", kind, write.channel, write.count, write.address, write.data);
+        count = $sscanf(line, "W %s %d %d %d %h %h", kind, write.channel, write.count, write.delay, write.address,
+                        write.data);
         write.kind = kind.getc(0);
         write.phase = phase;
         writes.push_back(write);
@@ -133,6 +141,13 @@ module bpi_decrypt_tb;
         count = $sscanf(line, "E %d %d %d %d %h", block.channel, block.mode, block.bytes, block.last, block.data);
         block.phase = phase;
         expected.push_back(block);
+      end else if (tag == "V") begin
+        count = $sscanf(line, "V %s", event_name);
+        required.push_back(event_name);
+      end else if (tag == "K") begin
+        count = $sscanf(line, "K %d", key_read_limit);
+      end else if (tag == "T") begin
+        count = $sscanf(line, "T %f", cycle_limit);
       end else if (tag == "R") begin
         count = $sscanf(line, "R %s %d %d", kind, reset.channel, reset.count);
         reset.kind = kind.getc(0);
@@ -161,6 +176,12 @@ module bpi_decrypt_tb;
   int first_cipher_cycle;
   int last_cipher_cycle;
   int cipher_results;
+  int write_wait;
+  int key_reads;
+  int other_grants [4];
+  bit seen_restart;
+  bit seen_abort;
+  bit seen_hold;
   bit finished;
 
   function automatic int find_block(input int channel, input int from);
@@ -211,12 +232,15 @@ module bpi_decrypt_tb;
       write_head++;
     end
     writes_done = 0;
+    write_wait = -1;
   endtask
 
   initial begin
     if (!$value$plusargs("vectors=%s", case_name)) begin
       $fatal(1, "bpi_decrypt_tb: no +vectors=PATH");
     end
+    key_read_limit = -1;
+    cycle_limit = 0.0;
     read_vectors(case_name);
     if (expected.size() == 0) begin
       $fatal(1, "bpi_decrypt_tb: %s holds no expected results", case_name);
@@ -231,6 +255,12 @@ module bpi_decrypt_tb;
     first_cipher_cycle = -1;
     last_cipher_cycle = 0;
     cipher_results = 0;
+    write_wait = -1;
+    key_reads = 0;
+    other_grants = '{default: 0};
+    seen_restart = 1'b0;
+    seen_abort = 1'b0;
+    seen_hold = 1'b0;
     finished = 1'b0;
     start_phase();
     rst_n = 1'b0;
@@ -260,13 +290,37 @@ module bpi_decrypt_tb;
       checks++;
     end
 
-    // accepted blocks
+    // accepted blocks, and round-robin fairness towards the channels left waiting
     for (int c = 0; c < 4; c++) begin
+      if (!block_valid[c] || block_ready[c]) begin
+        other_grants[c] = 0;
+      end else if ((block_valid & block_ready) != 4'd0) begin
+        other_grants[c]++;
+        if (other_grants[c] > FAIR_GRANTS) begin
+          $display("bpi_decrypt_tb: ERROR cycle %0d: channel %0d waits past %0d grants to others", cycle, c,
+                   FAIR_GRANTS);
+          errors++;
+        end
+      end
       if (block_valid[c] && block_ready[c]) begin
         accepted[c]++;
         last_progress = cycle;
         block_head[c] = find_block(c, block_head[c] + 1);
       end
+    end
+
+    // events the case asks to see inside the engine
+    if (dut.restart) begin
+      seen_restart = 1'b1;
+    end
+    if (dut.aes_abort) begin
+      seen_abort = 1'b1;
+    end
+    if (dut.aes_hold || dut.des_hold) begin
+      seen_hold = 1'b1;
+    end
+    if (dut.u_key_store.select && !dut.u_key_store.write && !dut.u_key_store.address[2]) begin
+      key_reads++;
     end
 
     // results
@@ -314,13 +368,21 @@ module bpi_decrypt_tb;
     rst_n <= reset_left == 0;
     result_ready <= (next_random() % 100) < ready_percent;
 
-    // next key write
+    // next key write, once its trigger holds and its delay has passed
     key_write <= 1'b0;
-    if (reset_left == 0 && write_head < writes.size() && writes[write_head].phase == phase && !key_write
+    if (reset_left == 0 && write_head < writes.size() && writes[write_head].phase == phase
         && triggered(writes[write_head].kind, writes[write_head].channel, writes[write_head].count)) begin
-      key_write <= 1'b1;
-      key_address <= writes[write_head].address;
-      key_data <= writes[write_head].data;
+      if (write_wait < 0) begin
+        write_wait = writes[write_head].delay;
+      end
+      if (write_wait == 0) begin
+        key_write <= 1'b1;
+        key_address <= writes[write_head].address;
+        key_data <= writes[write_head].data;
+        write_wait = -1;
+      end else begin
+        write_wait--;
+      end
     end
 
     // next blocks: a valid block stays offered until it is taken
@@ -343,9 +405,33 @@ module bpi_decrypt_tb;
 
     if (!finished && reset_left == 0 && phase >= resets.size() && phase_complete()) begin
       finished = 1'b1;
+      foreach (required[i]) begin
+        checks++;
+        if ((required[i] == "restart" && !seen_restart) || (required[i] == "abort" && !seen_abort)
+            || (required[i] == "hold" && !seen_hold)
+            || (required[i] != "restart" && required[i] != "abort" && required[i] != "hold")) begin
+          $display("bpi_decrypt_tb: ERROR: the case needs a %s and the engine showed none", required[i]);
+          errors++;
+        end
+      end
       if (cipher_results > 1) begin
-        $display("bpi_decrypt_tb: %s: %0d AES results, %0.2f cycles per block", case_name, cipher_results,
-                 real'(last_cipher_cycle - first_cipher_cycle) / real'(cipher_results - 1));
+        automatic real per_block = real'(last_cipher_cycle - first_cipher_cycle) / real'(cipher_results - 1);
+        $display("bpi_decrypt_tb: %s: %0d AES results, %0.2f cycles per block", case_name, cipher_results, per_block);
+        if (cycle_limit > 0.0) begin
+          checks++;
+          if (per_block > cycle_limit) begin
+            $display("bpi_decrypt_tb: ERROR: %0.2f cycles per block, the limit is %0.2f", per_block, cycle_limit);
+            errors++;
+          end
+        end
+      end
+      $display("bpi_decrypt_tb: %s: %0d key words read", case_name, key_reads);
+      if (key_read_limit >= 0) begin
+        checks++;
+        if (key_reads > key_read_limit) begin
+          $display("bpi_decrypt_tb: ERROR: %0d key words read, the limit is %0d", key_reads, key_read_limit);
+          errors++;
+        end
       end
       $display("bpi_decrypt_tb: %s: %0d checks, %0d errors, %0d cycles", case_name, checks, errors, cycle);
       if (errors != 0) begin

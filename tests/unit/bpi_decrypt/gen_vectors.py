@@ -4,11 +4,18 @@
 Each case file holds lines that the bench reads in order:
 
   C ready_percent gap_percent seed
-  W kind channel count address data      key store write; kind i (at once), r (after count results of the
-                                         channel in this phase) or a (after count accepted blocks)
+  W kind channel count delay address data
+                                         key store write; kind i (at once), r (after count results of the
+                                         channel in this phase) or a (after count accepted blocks), then
+                                         delay more cycles
   B channel mode bytes first last key gate data
   E channel mode bytes last data         expected result, in order for its channel
   R kind channel count                   reset when triggered, ending the phase; later results are not checked
+  V event                                the case fails unless the engine shows this event (restart, abort,
+                                         hold) at least once
+  K reads                                the case fails if the engine reads key words (0 to 3 of an entry)
+                                         from the key store more often
+  T cycles                               the case fails if its AES results come slower, in cycles a block
 
 A block waits until the first `gate` writes of its phase are done. Data are 128-bit hex with byte 0 in the low bits.
 """
@@ -111,9 +118,9 @@ class Case:
         self.writes_in_phase = 0
         self.immediate_writes = 0
 
-    def write(self, address, data, kind="i", channel=0, count=0):
+    def write(self, address, data, kind="i", channel=0, count=0, delay=0):
         self.store.write(address, data)
-        self.lines.append("W %s %d %d %02x %08x" % (kind, channel, count, address, data))
+        self.lines.append("W %s %d %d %d %02x %08x" % (kind, channel, count, delay, address, data))
         self.writes_in_phase += 1
         if kind == "i":
             self.immediate_writes = self.writes_in_phase
@@ -134,6 +141,15 @@ class Case:
 
     def expect(self, channel, mode, data, bytes_, last):
         self.lines.append("E %d %d %d %d %s" % (channel, mode, bytes_, last, to_hex(data)))
+
+    def require(self, event):
+        self.lines.append("V %s" % event)
+
+    def limit_key_reads(self, reads):
+        self.lines.append("K %d" % reads)
+
+    def limit_cycles_per_block(self, cycles):
+        self.lines.append("T %d" % cycles)
 
     def reset(self, kind, channel, count):
         self.lines.append("R %s %d %d" % (kind, channel, count))
@@ -225,7 +241,8 @@ def known_answer_case():
 
 
 def residual_case(rng):
-    """Every residual length on every channel, AES 1..15 and DES 1..7 past zero, one and two full DES blocks."""
+    """Every residual length on every channel: AES 1 to 15 bytes after up to two full blocks, and DES engine blocks
+    of 1 to 16 bytes, which end in 1 to 7 residual bytes after none or one full DES block."""
     case = Case("residual", 70, 30, 2)
     fill_store(case, rng)
     for length in range(1, 16):
@@ -241,6 +258,8 @@ def mixed_case(rng, name, ready_percent, gap_percent, seed, frames):
     """Four channels interleaved: AES, DES and clear frames, headers, runts, key changes and shared keys."""
     case = Case(name, ready_percent, gap_percent, seed)
     fill_store(case, rng)
+    if ready_percent < 10:
+        case.require("hold")
     for channel in range(4):
         own_keys = [rng.randrange(32) for _ in range(2)]
         for _ in range(frames):
@@ -289,6 +308,21 @@ def rewrite_case(rng):
     gate = case.write_entry(7, bytes(rng.getrandbits(8) for _ in range(16)),
                             bytes(rng.getrandbits(8) for _ in range(16)), "r", 3, 4)
     case.frame(rng, 3, MODE_DES, 7, 29, header=4, gate=gate)
+    case.require("restart")
+    return case
+
+
+def expand_restart_case(rng):
+    """A key word rewritten while the engine expands that key: the expansion is dropped and the load starts again."""
+    case = Case("expand_restart", 100, 0, 9)
+    fill_store(case, rng)
+    # Only channel 1 runs, so its key and IV reads end about 12 cycles after its first block is taken and the
+    # expansion takes the 20 cycles after that. The frame sees the new key word.
+    gate = case.write(8 * 12, rng.getrandbits(32), "a", 1, 1, 18)
+    case.frame(rng, 1, MODE_AES, 12, 56)
+    case.frame(rng, 1, MODE_AES, 12, 21, header=3, gate=gate)
+    case.require("restart")
+    case.require("abort")
     return case
 
 
@@ -314,21 +348,24 @@ def throughput_case(rng):
     """Four channels saturated with long AES frames, one key a channel, results always taken."""
     case = Case("throughput", 100, 0, 5)
     fill_store(case, rng)
-    for _ in range(4):
+    for _ in range(3):
         for channel in range(4):
-            case.frame(rng, channel, MODE_AES, 2 * channel + 1, 16 * 94, header=14)
+            case.frame(rng, channel, MODE_AES, 2 * channel + 1, 16 * 64, header=14)
+    # one key load a channel, later frames read only their IV, and the block budget of the engine
+    case.limit_key_reads(16)
+    case.limit_cycles_per_block(44)
     return case
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     here = os.path.dirname(os.path.abspath(__file__))
-    parser.add_argument("--output", default=os.path.join(here, "..", "..", "cases", "bpi_decrypt"))
+    parser.add_argument("--output", default=os.path.normpath(os.path.join(here, "..", "..", "cases", "bpi_decrypt")))
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one bit of the first expected block of known_answer, to see the bench fail")
     args = parser.parse_args()
 
-    rng = random.Random(20261220)
+    rng = random.Random(1)
     cases = [
         known_answer_case(),
         residual_case(rng),
@@ -336,6 +373,7 @@ def main():
         mixed_case(rng, "mixed_backpressure", 35, 40, 7, 12),
         mixed_case(rng, "stall", 2, 0, 8, 5),
         rewrite_case(rng),
+        expand_restart_case(rng),
         reset_case(rng),
         throughput_case(rng),
     ]

@@ -14,7 +14,7 @@ def sources():
     sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     files = [os.path.join(group, name + ".sv") for name in (
         "aes_sbox", "aes_inverse_sbox", "aes_mix_column", "aes_inverse_mix_column", "aes_key_step", "aes_core",
-        "des_sbox", "des_core", "bpi_decrypt")]
+        "des_sbox", "des_core", "bpi_channel_state", "bpi_decrypt")]
     files += [
         os.path.join(ROOT, "rtl", "common", "sram_1p_256x32.sv"),
         os.path.join(sram, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),

@@ -84,6 +84,7 @@ module dsmac_group_tb;
   int          strict;
   int          group_reset_ns;
   int          core_reset_ns;
+  int          calm_ns;
   int          errors;
   bit          in_reset_window;
   logic [11:0] stream [4][MAX_BYTES];
@@ -125,9 +126,9 @@ module dsmac_group_tb;
       $display("dsmac_group_tb ERROR cannot open %s/case.txt", folder);
       $finish;
     end
-    fields = $fscanf(handle, "%d %d %d %d %d", rate, ready_percent, strict, group_reset_ns, core_reset_ns);
+    fields = $fscanf(handle, "%d %d %d %d %d %d", rate, ready_percent, strict, group_reset_ns, core_reset_ns, calm_ns);
     $fclose(handle);
-    if (fields != 5) begin
+    if (fields != 6) begin
       $display("dsmac_group_tb ERROR bad case.txt");
       $finish;
     end
@@ -205,7 +206,7 @@ module dsmac_group_tb;
   always @(posedge grp_clk) begin
     #100;
     for (int c = 0; c < 4; c++) begin
-      if (traffic_on && sent[c] < stream_length[c] && ($urandom(seed) % 100) < rate) begin
+      if (traffic_on && sent[c] < stream_length[c] && ($urandom() % 100) < rate) begin
         demod_valid[c] <= 1'b1;
         demod_data[8 * c +: 8] <= stream[c][sent[c]][7:0];
         demod_sync[c] <= stream[c][sent[c]][8];
@@ -223,7 +224,7 @@ module dsmac_group_tb;
   // frm_ready
   always @(posedge core_clk) begin
     #100;
-    frm_ready <= ($urandom(seed) % 100) < ready_percent;
+    frm_ready <= ($urandom() % 100) < ready_percent;
   end
 
   // Output checker
@@ -337,7 +338,7 @@ module dsmac_group_tb;
   end
 
   // Gray pointers as seen by the other side move by at most one bit a cycle. The read pointer is set to the write
-  // pointer while either reset is seen in core and may then jump; the group side does not use it in that window.
+  // pointer while either reset is seen in core and may then jump, which the group side ignores in that window.
   logic [3:0][7:0] write_seen_previous;
   logic [3:0][7:0] read_seen_previous;
   int              read_jumps;
@@ -365,30 +366,49 @@ module dsmac_group_tb;
     end
   end
 
-  // Word latency from the last byte at the pin to the deframer capture register
+  // Word latency from the last byte at the pin to the deframer capture register. Both ends are sampled on the falling
+  // edge: a word offered then had its last byte registered at the last rising edge and driven after the one before.
   realtime pin_time [4][$];
   realtime worst_latency;
+  realtime grp_edge [2];
+  realtime core_edge;
 
-  // A word offered in the cycle after edge E1 had its last byte registered at E1 and driven just after E0
-  for (genvar c = 0; c < 4; c++) begin : g_latency
-    realtime edge_one_back;
-    realtime edge_two_back;
-    always @(posedge grp_clk) begin
-      if (dut.g_ingest[c].u_ingest.word_valid) begin
-        pin_time[c].push_back(edge_two_back);
-      end
-      edge_two_back = edge_one_back;
-      edge_one_back = $realtime;
-    end
+  always @(posedge grp_clk) begin
+    grp_edge[1] = grp_edge[0];
+    grp_edge[0] = $realtime;
   end
 
   always @(posedge core_clk) begin
+    core_edge = $realtime;
+  end
+
+  function automatic bit word_offered(int c);
+    case (c)
+      0: return dut.g_ingest[0].u_ingest.word_valid;
+      1: return dut.g_ingest[1].u_ingest.word_valid;
+      2: return dut.g_ingest[2].u_ingest.word_valid;
+      default: return dut.g_ingest[3].u_ingest.word_valid;
+    endcase
+  endfunction
+
+  always @(negedge grp_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (word_offered(c)) begin
+        pin_time[c].push_back(grp_edge[1]);
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
     if (dut.u_buffer_reader.data_valid && core_rst_n && grp_rst_n) begin
       automatic int c = dut.u_buffer_reader.data_channel;
       if (pin_time[c].size() > 0) begin
-        automatic realtime latency = ($realtime - 2 * CORE_HALF - pin_time[c].pop_front()) / 1000.0;
+        automatic realtime latency = (core_edge - pin_time[c].pop_front()) / 1000.0;
         if (latency > worst_latency) begin
           worst_latency = latency;
+        end
+        if (trace && latency > LATENCY_LIMIT) begin
+          $display("dsmac_group_tb trace %0t latency %0.1f ns on channel %0d", $time, latency, c);
         end
       end
     end
@@ -438,10 +458,56 @@ module dsmac_group_tb;
   int total_expected;
   int total_taken;
 
+  // Trace of the output stage with +trace
+  bit trace;
+
+  always @(posedge core_clk) begin
+    if (trace && dut.u_frame_output.result_valid && dut.u_frame_output.result_ready) begin
+      $display("dsmac_group_tb trace %0t result ch %0d bytes %0d last %0d data %h", $time,
+               dut.u_frame_output.result_channel, dut.u_frame_output.result_bytes, dut.u_frame_output.result_last,
+               dut.u_frame_output.result_data);
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (trace && dut.engine_block_valid[c] && dut.engine_block_ready[c]) begin
+        $display("dsmac_group_tb trace %0t block ch %0d bytes %0d first %0d last %0d mode %0d data %h", $time, c,
+                 dut.engine_block_bytes[c], dut.engine_block_first[c], dut.engine_block_last[c],
+                 dut.engine_block_mode[c], dut.engine_block_data[c]);
+      end
+    end
+    if (trace && dut.u_buffer_reader.read_enable) begin
+      $display("dsmac_group_tb trace %0t read issue %h", $time, dut.u_buffer_reader.read_address);
+    end
+    if (trace && dut.u_buffer_reader.write_gray_sync[0] != write_seen_previous[0]) begin
+      $display("dsmac_group_tb trace %0t write pointer seen %h", $time, dut.u_buffer_reader.write_gray_sync[0]);
+    end
+    if (trace && dut.u_frame_output.step) begin
+      $display("dsmac_group_tb trace %0t step ch %0d block left %0d frame left %0d fill %0d wide %0d", $time,
+               dut.u_frame_output.channel, dut.u_frame_output.hold_block_left, dut.u_frame_output.hold_frame_left,
+               dut.u_frame_output.hold_fill, dut.u_frame_output.wide);
+    end
+  end
+
+  // Watchdog, so that a hang fails the case
+  initial begin
+    #(64'd50_000_000_000);
+    $display("dsmac_group_tb ERROR timeout, bytes sent %0d %0d %0d %0d of %0d %0d %0d %0d", sent[0], sent[1], sent[2],
+             sent[3], stream_length[0], stream_length[1], stream_length[2], stream_length[3]);
+    $display("dsmac_group_tb FAIL");
+    $finish;
+  end
+
+  initial begin
+    forever begin
+      #(64'd100_000_000);
+      $display("dsmac_group_tb progress %0t ps: sent %0d %0d %0d %0d taken %0d %0d %0d %0d", $time, sent[0], sent[1],
+               sent[2], sent[3], taken[0], taken[1], taken[2], taken[3]);
+    end
+  end
+
   initial begin
     logic [31:0] value;
     errors = 0;
-    seed = 1;
+    seed = $urandom(1);
     traffic_on = 1'b0;
     in_reset_window = 1'b0;
     worst_latency = 0.0;
@@ -464,6 +530,7 @@ module dsmac_group_tb;
       received_length[c] = 0;
     end
     load_case();
+    trace = $test$plusargs("trace");
     #(RESET_TIME);
     grp_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -471,6 +538,13 @@ module dsmac_group_tb;
     traffic_on = 1'b1;
 
     fork
+      begin
+        if (calm_ns > 0) begin
+          #(calm_ns * 1000);
+          rate = 12;
+          ready_percent = 100;
+        end
+      end
       begin
         if (group_reset_ns > 0) begin
           #(group_reset_ns * 1000);
@@ -525,14 +599,18 @@ module dsmac_group_tb;
         errors++;
       end
     end
-    if (!strict && frames_good[0] + frames_good[1] + frames_good[2] + frames_good[3] == 0) begin
-      $display("dsmac_group_tb ERROR no good frame at all");
-      errors++;
+    for (int c = 0; c < 4; c++) begin
+      if (!strict && taken[c] != expect_length[c]) begin
+        $display("dsmac_group_tb ERROR channel %0d did not recover: last good frame ends at word %0d of %0d", c,
+                 taken[c], expect_length[c]);
+        errors++;
+      end
     end
 
     $display("dsmac_group_tb worst word latency %0.1f ns (limit %0.1f), %0d read pointer jumps in resets",
              worst_latency, LATENCY_LIMIT, read_jumps);
-    if (group_reset_ns == 0 && core_reset_ns == 0 && rate <= 12 && worst_latency > LATENCY_LIMIT) begin
+    // The bound holds without contention, so it is checked when a single channel carries traffic
+    if ((stream_length[1] + stream_length[2] + stream_length[3]) == 0 && worst_latency > LATENCY_LIMIT) begin
       $display("dsmac_group_tb ERROR word latency above the limit");
       errors++;
     end

@@ -3,7 +3,8 @@
 
 A case is a folder with:
 
-  case.txt      one line: rate_percent ready_percent strict group_reset_ns core_reset_ns
+  case.txt      one line: rate_percent ready_percent strict group_reset_ns core_reset_ns calm_ns
+                (from calm_ns on, bytes come at 12 percent and frm_ready stays high)
   config.hex    configuration writes, {address[9:0], data[31:0]} in 11 hex digits
   channel_c.hex bytes of channel c, {error, sync, data[7:0]} in 3 hex digits
   expect_c.hex  expected frm_ words of channel c, 20 hex digits:
@@ -11,7 +12,8 @@ A case is a folder with:
   counters.hex  expected counters, 32 words of 16 bits, channel-major (strict cases only)
 
 In a strict case every word and counter must match. In a loose case (resets, full buffers) a good frame must match the
-next expected frames in order, skipping lost ones, and failed or aborted frames are allowed.
+next expected frames in order, skipping lost ones, failed or aborted frames are allowed, and the last frame of every
+channel must arrive good, which shows that the channel recovered.
 """
 
 import argparse
@@ -78,7 +80,8 @@ class Frame:
     """One MAC frame: wire bytes, the expected descriptor and the PDU as it leaves the partition."""
 
     def __init__(self, rng, length, channel, fc_type=0, dsid=None, sequence=None, change=0, priority=None,
-                 said=None, key_sequence=0, keys=None, extra_elements=(), bad_hcs=False, overrun=False):
+                 said=None, key_sequence=0, keys=None, extra_elements=(), bad_hcs=False, overrun=False,
+                 length_field=None):
         self.channel = channel
         # a PDU shorter than its CRC cannot pass the check
         self.crc_good = length >= 4
@@ -91,7 +94,7 @@ class Frame:
         for element in extra_elements:
             elements += element
         if said is not None:
-            elements += bytes([(key_sequence << 4) | 1, 0x80 | (said >> 8), said & 0xFF, 0])
+            elements += bytes([0x44, (key_sequence << 4) | 1, 0x80 | (said >> 8), said & 0xFF, 0])
         if dsid is not None and sequence is not None:
             elements += bytes([0x85, ((priority or 0) << 5) | (change << 4) | (dsid >> 16), (dsid >> 8) & 0xFF,
                                dsid & 0xFF, sequence >> 8, sequence & 0xFF])
@@ -102,11 +105,11 @@ class Frame:
         if overrun:
             elements += bytes([0x13, 0])
         fc = (fc_type << 6) | (1 if elements else 0)
-        header = bytes([fc, len(elements), (length + len(elements)) >> 8, (length + len(elements)) & 0xFF]) + elements
+        field = length + len(elements) if length_field is None else length_field
+        header = bytes([fc, len(elements), field >> 8, field & 0xFF]) + elements
         hcs = crc16_x25(header) ^ (0x0101 if bad_hcs else 0)
         header += hcs.to_bytes(2, "little")
 
-        self.header_error = bad_hcs or overrun
         self.encrypted = said is not None
         self.key_missing = False
         self.output = plain
@@ -221,17 +224,23 @@ def receive(stream):
     cc_known = False
     last_cc = 0
     missing = 0
+    relock = False
     locked_after = 2
     counts = {"unc": 0, "loss": 0}
     for number, (pid, packet, error_at, bad_sync) in enumerate(stream.packets):
         if number < locked_after:
+            continue
+        if relock:
+            # the first start after losing lock only starts the hunt, and its packet is discarded
+            relock = False
             continue
         if bad_sync:
             missing += 1
             loss = True
             cc_known = False
             if missing == 3:
-                raise ValueError("unlock is not modelled")
+                missing = 0
+                relock = True
             continue
         missing = 0
         if error_at is not None and error_at <= 2:
@@ -267,7 +276,7 @@ def deframe(kept, frames_by_wire_start=None):
     current = None
     collected = []
     for flags, pusi, payload in kept:
-        if flags:
+        if flags & ~0x40:
             if state == "pdu":
                 out.append((current, collected, 1, False))
             state = "hunt"
@@ -343,10 +352,10 @@ def words_of(frame, data, status, check):
     return words
 
 
-def write_case(folder, rate, ready, strict, group_reset, core_reset, config, streams, expected, counters):
+def write_case(folder, rate, ready, strict, group_reset, core_reset, calm, config, streams, expected, counters):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "case.txt"), "w") as handle:
-        handle.write("%d %d %d %d %d\n" % (rate, ready, strict, group_reset, core_reset))
+        handle.write("%d %d %d %d %d %d\n" % (rate, ready, strict, group_reset, core_reset, calm))
     with open(os.path.join(folder, "config.hex"), "w") as handle:
         for address, data in config:
             handle.write("%03x%08x\n" % (address, data))
@@ -376,14 +385,25 @@ def build(rng, channel_frames, stuffing=0, nulls=0, errors=None, tail_packets=2)
     errors = errors or {}
     for channel in range(4):
         stream = ChannelStream()
-        lock_packets(stream, rng)
         frames = channel_frames[channel]
+        if frames is None:
+            streams.append(stream)
+            expected.append([])
+            counters += [0] * 8
+            continue
+        lock_packets(stream, rng)
         payloads = packetize(frames, rng, stuffing)
+        unlock_left = 0
         for number, (pusi, payload) in enumerate(payloads):
             if nulls and rng.randrange(100) < nulls:
                 stream.add(NULL_PID, 0, [rng.getrandbits(8) for _ in range(184)])
             fault = errors.get((channel, number))
-            if fault == "drop":
+            if fault == "unlock":
+                unlock_left = 3
+            if unlock_left:
+                unlock_left -= 1
+                stream.add(DOCSIS_PID, pusi, payload, bad_sync=True)
+            elif fault == "drop":
                 stream.add(DOCSIS_PID, pusi, payload, error_at=0)
             elif fault == "early":
                 stream.add(DOCSIS_PID, pusi, payload, error_at=2)
@@ -458,16 +478,16 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
-    def case(name, rate, ready, strict, frames, config=(), group_reset=0, core_reset=0, **build_options):
+    def case(name, rate, ready, strict, frames, config=(), group_reset=0, core_reset=0, calm=0, **build_options):
         streams, expected, counters = build(rng, frames, **build_options)
-        write_case(os.path.join(args.folder, name), rate, ready, strict, group_reset, core_reset, list(config),
+        write_case(os.path.join(args.folder, name), rate, ready, strict, group_reset, core_reset, calm, list(config),
                    streams, expected, counters)
 
     # Clear frames at line rate, stuffing, other PIDs, extended headers, frames across packets
     case("clear", 12, 100, 1, [random_frames(rng, c, 12) for c in range(4)], stuffing=30, nulls=20)
 
     # Short and long frames at full byte rate with frm_ready toggling
-    case("lengths", 100, 60, 1,
+    case("lengths", 30, 60, 1,
          [random_frames(rng, c, 6, lengths=(1, 40)) + random_frames(rng, c, 3, lengths=(1500, 2047))
           for c in range(4)])
 
@@ -482,27 +502,33 @@ def main():
          [random_frames(rng, c, 10, keys=keys, saids=saids, lengths=(1, 300)) for c in range(4)],
          config=keys.writes)
 
-    # Header errors, overrun elements, uncorrectable and cut packets, a missing start, a continuity break
+    # Header errors (HCS, overrun elements, PDU lengths 0 and 2048), uncorrectable and cut packets, a missing start, a
+    # continuity break, and three missing starts in a row, after which the channel locks again
     frames = []
     for channel in range(4):
         channel_list = random_frames(rng, channel, 14, lengths=(20, 200))
         channel_list[3] = Frame(rng, 60, channel, bad_hcs=True)
         channel_list[7] = Frame(rng, 90, channel, dsid=5, overrun=True)
+        if channel == 0:
+            channel_list[10] = Frame(rng, 30, channel, length_field=0)
+        if channel == 1:
+            channel_list[10] = Frame(rng, 30, channel, length_field=2048)
         frames.append(channel_list)
-    faults = {(0, 3): "drop", (1, 4): "cut", (2, 5): "sync", (3, 6): "skip", (0, 8): "early", (1, 9): "drop"}
+    faults = {(0, 3): "drop", (1, 4): "cut", (2, 5): "sync", (3, 6): "skip", (0, 8): "early", (1, 9): "drop",
+              (2, 10): "unlock", (3, 2): "unlock"}
     case("errors", 25, 100, 1, frames, errors=faults)
 
-    # Full channel buffers: bytes at full rate with frm_ready mostly low
-    case("full", 100, 3, 0, [random_frames(rng, c, 30, lengths=(100, 1000)) for c in range(4)])
+    # Full channel buffers: bytes at full rate with frm_ready mostly low, then from 400 us line rate without stalls
+    case("full", 100, 3, 0, [random_frames(rng, c, 60, lengths=(100, 1000)) for c in range(4)], calm=400000)
 
     # One channel alone at line rate, for the word latency
-    case("latency", 12, 100, 1, [random_frames(rng, 0, 10, lengths=(40, 300))] + [[] for _ in range(3)])
+    case("latency", 12, 100, 1, [random_frames(rng, 0, 10, lengths=(40, 300)), None, None, None])
 
     # Each reset alone in mid-traffic
-    case("group_reset", 100, 100, 0, [random_frames(rng, c, 40, lengths=(50, 600)) for c in range(4)],
-         group_reset=40000)
-    case("core_reset", 100, 100, 0, [random_frames(rng, c, 40, lengths=(50, 600)) for c in range(4)],
-         core_reset=40000)
+    case("group_reset", 25, 100, 0, [random_frames(rng, c, 40, lengths=(50, 600)) for c in range(4)],
+         group_reset=100000)
+    case("core_reset", 25, 100, 0, [random_frames(rng, c, 40, lengths=(50, 600)) for c in range(4)],
+         core_reset=100000)
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-# Builds the dsmac_group unit testbench with Verilator, generates its cases and runs each one
+# Builds the dsmac_group unit testbenches with Verilator, generates the cases of the end-to-end bench and runs them
 import argparse
 import os
 import subprocess
@@ -24,7 +24,6 @@ def sources():
         os.path.join(sram, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
         os.path.join(cells, "sg13g2_udp.v"),
         os.path.join(cells, "sg13g2_stdcell.v"),
-        os.path.join(HERE, "dsmac_group_tb.sv"),
     ]
     missing = [path for path in files if not os.path.exists(path)]
     if missing:
@@ -37,7 +36,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "group"))
     parser.add_argument("--jobs", default="2")
     parser.add_argument("--seed", default="1")
-    parser.add_argument("case", nargs="*", help="case names; all when none is given")
+    parser.add_argument("case", nargs="*", help="case names (pointer_crossing for the crossing bench); all by default")
     args = parser.parse_args()
 
     cases_folder = os.path.join(args.build, "cases")
@@ -48,25 +47,42 @@ def main():
     cases = args.case or sorted(os.listdir(cases_folder))
 
     # The macro models need FUNCTIONAL to skip their timing checks
-    command = ["verilator", "--binary", "--timing", "-j", args.jobs, "--Mdir", os.path.join(args.build, "obj"),
-               "--top-module", "dsmac_group_tb", "-o", "dsmac_group_tb", "+define+FUNCTIONAL", "-Wno-fatal",
-               "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--assert"] + sources()
-    built = subprocess.run(command, capture_output=True, text=True)
-    if built.returncode != 0:
-        sys.stdout.write(built.stdout + built.stderr)
-        print("0 passed, %d failed (build)" % len(cases))
-        return 1
+    def build(top):
+        command = ["verilator", "--binary", "--timing", "-j", args.jobs, "--Mdir", os.path.join(args.build, top),
+                   "--top-module", top, "-o", top, "+define+FUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--assert"] + sources() + [os.path.join(HERE, top + ".sv")]
+        built = subprocess.run(command, capture_output=True, text=True)
+        if built.returncode != 0:
+            sys.stdout.write(built.stdout + built.stderr)
+        return built.returncode == 0
+
+    def run(top, label, plusargs):
+        run = subprocess.run([os.path.join(args.build, top, top)] + plusargs, capture_output=True, text=True)
+        lines = [line for line in (run.stdout + run.stderr).splitlines() if top in line or "Assert" in line]
+        good = run.returncode == 0 and any(line.endswith(top + " PASS") for line in lines)
+        shown = lines if len(lines) <= 28 else lines[:20] + ["..."] + lines[-8:]
+        for line in shown:
+            print(line)
+        print("%s %s" % ("PASS" if good else "FAIL", label))
+        return good
 
     passed = 0
     failed = 0
+    for top in ("dsmac_group_tb", "pointer_crossing_tb"):
+        if not build(top):
+            print("FAIL build of %s" % top)
+            failed += 1
+    if failed:
+        print("%d passed, %d failed" % (passed, failed))
+        return 1
+    if not args.case or "pointer_crossing" in args.case:
+        good = run("pointer_crossing_tb", "pointer_crossing", [])
+        passed += good
+        failed += not good
     for case in cases:
-        run = subprocess.run([os.path.join(args.build, "obj", "dsmac_group_tb"),
-                              "+case=" + os.path.join(cases_folder, case)], capture_output=True, text=True)
-        lines = [line for line in (run.stdout + run.stderr).splitlines() if "dsmac_group_tb" in line or "Assert" in line]
-        good = run.returncode == 0 and any(line.endswith("PASS") for line in lines)
-        for line in lines[:20] + (["..."] if len(lines) > 28 else []) + lines[-8:] if len(lines) > 28 else lines:
-            print(line)
-        print("%s %s" % ("PASS" if good else "FAIL", case))
+        if case == "pointer_crossing":
+            continue
+        good = run("dsmac_group_tb", case, ["+case=" + os.path.join(cases_folder, case)])
         passed += good
         failed += not good
     print("%d passed, %d failed" % (passed, failed))

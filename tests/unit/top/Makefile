@@ -46,9 +46,11 @@ models:
 	@for f in $(MODELS); do test -f $$f || { echo "missing $$f"; exit 1; }; done
 
 $(BUILD_DIR)/buffer/Vtb_buffer: tb_buffer.sv $(BUFFER_RTL) | models
+	mkdir -p $(BUILD_DIR)/buffer
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD_DIR)/buffer --top-module tb_buffer tb_buffer.sv $(BUFFER_RTL) $(MODELS)
 
 $(BUILD_DIR)/registers/Vtb_registers: tb_registers.sv $(REGISTERS_RTL)
+	mkdir -p $(BUILD_DIR)/registers
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD_DIR)/registers --top-module tb_registers tb_registers.sv $(REGISTERS_RTL)
 
 buffer: $(BUILD_DIR)/buffer/Vtb_buffer

@@ -49,6 +49,7 @@ module tb_buffer;
   logic             m_axis_tlast;
   logic [3:0]       m_axis_tuser;
   logic [8:0]       free_pages;
+  logic             frame_sent_event;
   logic             no_page_event;
   logic             partition_failed_event;
 
@@ -64,6 +65,7 @@ module tb_buffer;
   int          frame_channel [MAX_FRAMES];
   int          next_id = 1;
   int          channel_queue [16][$];
+  bit          frame_seen [MAX_FRAMES];
 
   function automatic logic [63:0] descriptor_word(int id);
     logic [63:0] word;
@@ -115,8 +117,11 @@ module tb_buffer;
     end
   endtask
 
-  // Partition models
+  // Partition models. A script, when present, gives the channel order of a partition's words, and an
+  // entry of -1 holds the partition until heads_open is set.
   int words_accepted = 0;
+  int script [4][$];
+  bit heads_open = 1'b0;
 
   for (genvar g = 0; g < 4; g++) begin : gen_partition
     int current_channel = -1;
@@ -140,6 +145,9 @@ module tb_buffer;
             word_index[current_channel] = 0;
           end
         end
+        if (script[g].size() != 0 && script[g][0] == -1 && heads_open) begin
+          void'(script[g].pop_front());
+        end
         if (!frm_valid[g] || frm_ready[g]) begin
           choices.delete();
           for (int c = 0; c < 4; c++) begin
@@ -147,10 +155,16 @@ module tb_buffer;
               choices.push_back(c);
             end
           end
-          if (choices.size() == 0 || ($urandom_range(99) < idle_percent)) begin
+          if (script[g].size() != 0 && script[g][0] == -1) begin
+            frm_valid[g] <= 1'b0;
+          end else if (script[g].size() == 0 && (choices.size() == 0 || ($urandom_range(99) < idle_percent))) begin
             frm_valid[g] <= 1'b0;
           end else begin
-            pick = choices[$urandom_range(choices.size() - 1)];
+            if (script[g].size() != 0) begin
+              pick = script[g].pop_front();
+            end else begin
+              pick = choices[$urandom_range(choices.size() - 1)];
+            end
             current_channel = pick;
             id = channel_queue[g * 4 + pick][0];
             frm_valid[g] <= 1'b1;
@@ -185,6 +199,7 @@ module tb_buffer;
   int       no_page_arrivals = 0;
   int       no_page_events = 0;
   int       partition_failed_events = 0;
+  int       frame_sent_events = 0;
   int       read_wait = 0;
 
   always @(posedge clk) begin
@@ -203,6 +218,9 @@ module tb_buffer;
       end
       if (partition_failed_event) begin
         partition_failed_events++;
+      end
+      if (frame_sent_event) begin
+        frame_sent_events++;
       end
 
       // Arrival
@@ -346,6 +364,7 @@ module tb_buffer;
           if (expect_last) begin
             beat_index = 0;
             frames_out++;
+            frame_seen[id] = 1'b1;
             last_tlast_cycle = cycle;
             void'(expected_out.pop_front());
           end
@@ -366,7 +385,7 @@ module tb_buffer;
   always @(posedge clk) begin
     if (rst_n) begin
       for (int g = 0; g < 4; g++) begin
-        if (dut.u_writer.word_valid[g] && dut.u_writer.candidate_write[g] && dut.read_valid && dut.u_writer.candidate_bank[g] == dut.read_bank) begin
+        if (dut.u_writer.word_valid[g] && dut.u_writer.candidate_write[g] && dut.bank_busy[dut.u_writer.target_page[g][1:0]]) begin
           conflict_cycles++;
         end
       end
@@ -414,10 +433,22 @@ module tb_buffer;
     if (free_pages != 9'd256) begin
       fail($sformatf("%s: %0d pages free at the end", phase, free_pages));
     end
+    if (frame_sent_events != frames_out) begin
+      fail($sformatf("%s: %0d frames out but %0d sent events", phase, frames_out, frame_sent_events));
+    end
     $display("%s: frames %0d arrivals %0d failed %0d (no page %0d) out %0d beats %0d conflicts %0d", phase, next_id - 1, arrival_count, failed_arrivals, no_page_events, frames_out, beats_out, conflict_cycles);
   endtask
 
   int sent_frames = 0;
+  int no_page_before;
+  int words_before;
+  int reserve_frames [4];
+
+  // A hung phase fails the run
+  initial begin
+    #20ms;
+    $fatal(1, "FAIL: timeout");
+  end
 
   // Phases
   initial begin
@@ -484,6 +515,45 @@ module tb_buffer;
       fail($sformatf("recovery: %0d of 64 frames delivered", frames_out - good_before));
     end
 
+    // Page reserve. Twelve chains of unfinished frames take exactly the whole pool (22 + 21 + 21 pages
+    // in every partition) while each partition holds a head word on its fourth channel behind them.
+    // Without the reserve no page is ever freed and the head words wait forever.
+    good_before = frames_out;
+    no_page_before = no_page_events;
+    for (int g = 0; g < 4; g++) begin
+      for (int c = 0; c < 3; c++) begin
+        id = add_frame(g, c, 2047, 2'd0, 0);
+      end
+      reserve_frames[g] = add_frame(g, 3, 60, 2'd0, 0);
+      for (int k = 0; k < 176; k++) begin
+        script[g].push_back(0);
+        if (k < 168) begin
+          script[g].push_back(1);
+          script[g].push_back(2);
+        end
+      end
+      script[g].push_back(-1);
+      script[g].push_back(3);
+    end
+    words_before = words_accepted;
+    while (words_accepted - words_before < 2048) begin
+      @(posedge clk);
+    end
+    repeat (200) @(posedge clk);
+    $display("reserve: %0d pages free with every chain word taken, %0d frames failed for lack of a page", free_pages, no_page_events - no_page_before);
+    heads_open = 1'b1;
+    run_until_idle(2000000);
+    heads_open = 1'b0;
+    check_counts("reserve");
+    if (no_page_events == no_page_before) begin
+      fail("reserve: no chain was ended for lack of a page");
+    end
+    for (int g = 0; g < 4; g++) begin
+      if (!frame_seen[reserve_frames[g]]) begin
+        fail($sformatf("reserve: head frame of partition %0d not delivered", g));
+      end
+    end
+
     // Backlog: frames held, then released back to back with tready high
     hold_release = 1'b1;
     for (int i = 0; i < 60; i++) begin
@@ -544,6 +614,7 @@ module tb_buffer;
     failed_arrivals = 0;
     no_page_events = 0;
     partition_failed_events = 0;
+    frame_sent_events = 0;
     frames_out = 0;
     good_before = next_id;
     id = add_frame(2, 1, 100, 2'd0, 0);

@@ -136,44 +136,51 @@ module tb_registers;
     end
   end
 
-  // AXI4-Lite master
+  // AXI4-Lite master. It drives and samples at the falling edge of ctl, so a handshake is complete at
+  // the rising edge after a falling edge that sees valid and ready both high.
   task automatic axi_write(logic [15:0] address, logic [31:0] data);
-    s_axil_awaddr <= address;
-    s_axil_wdata <= data;
-    s_axil_wstrb <= 4'($urandom_range(15));
-    s_axil_awvalid <= 1'b1;
-    s_axil_wvalid <= 1'b1;
-    s_axil_bready <= 1'b1;
-    do begin
-      @(posedge ctl_clk);
-    end while (!(s_axil_awready && s_axil_wready));
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    do begin
-      @(posedge ctl_clk);
-    end while (!s_axil_bvalid);
+    @(negedge ctl_clk);
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'($urandom_range(15));
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    while (!(s_axil_awready && s_axil_wready)) begin
+      @(negedge ctl_clk);
+    end
+    @(negedge ctl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    while (!s_axil_bvalid) begin
+      @(negedge ctl_clk);
+    end
     if (s_axil_bresp != 2'b00) begin
       fail("write response not OKAY");
     end
-    s_axil_bready <= 1'b0;
+    @(negedge ctl_clk);
+    s_axil_bready = 1'b0;
   endtask
 
   task automatic axi_read(logic [15:0] address, output logic [31:0] data);
-    s_axil_araddr <= address;
-    s_axil_arvalid <= 1'b1;
-    s_axil_rready <= 1'b1;
-    do begin
-      @(posedge ctl_clk);
-    end while (!s_axil_arready);
-    s_axil_arvalid <= 1'b0;
-    do begin
-      @(posedge ctl_clk);
-    end while (!s_axil_rvalid);
+    @(negedge ctl_clk);
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    while (!s_axil_arready) begin
+      @(negedge ctl_clk);
+    end
+    @(negedge ctl_clk);
+    s_axil_arvalid = 1'b0;
+    while (!s_axil_rvalid) begin
+      @(negedge ctl_clk);
+    end
     data = s_axil_rdata;
     if (s_axil_rresp != 2'b00) begin
       fail("read response not OKAY");
     end
-    s_axil_rready <= 1'b0;
+    @(negedge ctl_clk);
+    s_axil_rready = 1'b0;
   endtask
 
   task automatic expect_read(logic [15:0] address, logic [31:0] expected, string name);
@@ -192,6 +199,12 @@ module tb_registers;
     if (s_axil_awready != s_axil_wready) begin
       fail("awready and wready apart");
     end
+  end
+
+  // A hung access fails the run
+  initial begin
+    #2ms;
+    $fatal(1, "FAIL: timeout");
   end
 
   initial begin
@@ -222,6 +235,9 @@ module tb_registers;
     repeat (8) @(posedge core_clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge ctl_clk);
+    if (config_targets !== 4'b0000) begin
+      fail("partition targets after reset");
+    end
 
     // Reset values and the read-only registers
     expect_read(16'h0000, 32'h4453_4D30, "ID");
@@ -345,30 +361,27 @@ module tb_registers;
     end
 
     // A write and a read waiting together: the write goes first
-    s_axil_awaddr <= 16'h0008;
-    s_axil_wdata <= 32'd4321;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wvalid <= 1'b1;
-    s_axil_araddr <= 16'h0008;
-    s_axil_arvalid <= 1'b1;
-    s_axil_bready <= 1'b1;
-    s_axil_rready <= 1'b1;
+    @(negedge ctl_clk);
+    s_axil_awaddr = 16'h0008;
+    s_axil_wdata = 32'd4321;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = 16'h0008;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
     begin
       bit write_done;
       bit read_done;
+      bit drop_write;
+      bit drop_read;
       write_done = 1'b0;
       read_done = 1'b0;
       while (!(write_done && read_done)) begin
-        @(posedge ctl_clk);
+        drop_write = s_axil_awvalid && s_axil_awready;
+        drop_read = s_axil_arvalid && s_axil_arready;
         if (s_axil_arready && !write_done) begin
           fail("read accepted before the waiting write");
-        end
-        if (s_axil_awready) begin
-          s_axil_awvalid <= 1'b0;
-          s_axil_wvalid <= 1'b0;
-        end
-        if (s_axil_arready) begin
-          s_axil_arvalid <= 1'b0;
         end
         if (s_axil_bvalid) begin
           write_done = 1'b1;
@@ -379,43 +392,54 @@ module tb_registers;
             fail("read after the waiting write");
           end
         end
+        @(negedge ctl_clk);
+        if (drop_write) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+        end
+        if (drop_read) begin
+          s_axil_arvalid = 1'b0;
+        end
       end
-      s_axil_bready <= 1'b0;
-      s_axil_rready <= 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
     end
 
     // Reset in the middle of a partition access, then a write offered in the first cycle after it
-    s_axil_awaddr <= 16'h2010;
-    s_axil_wdata <= 32'h1111_2222;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wvalid <= 1'b1;
-    s_axil_bready <= 1'b1;
-    repeat (3) @(posedge ctl_clk);
-    @(negedge core_clk);
+    @(negedge ctl_clk);
+    s_axil_awaddr = 16'h2010;
+    s_axil_wdata = 32'h1111_2222;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    repeat (3) @(negedge ctl_clk);
     rst_n = 1'b0;
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    s_axil_bready <= 1'b0;
-    repeat (10) @(posedge core_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    repeat (10) @(negedge core_clk);
     if (cfg_valid !== 4'b0000 || config_request !== 1'b0) begin
       fail("partition request in reset");
     end
-    s_axil_awaddr <= 16'h0004;
-    s_axil_wdata <= 32'd1;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wvalid <= 1'b1;
-    s_axil_bready <= 1'b1;
+    s_axil_awaddr = 16'h0004;
+    s_axil_wdata = 32'd1;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
     repeat (4) @(posedge core_clk);
     rst_n <= 1'b1;
-    do begin
-      @(posedge ctl_clk);
-    end while (!(s_axil_awready && s_axil_wready));
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    do begin
-      @(posedge ctl_clk);
-    end while (!s_axil_bvalid);
-    s_axil_bready <= 1'b0;
+    @(negedge ctl_clk);
+    while (!(s_axil_awready && s_axil_wready)) begin
+      @(negedge ctl_clk);
+    end
+    @(negedge ctl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    while (!s_axil_bvalid) begin
+      @(negedge ctl_clk);
+    end
+    @(negedge ctl_clk);
+    s_axil_bready = 1'b0;
     expect_read(16'h0004, 32'd1, "CONTROL written in the first cycle after reset");
     expect_read(16'h0008, 32'd1000, "SKEW_WAIT after reset");
     expect_read(16'h0200, 32'd0, "COUNTER after reset");
