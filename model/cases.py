@@ -509,8 +509,10 @@ def finish(run, settle=3000):
 
     # Expected beats
     lines = []
-    order = sorted((time, cls, key) for cls, items in reference.items() for time, key in items)
-    for _, cls, key in order:
+    # Frames decided in one cycle keep their decision order within a class.
+    order = sorted((time, rank, cls, key) for cls, items in reference.items()
+                   for rank, (time, key) in enumerate(items))
+    for _, _, cls, key in order:
         frame = lookup[key]
         tag = frame.plan.tags.get("tag", 0)
         flag = int(key in optional or key in no_page)
@@ -975,10 +977,11 @@ def pages(run):
     run.no_page.append((start, end + 2000))
     run.no_page_floor = 1
 
-    # Then ordinary traffic again
+    # Then ordinary traffic again. Sixteen 1518-byte frames at once would need 384 pages, so only channel 0 of
+    # each group sends one, and the peak stays near 216 pages.
     run.idle_until(end + 4000)
     for g, c in everywhere:
-        run.send(g, c, [run.frame(1518), run.frame(64 + 4 * g + c), run.frame(700)], 4)
+        run.send(g, c, [run.frame(1518 if c == 0 else 300), run.frame(64 + 4 * g + c), run.frame(700)], 4)
 
 
 def workload(run):

@@ -1,13 +1,19 @@
 """Receive side of one channel: packet sync, filter, deframing, decryption and CRC-32."""
 
+import copy
 from dataclasses import dataclass, field
 
 from . import bpi, crc, frames
+from .clocks import deframer_latency, grp_to_core
 from .transport import DOCSIS_PID, PACKET
 
 GOOD = 0
 FAILED = 1
 ABORTED = 2
+
+# Core cycles that a word of a packet cut by a group reset may still spend behind other channels and in the
+# output path, on top of deframer_latency, and still be read before the reset is seen
+CUT_MARGIN = 64
 
 # Points the specification leaves open. The generator runs every combination and keeps only
 # outcomes that agree, or turns the differences into ranges and optional frames.
@@ -118,16 +124,50 @@ class Ingest:
             if not self.variant["cc_after_discard"]:
                 self.previous_continuity = None
             return
+        flags = self._flags(data)
+        if packet["cut"]:
+            self.flag_cut = 1
+        self.packets.append(KeptPacket(flags, bytes(data[1:4]), bytes(data[4:]), packet["times"][4:],
+                                       packet["index"]))
+
+    def _flags(self, data):
         continuity = data[3] & 0xF
         if self.previous_continuity is not None and continuity != (self.previous_continuity + 1) & 0xF:
             self.flag_missing = 1
         self.previous_continuity = continuity
         flags = self.flag_full | (self.flag_uncorrectable << 3) | (self.flag_cut << 6) | (self.flag_missing << 7)
         self.flag_full = self.flag_uncorrectable = self.flag_cut = self.flag_missing = 0
-        if packet["cut"]:
-            self.flag_cut = 1
-        self.packets.append(KeptPacket(flags, bytes(data[1:4]), bytes(data[4:]), packet["times"][4:],
-                                       packet["index"]))
+        return flags
+
+    def cut(self, start):
+        """Group reset at grp cycle start: the words of the packet in progress that the deframer read first.
+
+        Returns two kept packets, the words read surely and those read possibly before the core side saw the
+        reset, or None in place of a packet without its first word.
+        """
+        packet = self.packet
+        if packet is None or packet["error"] or not packet["room"] or len(packet["bytes"]) < 4:
+            return None, None
+        data = packet["bytes"]
+        if ((data[1] & 0x1F) << 8) | data[2] != DOCSIS_PID:
+            return None, None
+        seen_early = grp_to_core(start + 1) + 1
+        seen_late = grp_to_core(start + 2) + 4
+        sure = possible = 0
+        for word in range(len(data) // 4):
+            time = packet["times"][4 * word + 3]
+            if deframer_latency(time) + CUT_MARGIN < seen_early:
+                sure = word + 1
+            if grp_to_core(time + 2) + 4 < seen_late:
+                possible = word + 1
+        flags = self._flags(data)
+
+        def part(words):
+            if words == 0:
+                return None
+            end = 4 * words
+            return KeptPacket(flags, bytes(data[1:4]), bytes(data[4:end]), packet["times"][4:end], packet["index"])
+        return part(sure), part(possible)
 
     def byte(self, time, value, sync, error):
         start = sync and value == 0x47
@@ -277,6 +317,8 @@ class Deframer:
         start_indicator = (packet.header[0] >> 6) & 1
         payload = packet.payload
         base = 4
+        if not payload:
+            return
         if start_indicator:
             pointer = payload[0]
             payload = payload[1:]
@@ -354,6 +396,8 @@ def receive(group, channel, stream, variant=None, config=None, resets=(), full=N
             if time >= start and number not in applied:
                 applied.add(number)
                 delivered = catch_up(ingest, deframer, delivered)
+                if kind == "group":
+                    cut_short(ingest, deframer, start)
                 deframer.abort(start, kind == "core")
                 ingest.reset(kind == "group", end)
             if start <= time < end and kind == "group":
@@ -367,6 +411,28 @@ def receive(group, channel, stream, variant=None, config=None, resets=(), full=N
     if deframer.frame is not None:
         deframer.result.ambiguities.append(("frame open at end", deframer.frame.position))
     return deframer.result
+
+
+def cut_short(ingest, deframer, start):
+    """The deframer counts a packet that a group reset cuts, and takes its words, as far as it read them."""
+    sure, possible = ingest.cut(start)
+    if possible is None:
+        return
+    if sure is None or len(sure.payload) != len(possible.payload):
+        trial = copy.deepcopy(deframer)
+        trial.packet(possible, possible.index)
+        trial.abort(start, False)
+    else:
+        trial = None
+    if sure is not None:
+        deframer.packet(sure, sure.index)
+    if trial is not None:
+        check = copy.deepcopy(deframer)
+        check.abort(start, False)
+        if (check.result.counters != trial.result.counters
+                or [(f.position, f.status) for f in check.result.frames]
+                != [(f.position, f.status) for f in trial.result.frames]):
+            deframer.result.ambiguities.append(("group reset meets a word", possible.index))
 
 
 def catch_up(ingest, deframer, delivered):

@@ -165,7 +165,7 @@ class Resequencer:
             context.expected = (frame.sequence + 1) % SEQUENCE
             self._drain(time, index)
             if context.phase != "change":
-                context.deadline = context.deadline if context.held else None
+                context.deadline = self.ticks(time) + self.skew_wait if context.held else None
         elif gap < HOLD:
             if self._hold(time, index, frame, context.held) and context.phase != "change":
                 self._start_timer(time, context)

@@ -731,7 +731,7 @@ begin
   end;
 end;
 
--- Idle engine: disable first, then an arrival, then the swept context.
+-- Idle engine: the frame in C first, then a disable, then the swept context.
 procedure IdleStep(x: context_t);
 begin
   if decide.valid then
@@ -739,6 +739,8 @@ begin
     decide.valid := false;
     undefine decide.page;
     undefine decide.hit;
+  elsif lookup.valid then
+    -- the engine starts other work only when both stages are empty
   elsif disable_pending[x] then
     ReferenceDisable(x);
     StartWalk(Flush, DisableOld, x, 0, 0, contexts[x].count);
