@@ -47,8 +47,8 @@ First review
      - high
      - A duplicate of a held number overwrites the slot and leaks the first chain's pages. A hold of 101 and the release
        of 100 in the next cycle: the drain misses the pending write.
-     - A hold reads its slot first and a duplicate is discarded and counted. Pending window writes are bypassed to the
-       drain read. An arrival wins over a timer expiry on one context in one cycle. A sequence change count change
+     - A hold reads its slot first and a duplicate is discarded and counted. Window walks run one at a time and each
+       walk's writes land before the next walk reads, so the drain finds the held frame without a bypass. An arrival wins over a timer expiry on one context in one cycle. A sequence change count change
        flushes held frames of the old count first. Frames 256 or more ahead have a rule (loss of sequence).
      - Murphi pipeline model; bench ``sequence`` (duplicate, hold then release in consecutive cycles, expiry with an
        arrival)

@@ -400,7 +400,8 @@ Where requests meet
    * - release read and packet writer write at one bank
      - The release wins. The writer's word waits (``frm_ready`` low to its partition) and is written in a later cycle.
    * - hold write to a reorder window slot and the drain read of that slot
-     - The pending write is passed to the read, so the drain sees the held frame.
+     - Window walks run one at a time and every write of a walk lands before the next walk reads, so the drain sees
+       the held frame.
    * - a page freed and a page allocated
      - A freed page can be allocated from the next cycle.
    * - counter increment and register read

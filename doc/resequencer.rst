@@ -107,8 +107,8 @@ count plus ``skew_wait``. A running timer has expired when
 ``(now - deadline) mod 65536 < 32768``, so ``skew_wait`` must stay below
 32768 ticks.
 
-The engine checks one context per cycle in turn, so an expiry is seen at
-most ``CONTEXTS`` cycles after its deadline. When it is taken, expected
+The engine sweeps the contexts in turn, so an expiry is seen a few cycles
+after its deadline (see Pipeline). When it is taken, expected
 moves to the lowest held number, that frame and its consecutive successors
 are released, and the timer restarts only if frames are still held behind
 another gap. The skip is counted once per expiry.
@@ -142,8 +142,8 @@ frames 0, 1 and 2 on a fast one, the release order is 100, 101, 0, 1, 2.
 Enable and disable
 ^^^^^^^^^^^^^^^^^^
 
-When a context's enable falls, its DSID stops matching at once and a flush
-is queued. The flush releases the old-count frames in order, then any
+When a context's enable falls, its DSID stops matching for frames accepted
+from then on and a flush is queued. The flush releases the old-count frames in order, then any
 new-count frames in order, and clears the context, which leaves it out of
 sync. A context that is enabled again before its flush has run does not
 match until the flush is done. Software must change a context's DSID only
@@ -195,26 +195,50 @@ head's link back to itself.
 Pipeline
 --------
 
-The lookup register takes an arrival when it is empty or moving on. The
-parallel DSID compare sits between the lookup register and the context
-stage. The context stage reads one context's entry by index, compares the
-number and writes the entry back in the same cycle, so a frame of the same
-context in the next cycle sees the new expected number. It has no window or
-descriptor access.
+The DSID compare runs on the arrival inputs, and the lookup register takes
+the frame together with the matching context's index. The lookup register
+takes an arrival when it is empty or when the context stage is empty, so
+``arrival_ready`` comes from flops only. While the frame moves from the
+lookup register to the context stage, its context entry is read from the
+table and captured beside it. Until the frame is decided, every write to
+that context (from the frame decided in the same cycle, or from a walk) is
+copied into the captured entry as well, so the captured entry always equals
+the table's.
+
+The context stage compares the number against the captured entry and writes
+the entry back in the same cycle, so a frame of the same context in the next
+cycle sees the new expected number. That loop has no window or descriptor
+access and no table read mux. The entry is written back on every decision,
+changed or not, so that the late compare result steers only the write data
+and never the write enables of the context table.
 
 Holds, drains, flushes, expiries and count changes run as walks on a
 separate engine. A walk owns the window port and the resequencer's
 descriptor requests, and the context stage stalls while it runs. The engine
-picks work in this order: the frame in the context stage, a queued disable
-flush, an expiry of the swept context, the end of a straggle phase.
+takes the frame in the context stage first. Only when both the lookup
+register and the context stage are empty does it start a queued disable
+flush, or an expiry or straggle end found by the sweep. The sweep reads one
+context a cycle, compares its deadlines in the next cycle and offers the
+result in the cycle after, so an expiry is seen at most ``CONTEXTS`` + 2
+cycles after its deadline. A sweep result is dropped when its context was
+written in any of those cycles.
 
-One window step takes three cycles: the read, the wait, and the cycle in
-which the data is checked and the slot word is written. The next read comes
-in the following cycle, after every write of the walk before it. So a hold
-of 101 followed by the release of 100 in the next cycle finds 101 in its
-slot, and no write bypass is needed. A descriptor read costs the cycles to
-the grant plus two. A drain of unchained frames releases one frame every
-three cycles, well ahead of the nine beats a 64-byte frame takes to stream.
+A window step reads the slot (``READ``), waits (``WAIT``), captures the read
+data in a register beside the engine (``CAPTURE``) and then decides
+(``EXAMINE``). Every write of a step is made before the next step's read is
+issued, so a hold of 101 followed by the release of 100 in the next cycle
+finds 101 in its slot, and no write bypass is needed. A descriptor read
+costs the cycles to the grant plus three. A drain of unchained frames
+releases one frame every six cycles, ahead of the nine beats a 64-byte frame
+takes to stream.
+
+After reset the engine writes every window slot empty (512 cycles), because
+the SRAM powers up with random contents. ``arrival_ready`` is low
+meanwhile.
+
+The DSID table and the enables are taken when a frame is accepted.
+``pass_unknown``, ``skew_wait`` and ``tick_divider`` are taken when a frame
+is decided or a timer is started, two or more cycles later.
 
 Ports
 -----
@@ -298,43 +322,72 @@ Model checking
 --------------
 
 The ordering rules and the pipeline were checked in Murphi with rumur before
-the RTL was written (``make model``). Both models use two contexts, three
-pages, a sequence space of 8 with a hold range of 1 to 2, a loss range of 3
-and a late range of 4 to 7, and a window of 4 slots where context 1 is
-offset by one slot, so that the two contexts share slots. The change base
-sits one number below the first new-count frame.
+the RTL was written (``make model``). Both models use two contexts, a
+sequence space of 8 with a hold range of 1 to 2, a loss range of 3 and a
+late range of 4 to 7, and a window of 4 slots where context 1 is offset by
+one slot, so that the two contexts share slots. The change base sits one
+number below the first new-count frame.
 
 The message model takes every arrival, timer expiry and enable change as one
 atomic step, with frames of any number, count and context in any order, so
-duplicates, losses and the wrap all appear. It checks that a page is held by
-exactly one chain or free, that a lookup never matches another number, that
-the held counts and timer agree with the held frames, that released numbers
-of each context and count ascend without repeats, that a failed frame never
-streams, that no state is stuck, and that held frames can always leave.
+duplicates, losses and the wrap all appear. It has three pages. It checks
+that a page is held by exactly one chain or is free, that a lookup never
+matches another number, that the held counts and timer agree with the held
+frames, that released numbers of each context and count ascend without
+repeats, that a failed frame never streams, that no state is stuck, and that
+held frames can always leave.
 
 The pipeline model steps one core cycle at a time through the lookup
-register, the context stage and the walk engine, with the context table, the
-window and its two-cycle read, and the link and context fields of the
-descriptors. A reference copy of the message rules takes each frame when the
-context stage decides it, and each expiry and disable when the engine starts
-it. Every pipeline release must be the reference's next one, and whenever
-the engine is idle the context table and the held frames must equal the
-reference's.
+register, the context stage and the walk engine, state for state as in the
+RTL, with the context table, the window and its two-cycle read, and the link
+and context fields of the descriptors. A reference copy of the message rules
+takes each frame when the context stage decides it, and each expiry and
+disable when the engine starts it. Every pipeline release must be the
+reference's next one, and whenever the engine is idle the context table and
+the held frames must equal the reference's. No state may be stuck and held
+frames must always be able to leave. The model reads a frame's context entry
+when the frame is decided, so the RTL's early read with its refresh from the
+write port is covered by the testbench (frames of one context back to back,
+and frames waiting through walks) and not by the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (2 threads)
+   * - message
+     - 153,138
+     - 1,610,006
+     - 27 s
+   * - pipeline
+     - 4,106,418
+     - 13,980,758
+     - 174 s
 
 Both models leave out the following to finish within five minutes. Context 1
 keeps count 0 and is never disabled. A frame's failed status is a fixed
-function of its number. Frames without a number appear only in the message
-model. The release engine frees a page as soon as the frame is handed over,
-so the pool runs out only through held frames. The pipeline model grants
-every descriptor request at once, its release output is always ready, and
-it sends context 1 only numbers 0 to 3.
+function of its number. The release engine frees a page as soon as the frame
+is handed over, so the pool runs out only through held frames. Frames
+without a number appear only in the message model.
 
-Cases for the testbench
-^^^^^^^^^^^^^^^^^^^^^^^
+The pipeline model has two pages, so a drain through a chain is reached by a
+timer expiry or a disable but never by an arriving frame, and three-frame
+chains are left to the message model and the testbench. It sends context 1
+only numbers 0 to 3. New frames enter the lookup register, and deadlines and
+disables happen, only while no walk runs, so at most one frame waits in the
+context stage during a walk. The descriptor port grants every request at
+once and the release output is always ready. The sweep takes the lowest
+context with work, which is one of the orders the RTL's round robin can
+give.
 
-The design passed both models. The cases below are the counterexamples the
-models gave when a fault was put into them on purpose, and they go into the
-unit testbench together with the cases the rules name.
+Counterexamples and testbench cases
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The final design passed both models. The counterexamples below came from a
+fault in a model and from faults put into the models on purpose to see the
+checks fail. Each one is a case of the unit testbench.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +395,122 @@ unit testbench together with the cases the rules name.
    * - Fault
      - Arrivals (context, number, count)
      - Right outcome
-   * - the slot lookup looks only at the head
+   * - the slot lookup looks only at the head (seeded in the message model)
      - (0, 0, 0), (0, 2, 0), (0, 2, 1), (0, 1, 0)
-     - 0, 1 and 2 of count 0 released, count-1 frame 2 held until the change
-       wait ends
+     - 0, 1 and 2 of count 0 released at once, count-1 frame 2 when the
+       change wait ends
+   * - a straggle end of a context that was then cleared kept winning the
+       sweep, so another context's expiry never ran (pipeline model)
+     - context 0 changes count and enters straggle, context 0 is disabled,
+       context 1 holds 2 and 3 with expected 1
+     - context 1's expiry releases 2 and 3
+
+Unit testbench
+--------------
+
+The unit testbench drives ``reseq`` with 16 contexts, a skew wait of 200
+ticks at one tick a cycle, a descriptor port that grants 60% of requests at
+random and a release output that is ready 80% of the time. It checks every
+release in order against the rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Arrivals
+     - Checked
+   * - in order
+     - 10, 11, 12
+     - released at once
+   * - hold then release next cycle
+     - 14, 13 back to back
+     - 13, 14
+   * - drain, duplicate, late
+     - 17, 16, 17, 3, 15
+     - 17 and 3 discarded, then 15, 16, 17
+   * - loss
+     - 20, 19 held, 500
+     - 19, 20, 500, expected 501
+   * - skew expiry
+     - 503, 504, 506 with 501 and 505 missing
+     - two skips, expected 507
+   * - failed frame
+     - 508, failed 507
+     - 507 discarded, 508 released
+   * - slot collision
+     - context 0 holds 1033, context 1 holds 489 (slot 9)
+     - both drain through the chain
+   * - collision behind the head
+     - duplicates of both frames in one slot
+     - duplicates discarded
+   * - three in one slot
+     - contexts 0, 1 and 2 in slot 14
+     - removal from the middle and from the tail
+   * - wrap
+     - 65533, 1, 65535, 0, 65534
+     - released in order, expected 2
+   * - count change with skew
+     - count 0: 99, 100, 101; count 1: 0, 1, 2 interleaved
+     - 99, 100, 101, 0, 1, 2
+   * - straggler
+     - count-0 102 after the change
+     - discarded
+   * - old and new count in one slot
+     - 0, 2, count-1 2, 1
+     - 0, 1, 2, then count-1 2
+   * - disable and enable
+     - 200, held 203 and 202, disable, 40000
+     - 202, 203 flushed, 40000 resyncs
+   * - bypass and unknown DSID
+     - unknown DSID with and without ``pass_unknown``, no number, no DSID
+     - discarded or released in arrival order
+   * - backlog
+     - 199 frames behind one gap
+     - all released in order, at most nine cycles a frame
+   * - expiry against arrival
+     - the gap filled within 3 cycles of the deadline
+     - either the gap is filled or the late frame is discarded, never both
+   * - disable in straggle
+     - as in the counterexample above
+     - the other context's expiry runs
+
+Synthesis
+---------
+
+``reseq`` alone was synthesized in yosys against the slow Liberty (1.08 V,
+125 C) with the window SRAM as a black box, then buffered and timed at
+8.333 ns with 250 ps setup uncertainty, without placement. The figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONTEXTS
+     - Cells
+     - Flops
+     - Worst slack (ns)
+     - Context loop (ns)
+   * - 8
+     - 5,829
+     - 1,016
+     - 0.63
+     - 5.3
+   * - 16
+     - 9,213
+     - 1,591
+     - 0.98
+     - 6.3
+   * - 24
+     - 12,504
+     - 2,166
+     - 0.05
+     - 6.4
+
+Cells are counted before buffering. The context table takes 69 flops a
+context and its write and read multiplexers, so each context adds about 420
+cells. The context loop column is the longest path through the captured
+entry of the context stage. The worst paths at every size lie elsewhere, in
+the read of a frame's entry between the lookup register and the context
+stage (about 7.7 ns at 24 contexts) and in the walk engine's control, and
+neither is a loop, so either can take another register if placement makes it
+longer.

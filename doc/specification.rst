@@ -38,8 +38,10 @@ Levels
 
 The partition is hardened once and placed four times. It has no parameters, and its constraint set names its clocks
 ``core`` and ``grp`` so that one set serves every copy. The top has one sizing parameter, ``DSID_CONTEXTS``, the number of
-resequencer contexts (8 to 24). It moves the top's size more than anything else, so we set it from the first synthesis
-(see Size).
+resequencer contexts (8 to 24). It moves the top's size more than anything else, so we set it from the first synthesis:
+each context costs about 420 cells (a 69-bit entry in flops with its compare and update), the resequencer is 5,829 cells
+at 8 contexts and 9,213 at 16, and the top without it already exceeds the 11,000-cell estimate. So ``DSID_CONTEXTS`` is
+8, the setting that comes nearest the estimate (see Size).
 
 Data rates
 ----------

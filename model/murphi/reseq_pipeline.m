@@ -5,10 +5,11 @@
 -- with its two-cycle read, and the link and context fields of the head
 -- descriptors. A reference copy of the message rules takes each arrival when
 -- the context stage decides it, and every release of the pipeline must be
--- the next one the reference released. To stay inside five minutes, context
--- 1 keeps count 0 and stays enabled, a frame's failed status is a fixed
--- function of its number, the descriptor port grants at once and the release
--- output is always ready.
+-- the next one the reference released. To stay inside five minutes there are
+-- two pages, context 1 keeps count 0, stays enabled and sends only numbers 0
+-- to 3, a frame's failed status is a fixed function of its number, new
+-- frames, deadlines and disables come only while no walk runs, the
+-- descriptor port grants at once and the release output is always ready.
 
 const
   CONTEXTS: 2;

@@ -3,7 +3,7 @@
 // puts each DSID's frames back in order, and the release engine streams them to m_axis_. The ctl
 // clock for the AXI4-Lite registers is divided from the core root, and both share one reset pin.
 module dsmac #(
-  parameter int DSID_CONTEXTS = 16
+  parameter int DSID_CONTEXTS = 8
 ) (
   input  logic                       core_clk,
   input  logic                       core_rst_n,

@@ -289,16 +289,16 @@ module reseq #(
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < CONTEXTS; i++) begin
-      context_state[i] = {9'(table_q[i].held) + 9'(table_q[i].new_held),
-                          table_q[i].in_sync,
-                          table_q[i].scc,
-                          table_q[i].timer,
-                          table_q[i].phase,
-                          2'b00,
-                          table_q[i].expected};
-    end
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_state
+    context_entry_t state_entry;
+    assign state_entry = table_q[i];
+    assign context_state[i] = {9'(state_entry.held) + 9'(state_entry.new_held),
+                               state_entry.in_sync,
+                               state_entry.scc,
+                               state_entry.timer,
+                               state_entry.phase,
+                               2'b00,
+                               state_entry.expected};
   end
 
   // Context stage decision
@@ -406,6 +406,9 @@ module reseq #(
   logic [15:0]           sweep_aux;
   logic [INDEX_BITS-1:0] sweep_read_at;
   logic                  sweep_written;
+  context_entry_t        sweep_entry;
+
+  assign sweep_entry = table_q[sweep_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -422,10 +425,10 @@ module reseq #(
     end else begin
       sweep_index <= (32'(sweep_index) == CONTEXTS - 1) ? '0 : sweep_index + 1'b1;
       sweep_read_at <= sweep_index;
-      sweep_timer <= table_q[sweep_index].timer;
-      sweep_phase <= table_q[sweep_index].phase;
-      sweep_deadline <= table_q[sweep_index].deadline;
-      sweep_aux <= table_q[sweep_index].aux;
+      sweep_timer <= sweep_entry.timer;
+      sweep_phase <= sweep_entry.phase;
+      sweep_deadline <= sweep_entry.deadline;
+      sweep_aux <= sweep_entry.aux;
       sweep_written <= update_valid && update_index == sweep_index;
       sweep_at <= sweep_read_at;
       sweep_hit <= sweep_timer
@@ -763,7 +766,11 @@ module reseq #(
             walk_scc <= read_entry.scc;
             position <= read_entry.expected + 16'd1;
             left <= read_entry.held;
-            walk_state <= (read_entry.in_sync && read_entry.held != 8'd0) ? READ : FINISH;
+            if (read_entry.in_sync && read_entry.held != 8'd0) begin
+              walk_state <= READ;
+            end else begin
+              walk_state <= FINISH;
+            end
           end else if (!decide_valid && !lookup_valid && start_sweep && sweep_hit) begin
             walk_index <= sweep_at;
             walk_entry <= read_entry;
@@ -773,7 +780,11 @@ module reseq #(
             if (read_entry.phase == CHANGE) begin
               walk_mode <= MODE_FLUSH;
               walk_follow <= FOLLOW_SWITCH;
-              walk_state <= (read_entry.held != 8'd0) ? READ : FINISH;
+              if (read_entry.held != 8'd0) begin
+                walk_state <= READ;
+              end else begin
+                walk_state <= FINISH;
+              end
             end else begin
               walk_mode <= MODE_SEEK;
               walk_follow <= FOLLOW_DONE;
@@ -802,7 +813,11 @@ module reseq #(
             found_link <= entry[7:0];
             found_tail <= 1'b1;
             found_failed <= entry[13];
-            walk_state <= (walk_mode == MODE_HOLD) ? DUPLICATE : REMOVE;
+            if (walk_mode == MODE_HOLD) begin
+              walk_state <= DUPLICATE;
+            end else begin
+              walk_state <= REMOVE;
+            end
           end else if (examine_candidate) begin
             walk_state <= DESC_READ;
           end else begin
@@ -840,7 +855,11 @@ module reseq #(
             found_link <= desc_link;
             found_tail <= !chain_more;
             found_failed <= desc_failed;
-            walk_state <= (walk_mode == MODE_HOLD) ? DUPLICATE : REMOVE;
+            if (walk_mode == MODE_HOLD) begin
+              walk_state <= DUPLICATE;
+            end else begin
+              walk_state <= REMOVE;
+            end
           end else if (chain_more) begin
             previous <= current;
             previous_head <= current_head;
@@ -909,7 +928,11 @@ module reseq #(
               walk_mode <= MODE_DRAIN;
             end
             left <= left - 8'd1;
-            walk_state <= walk_count_zero_after ? FINISH : READ;
+            if (walk_count_zero_after) begin
+              walk_state <= FINISH;
+            end else begin
+              walk_state <= READ;
+            end
           end
         end
 
