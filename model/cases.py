@@ -1068,7 +1068,8 @@ class Scheduler:
 
 def sequence(run):
     everywhere = [(g, c) for g in range(4) for c in range(4)]
-    tick, wait = 10, 200
+    # The divider has bit 6 set, so that every expiry depends on its high bits too
+    tick, wait = 74, 27
     timeout = tick * wait
     dsids = {index: 0x0A000 + 0x1111 * index for index in range(8)}
     standard_setup(run, tick_divider=tick, skew_wait=wait, contexts=[(i, dsids[i]) for i in range(5)])

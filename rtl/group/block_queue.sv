@@ -46,10 +46,16 @@ module block_queue (
   assign out_mode = entry_mode[head];
   assign out_key = entry_key[head];
 
-  // Byte lanes have no reset, since an entry is read only after its bytes are written
+  // Byte lanes have no reset, since an entry is read only after its bytes are written. Every byte is
+  // written at a constant position, because Yosys turns a variable part-select write into a shift
+  // by a negative offset, which Verilator reads back as zeros for every lane but the first.
   always_ff @(posedge clk) begin
-    if (write) begin
-      entry_data[tail][8 * lane +: 8] <= write_byte;
+    for (int e = 0; e < 2; e++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (write && tail == 1'(e) && lane == 4'(k)) begin
+          entry_data[e][8 * k +: 8] <= write_byte;
+        end
+      end
     end
   end
 
