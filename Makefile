@@ -8,6 +8,11 @@ export TMPDIR ?= /tmp
 
 all: ci
 
+# What CI runs on every landing: the function checks, mutants, the partition's flow through
+# global placement with its stop checks, the early constraint checks of both levels and the
+# floorplan and scan targets.
+ci: model-test bench mutants flow-ci early check-floorplan
+
 # Reference model self-test and case files
 model-test:
 	$(PYTHON) -m model.selftest
@@ -25,10 +30,13 @@ bench:
 	signoff run signoff/dsmac.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_top_bench
 
 mutants:
+	signoff run signoff/dsmac_group.toml --only mutants -j $(JOBS) --out build/signoff/ci_group_mutants
 	signoff run signoff/dsmac.toml --only mutants -j $(JOBS) --out build/signoff/ci_top_mutants
 
-early:
-	signoff run signoff/dsmac_group.toml --early build/dsmac_group/placed.odb -j $(JOBS) --out build/signoff/ci_group_early
+# The partition is judged on its globally placed database, the top on its synthesized netlist.
+early: flow-ci top-synth
+	signoff run signoff/dsmac_group.toml --early build/dsmac_group/orfs/results/ihp-sg13g2/dsmac_group/base/3_3_place_gp.odb \
+	  -j $(JOBS) --out build/signoff/ci_group_early
 	signoff run signoff/dsmac.toml --early build/dsmac/synth.v -j $(JOBS) --out build/signoff/ci_top_early
 
 -include flow/flow.mk

@@ -1,0 +1,32 @@
+# Top, with the four partitions placed from their abstract and timing views
+
+export DESIGN_NAME = dsmac
+export DESIGN_NICKNAME = dsmac
+export VERILOG_FILES = $(DESIGN_FILES)
+export SDC_FILE = $(DESIGN_SDC)
+
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+include $(PROJECT_ROOT)/flow/common.mk
+
+# Partition views, each corner from its own session
+export ADDITIONAL_LEFS += $(GROUP_VIEWS)/dsmac_group.lef
+export ADDITIONAL_SLOW_LIBS += $(GROUP_VIEWS)/dsmac_group_slow.lib
+export ADDITIONAL_FAST_LIBS += $(GROUP_VIEWS)/dsmac_group_fast.lib
+export ADDITIONAL_TYP_LIBS += $(GROUP_VIEWS)/dsmac_group_typ.lib
+
+# Synthesis
+# The partition enters as a port model taken from its own netlist, so the
+# top's netlist needs no placed partition and no timing view.
+export LIB_FILES = $(filter-out $(GROUP_VIEWS)/%,$(SLOW_LIB_FILES))
+export SYNTH_BLACKBOXES = dsmac_group
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# Signals may use TopMetal1 over the logic band, and the grid joins the
+# partitions' TopMetal1 supply pins from TopMetal2.
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl

@@ -1,0 +1,2 @@
+# Scan enable back to the repair stage
+[[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 0

@@ -1,0 +1,56 @@
+# Partition views for the top, one corner a session
+# With several corners loaded, every timing model takes the slow corner's
+# clock to output and hides hold misses at the top, so each corner is
+# written by a session of its own.
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+
+# The model would count the clock port's driving cell into every arc, so the
+# constraints are read without their driving cells.
+set sdc [open $::env(VIEW_SDC)]
+set text [read $sdc]
+close $sdc
+set stripped [file join $::env(VIEW_DIR) view_$corner.sdc]
+set out [open $stripped w]
+puts $out [regsub -all -line {^set_driving_cell .*$} $text ""]
+close $out
+read_sdc $stripped
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  [file join $::env(VIEW_DIR) $::env(DESIGN_NAME)_$corner.lib]
+if { $corner != "slow" } {
+  exit
+}
+
+# Abstract
+# Inside the partition only its supply straps use TopMetal1, and they are
+# pins, so the blanket obstruction on that layer is dropped: it would cover
+# the pins on which the top's grid lands its vias.
+set lef [file join $::env(VIEW_DIR) $::env(DESIGN_NAME).lef]
+write_abstract_lef -bloat_occupied_layers $lef
+set file [open $lef]
+set lines [split [read $file] "\n"]
+close $file
+set kept {}
+set in_obs 0
+set skip 0
+foreach line $lines {
+  if { [string trim $line] == "OBS" } {
+    set in_obs 1
+  } elseif { $in_obs && [regexp {^\s*(LAYER|END)} $line] } {
+    set skip [regexp {LAYER TopMetal1 ;} $line]
+  }
+  if { !$skip } {
+    lappend kept $line
+  }
+}
+set file [open $lef w]
+puts -nonewline $file [join $kept "\n"]
+close $file

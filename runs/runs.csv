@@ -1,0 +1,12 @@
+run,level,stage,WNS,TNS,hold,overflow,DRC count,area
+partition_first_synthesis,dsmac_group,synthesis,,,,,,907451
+partition_core_margin,dsmac_group,floorplan (stopped: macros outside the core),,,,,,
+partition_endpoint_check,dsmac_group,floorplan (stopped: 5 unconstrained endpoints),,,,,,
+partition_placement,dsmac_group,detailed placement,-6.868,-38505.9,,0.0998,,1097214
+partition_placement,dsmac_group,detailed placement,-6.343,-39669.9,,0.0988,,1090882
+partition_scan_enable,dsmac_group,detailed placement,-5.333,-36193.1,,0.0993,,1083782
+top_channel_rows,dsmac,power grid (stopped: PDN-0179),,,,,,
+top_placement,dsmac,detailed placement,-19.198,-78224.7,,0.0997,,9155885
+top_placement,dsmac,global placement (stopped: RSZ-2008),,,,,,
+top_placement,dsmac,detailed placement (stopped: regions),,,,,,
+top_placement,dsmac,detailed placement,-16.356,-57713.5,,0.0991,,9086800
