@@ -101,15 +101,21 @@ module dsmac_page_pool (
     end
   end
 
+  // The free count takes a page one cycle late, because the take comes at the end of the writer's pick.
+  // So the count can read one page high, which the writer's reserve test allows for.
+  logic page_taken;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= '1;
       ready_count <= '0;
+      page_taken <= 1'b0;
       free_pages <= 9'd256;
     end else begin
       free_map <= free_map_next;
       ready_count <= ready_count - 2'(page_take) + 2'(load);
-      free_pages <= free_pages - 9'(page_take) + 9'(free_valid[0]) + 9'(free_valid[1]);
+      page_taken <= page_take;
+      free_pages <= free_pages - 9'(page_taken) + 9'(free_valid[0]) + 9'(free_valid[1]);
     end
   end
 

@@ -71,7 +71,8 @@ module dsmac_writer #(
   logic [3:0][2:0] target_word;
   logic [3:0]      eligible;
 
-  assign later_page_allowed = (free_pages > 9'(RESERVED_PAGES));
+  // free_pages can be one high for a cycle after a take, hence the extra page in the test
+  assign later_page_allowed = (free_pages > 9'(RESERVED_PAGES + 1));
 
   // Per channel, from registers only: page full, and its bank read in the next cycle
   logic [15:0] channel_full;
