@@ -4,14 +4,14 @@ PYTHON ?= python3
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench mutants early model model-test cases signoff clean
+.PHONY: all ci bench mutants early model model-test cases
 
 all: ci
 
 # What CI runs on every landing: the function checks, mutants, the partition's flow through
-# global placement with its stop checks, the early constraint checks of both levels and the
-# floorplan and scan targets.
-ci: model-test bench mutants flow-ci early check-floorplan
+# global placement with its stop checks and the floorplan and scan check on that database,
+# and the early constraint checks of both levels.
+ci: model-test bench mutants flow-ci early
 
 # Reference model self-test and case files
 model-test:

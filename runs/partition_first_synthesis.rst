@@ -12,7 +12,7 @@ corner with the area script of ABC.
    dsmac_group: cell area 672114 um2 without buffers, 780136 um2 with 7442 scan flops, macros 200139 um2
    dsmac_group: outline 1507.20 x 1258.74 um, aspect 1.197, utilization 51.7%
 
-A later synthesis of the same RTL after its authors' edits gave 46,245 cells,
+A later synthesis, after changes to the RTL, gave 46,245 cells,
 3,490 of them buffers, so 42,755 without buffers.
 
 The cells go mostly to registers. 7,442 flops take 361,000 um2 before scan

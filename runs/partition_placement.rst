@@ -4,8 +4,7 @@ Partition, placement with scan and clock gates
 Two runs placed the full partition with scan flops, clock gates, 5% OCV and
 the constraints' uncertainty, and the timing triage read each placed database
 at the slow corner (``make group-place``, eight threads). Between them the
-RTL authors reworked the decryption engine, the deframer and the CRC, after
-the first triage had named their deepest paths.
+RTL of the decryption engine, the deframer and the CRC changed.
 
 .. list-table::
    :header-rows: 1

@@ -10,3 +10,4 @@ top_placement,dsmac,detailed placement,-19.198,-78224.7,,0.0997,,9155885
 top_placement,dsmac,global placement (stopped: RSZ-2008),,,,,,
 top_placement,dsmac,detailed placement (stopped: regions),,,,,,
 top_placement,dsmac,detailed placement,-16.356,-57713.5,,0.0991,,9086800
+top_placement,dsmac,detailed placement,-16.315,-57638.5,,0.0994,,9085370

@@ -69,27 +69,28 @@ untouchable for global placement only, and the repair stage buffers it
 afterwards, where the flow also raises the enable's tree to
 ``sg13g2_buf_8`` (846 buffers at the top).
 
-The last run used the RTL of that time (22,128 cells, 1,765 of them buffers,
-so 20,363 without, and 4,645 flops) and the partition views of the partition's
-last placement. Global placement took 436 s and the whole top through
-detailed placement about 14 minutes. At the slow corner:
+The last run used the RTL of that time (22,117 cells, 1,768 of them buffers,
+so 20,349 without, and 4,646 flops) and the partition views of the partition's
+last placement. Global placement took 426 s and the top through detailed
+placement about 14 minutes, with 28,619 placed instances. At the slow corner:
 
 .. code-block:: text
 
-   WNS -16.356, TNS -57713.5, 5020 failing endpoints
-   reg-to-reg      core              -0.685      111
-   reg-to-reg      ctl               11.980        0
+   WNS -16.315, TNS -57638.5, 4905 failing endpoints
+   reg-to-reg      core              -0.130        3
+   reg-to-reg      ctl               10.900        0
    SRAM read       core               0.991        0
-   SRAM write      core               0.456        0
-   output          core               1.225        0
-   crossing        core to ctl        0.469        0
-   crossing        grp0 to grp3       0.683        0
+   SRAM write      core               0.380        0
+   output          core               1.240        0
+   crossing        core to ctl        0.752        0
 
-Every path below -0.7 ns starts at ``scan_en``, most of them into the
+Every path below -0.2 ns starts at ``scan_en``, most of them into the
 partitions' ``scan_en`` pins, whose timing models carry the partition's own
 enable tree. The worst logic path runs from
 ``u_buffer/gen_input[0].u_input/read_pointer`` to
-``u_buffer/u_pool/free_pages[8]`` through 40 cells (-0.685 ns).
+``u_buffer/u_writer/write_data[22]`` through 34 cells (-0.130 ns). A run on
+the RTL an hour earlier had -0.685 ns there, through 40 cells into
+``u_buffer/u_pool/free_pages``.
 
 The partition's views came from its placement, without a clock tree, and
 the top's figures rest on them. Hold, routing and DRC were not run.

@@ -287,8 +287,7 @@ def plan_top(design):
     # Band height from the outline, grown only if the cells would not fit
     def free_area(height):
         taken = KEEPOUT * width
-        for inst in partitions:
-            taken += (partition_width + PARTITION_CHANNEL) * (partition_height + KEEPOUT)
+        taken += len(partitions) * (partition_width + PARTITION_CHANNEL) * (partition_height + KEEPOUT)
         for inst in west_row + east_row:
             macro_width, macro_height = design.master_size(inst.getMaster())
             taken += (macro_width + SRAM_CHANNEL) * (macro_height + KEEPOUT)

@@ -1,4 +1,4 @@
-"""Worst paths of a placed level by class, for the RTL authors."""
+"""Worst paths of a placed level by class and by pair of units."""
 import argparse
 import json
 import re

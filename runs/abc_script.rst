@@ -1,0 +1,40 @@
+ABC script
+==========
+
+The flow first mapped both levels with ABC's area script, which maps for
+delay despite its name. The partition then came out at 40,510 cells without
+buffers, against a locked ceiling of 36,000 placed cells, while its worst
+logic path met the placement target with room to spare. The same RTL was
+therefore placed once more with the speed script (``ABC_AREA=0``), everything
+else equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - area script
+     - speed script
+   * - cells after synthesis, without buffers
+     - 40,510
+     - 33,027
+   * - cell area without buffers (um2)
+     - 685,431
+     - 679,874
+   * - placed instances
+     - 48,884
+     - 41,640
+   * - reg-to-reg core, worst slack (ns)
+     - +0.246
+     - -0.071
+   * - reg-to-reg grp, worst slack (ns)
+     - +10.320
+     - +10.620
+   * - SRAM read, worst slack (ns)
+     - +0.847
+     - +0.847
+
+The speed script gives 18% fewer cells for 1% less area and costs the core
+0.32 ns of its worst logic path, which stays inside the target of -0.42 ns
+at placement. The cell count is the binding limit here, so the partition is
+mapped with the speed script. Both runs fail the same way on ``scan_en``,
+which neither script touches.
