@@ -438,21 +438,21 @@ from the estimates.
      - Largest units
    * - partition
      - 18,000
-     - 40,510 (area script of ABC)
+     - 33,027 (40,510 with the area script of ABC)
      - 7,859 (7,203 core, 656 grp)
-     - BPI+ engine 19,282 cells with 2,718 flops, deframer 6,273, frame output 4,679, configuration 3,109
+     - BPI+ engine 19,282 cells with 2,718 flops, deframer 6,273, frame output 4,679, configuration 3,109 (area script)
    * - top, ``DSID_CONTEXTS`` = 8
      - 11,000
-     - 20,363
-     - 4,645
-     - writer, frame queue, page pool, registers and counters, resequencer 5,829
+     - 14,336 (20,363 with the area script)
+     - 4,646
+     - writer, frame queue, page pool, registers and counters, resequencer 5,829 (area script)
 
 Flops dominate both levels. The engine keeps a CBC chaining value, a key and a cached round key 10 for each of its four
 channels (1,536 flops), the block queues hold two 16-byte blocks a channel, and every IHP flop has a reset pin, so scan
 replacement takes a flop from 49 to 64 um2. Nothing was added to reach a size, and nothing required by the interface was
 left out to meet one. The partition stays under the size check's bound (1.5 times the locked ceiling of 36,000), and its
-core grows to 1531 x 1278 um at 52% utilization. The top's die follows the partition row, 6235 x 1784 um (3.49:1), and
-its logic band of 305 um holds its cells at about 20% local density, well under the 60% at which the floorplan would have
+core grows to 1517 x 1266 um at 52% utilization. The top's die follows the partition row, 6216 x 1777 um (3.50:1), and
+its logic band of 301 um holds its cells at about 20% local density, well under the 60% at which the floorplan would have
 to change.
 
 Power

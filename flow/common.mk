@@ -31,9 +31,10 @@ export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 export SYNTH_HDL_FRONTEND = slang
 # ABC maps for the slow corner, where the core clock has to close.
 export LIB_FILES = $(SLOW_LIB_FILES)
-# Despite its name the area script maps for delay, and on this kit its logic
-# is faster than the speed script's for a few percent more area.
-export ABC_AREA = 1
+# The speed script maps both levels with far fewer cells than the area script
+# (33,027 against 40,510 in the partition, 14,336 against 20,349 in the top),
+# and its worst core paths after placement stay inside the target.
+export ABC_AREA = 0
 # ABC's buffers are removed at the floorplan, where the stock flow would
 # otherwise start a timing repair on an unplaced netlist. The placer buffers
 # afresh, and every cell count is given without them.

@@ -11,3 +11,5 @@ top_placement,dsmac,global placement (stopped: RSZ-2008),,,,,,
 top_placement,dsmac,detailed placement (stopped: regions),,,,,,
 top_placement,dsmac,detailed placement,-16.356,-57713.5,,0.0991,,9086800
 top_placement,dsmac,detailed placement,-16.315,-57638.5,,0.0994,,9085370
+abc_script,dsmac_group,detailed placement,-5.312,-35581.1,,0.0992,,1079831
+abc_script,dsmac,detailed placement,-16.444,-59085.0,,0.0994,,9018960

@@ -25,13 +25,13 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | `--only mutants`, signoff/dsmac_group.toml |
 | Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 16 of 20 (open) | `--only mutants`, signoff/dsmac.toml |
 | Resequencer protocol, Murphi | no error, under 5 min each | message model 153,138 states in 27 s, pipeline model 4,106,418 states in 174 s | `make model` |
-| Partition cells (placed-cell estimate) | 18,000 | 40,510 without buffers at synthesis (43,375 with) | runs/partition_first_synthesis.rst |
-| Top cells of its own (estimate) | 11,000 | 20,363 without buffers at synthesis, `DSID_CONTEXTS` = 8 | runs/top_placement.rst |
-| Partition outline | 1.2:1 at 52% | 1531.2 x 1277.6 um, 1.198:1, 51.7% at the floorplan, 54.3% after global placement | `make flow-ci` (floorplan report and check) |
-| Top outline | about 3.5:1, channels at most 30 um | 6235.2 x 1784.2 um, 3.49:1, channels 30 um | top floorplan report |
-| Partition placed setup, slow corner, core reg-to-reg | no worse than -0.42 ns | +0.246 ns | runs/partition_scan_enable.rst |
-| Partition placed setup, grp | no worse than -0.9 ns | +10.32 ns | runs/partition_scan_enable.rst |
-| Top placed setup, core reg-to-reg | no worse than -0.42 ns | -0.130 ns (ctl +10.90 ns) | runs/top_placement.rst, last run |
+| Partition cells (placed-cell estimate) | 18,000 | 33,027 without buffers at synthesis (36,845 with); 40,510 at the first synthesis | runs/abc_script.rst, runs/partition_first_synthesis.rst |
+| Top cells of its own (estimate) | 11,000 | 14,336 without buffers at synthesis (16,306 with), `DSID_CONTEXTS` = 8 | runs/abc_script.rst |
+| Partition outline | 1.2:1 at 52% | 1516.8 x 1266.3 um, 1.198:1, 51.8% | `make flow-ci` (floorplan report and check) |
+| Top outline | about 3.5:1, channels at most 30 um | 6216.0 x 1776.6 um, 3.50:1, channels 30 um, logic band 301 um at 19.8% | top floorplan report |
+| Partition placed setup, slow corner, core reg-to-reg | no worse than -0.42 ns | -0.071 ns | runs/abc_script.rst |
+| Partition placed setup, grp | no worse than -0.9 ns | +10.62 ns | runs/abc_script.rst |
+| Top placed setup, core reg-to-reg | no worse than -0.42 ns | +0.319 ns | runs/abc_script.rst |
 
 ## What is closed and what is open
 
