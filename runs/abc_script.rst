@@ -61,3 +61,7 @@ worst logic path, which stays inside the target of -0.42 ns at placement,
 and gains the top's 0.45 ns. Both levels are now mapped with the speed
 script. Every run fails the same way on ``scan_en``, which neither script
 touches.
+
+A full rebuild of both levels with ``make group-place group-views top-place``
+then reproduced the speed-script figures above to the last digit, in 26
+minutes on eight threads.

@@ -94,3 +94,6 @@ the RTL an hour earlier had -0.685 ns there, through 40 cells into
 
 The partition's views came from its placement, without a clock tree, and
 the top's figures rest on them. Hold, routing and DRC were not run.
+
+Both levels were afterwards mapped with ABC's speed script, which took the
+top's worst core path to +0.319 ns (record ABC script).
