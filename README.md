@@ -45,8 +45,12 @@ Open:
 - Size. Both levels come out at more than twice their placed-cell estimates (listed under Size in the specification).
   The outlines are sized from the measured area, as the review asked.
 - Top mutants: 24 of 30 over all modules against a bar of 26 (signoff/pending).
-- The scan enable is left free in the flow so that shift paths are repaired, and its tree misses the placed setup
-  bounds. Signoff holds it at 0 in mode func.
+- The scan enable is left free in the flow so that shift paths are repaired. The functional constraints then give it
+  input delays on both core and grp, so the 6.0 ns crossing bound between them applies to it and it fails by
+  construction (partition -5.31 ns, top -16.44 ns into the partitions' pins). Sign-off holds it at 0 in mode func; the
+  constraints must keep the crossing bound off the enable.
+- A clean run of `.ci/run` takes about 46 minutes on this machine, over the 20 minutes aimed at; the top's mutants take
+  22 minutes of it.
 - Clock trees, routing, antenna repair, fill, GDS, the full sign-off run, scan stitching and the scan shift simulation,
   coverage and the project's own scripts for flat timing, Gray buses, clocks and IR drop belong to the next stage.
 
