@@ -92,15 +92,12 @@ foreach group {0 1 2 3} {
     set_output_delay {*}$grp_outside -min 0.0 [scan_ports out $grp_chains]
 }
 
+# While scan_en is free in the flow it is a quasi-static test input, not data of any clock: a delay on core, ctl and the
+# grp clocks would put it under the 6.0 ns crossing bounds with its own external delay, which fails by construction.
+# It gets only a bound from the pin to every scan mux, clock gate and partition pin, 6.0 ns, and no hold check.
 if {$scan_enable_free} {
-    set_input_delay {*}$core_outside -max 4.167 [get_ports scan_en]
-    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-    set_input_delay {*}$ctl_outside -max 8.333 -add_delay [get_ports scan_en]
-    set_input_delay {*}$ctl_outside -min 0.0 -add_delay [get_ports scan_en]
-    foreach group {0 1 2 3} {
-        set_input_delay {*}[at_mean_arrival grp$group] -max 8.99 -add_delay [get_ports scan_en]
-        set_input_delay {*}[at_mean_arrival grp$group] -min 0.0 -add_delay [get_ports scan_en]
-    }
+    set_max_delay 6.0 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # Resets

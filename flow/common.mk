@@ -64,3 +64,7 @@ export POST_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/check_pins_placed.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
+
+
+# Clock tree, routing and finishing
+include $(PROJECT_ROOT)/flow/backend.mk

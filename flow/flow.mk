@@ -28,11 +28,31 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_FILES="$(2)" DESIGN_SDC=$(3) $(4)
 results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
+# Stage inputs by content
+# A fresh checkout gives every file a new date, so each stage depends on a
+# stamp that changes only when the content of its source files changes.
+STAMPS = $(BUILD_DIR)/stamps
+.PHONY: FORCE
+FORCE:
+define stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha1sum $(2) | cmp -s - $$@ || sha1sum $(2) > $$@
+endef
+
 SYNTH_SCRIPTS = flow/common.mk $(addprefix flow/scripts/,synth.tcl post_synth.tcl check_sdc.tcl)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan.py scan_replace.tcl capture_rows.tcl \
   post_floorplan.tcl checks.tcl make_tracks.tcl tapcell.tcl post_macro_place.tcl post_pdn.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,check_pins_placed.tcl pre_global_place.tcl post_global_place.tcl \
   post_resize.tcl)
+CTS_SCRIPTS = flow/backend.mk flow/scripts/post_cts.tcl flow/scripts/clock_pad.tcl
+ROUTE_SCRIPTS = flow/scripts/pre_global_route.tcl
+TOP_CTS_SCRIPTS =
+$(eval $(call stamp,floorplan_generator,flow/scripts/floorplan.py))
+$(eval $(call stamp,place,$(PLACE_SCRIPTS)))
+$(eval $(call stamp,group_cts,$(CTS_SCRIPTS)))
+$(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
+$(eval $(call stamp,views,flow/scripts/write_views.tcl))
 
 # Partition
 GROUP_DIR = $(BUILD_DIR)/dsmac_group
@@ -49,35 +69,65 @@ group-views: $(GROUP_DIR)/views/dsmac_group.lef
 flow-ci: group-gpl
 	$(OPENROAD_EXE) -python -exit scripts/check_floorplan.py --build $(BUILD_DIR) --levels dsmac_group --stage gpl
 
-$(GROUP_DIR)/synth.v: $(GROUP_INPUTS)
+$(eval $(call stamp,group_synth,$(GROUP_INPUTS)))
+$(GROUP_DIR)/synth.v: $(STAMPS)/group_synth
 	@test -n "$(GROUP_FILES)" || { echo "no file list in $(GROUP_JSON)"; exit 1; }
 	@test -f $(GROUP_SDC) || { echo "constraints $(GROUP_SDC) missing"; exit 1; }
 	rm -rf $(GROUP_DIR)/orfs $(GROUP_DIR)/floorplan
 	$(GROUP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(GROUP_RESULTS)/1_2_yosys.v $@
 
-$(GROUP_DIR)/floorplan/floorplan.mk: $(GROUP_DIR)/synth.v flow/scripts/floorplan.py
+$(GROUP_DIR)/floorplan/floorplan.mk: $(GROUP_DIR)/synth.v $(STAMPS)/floorplan_generator
 	mkdir -p $(GROUP_DIR)/floorplan
 	$(OPENROAD_EXE) -python -exit flow/scripts/floorplan.py --level group \
 	  --odb $(GROUP_RESULTS)/1_synth.odb --out $(GROUP_DIR)/floorplan | tee $(GROUP_DIR)/floorplan/report.txt
 
-$(GROUP_RESULTS)/2_floorplan.odb: $(GROUP_DIR)/floorplan/floorplan.mk $(FLOORPLAN_SCRIPTS) flow/scripts/pdn_group.tcl
+$(eval $(call stamp,group_floorplan,$(FLOORPLAN_SCRIPTS) flow/scripts/pdn_group.tcl))
+$(GROUP_RESULTS)/2_floorplan.odb: $(GROUP_DIR)/floorplan/floorplan.mk $(STAMPS)/group_floorplan
 	$(GROUP_ORFS) do-floorplan
 
-$(GROUP_RESULTS)/3_3_place_gp.odb: $(GROUP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(GROUP_RESULTS)/3_3_place_gp.odb: $(GROUP_RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(GROUP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(GROUP_DIR)/placed.odb: $(GROUP_RESULTS)/3_3_place_gp.odb $(PLACE_SCRIPTS)
+$(GROUP_DIR)/placed.odb: $(GROUP_RESULTS)/3_3_place_gp.odb $(STAMPS)/place
 	$(GROUP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(GROUP_RESULTS)/3_place.odb $@
 	cp $(GROUP_RESULTS)/3_place.sdc $(GROUP_DIR)/placed.sdc
 
-$(GROUP_DIR)/views/dsmac_group.lef: $(GROUP_DIR)/placed.odb flow/scripts/write_views.tcl
+# Clock tree, routing and finishing
+.PHONY: group-cts group-grt group-route group-final
+group-cts: $(GROUP_RESULTS)/4_cts.odb
+group-grt: $(GROUP_RESULTS)/5_1_grt.odb
+group-route: $(GROUP_RESULTS)/5_route.odb
+group-final: $(GROUP_DIR)/final.odb
+
+$(GROUP_RESULTS)/4_cts.odb: $(GROUP_DIR)/placed.odb $(STAMPS)/group_cts
+	$(GROUP_ORFS) do-cts
+
+$(GROUP_RESULTS)/5_1_grt.odb: $(GROUP_RESULTS)/4_cts.odb $(STAMPS)/route
+	$(GROUP_ORFS) do-5_1_grt
+
+$(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
+	$(GROUP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(GROUP_DIR)/final.odb: $(GROUP_RESULTS)/5_route.odb
+	$(GROUP_ORFS) do-finish do-gds
+	cp $(GROUP_RESULTS)/6_final.odb $@
+	cp $(GROUP_RESULTS)/6_final.gds $(GROUP_DIR)/final.gds
+	cp $(GROUP_RESULTS)/6_final.spef $(GROUP_DIR)/final.spef
+	cp $(GROUP_RESULTS)/6_final.v $(GROUP_DIR)/final.v
+
+# Views for the top, each corner from a session of its own. Until the
+# partition is routed the top can start from its placed database.
+GROUP_VIEW_SOURCE ?= final
+$(GROUP_DIR)/views/dsmac_group.lef: $(GROUP_DIR)/$(GROUP_VIEW_SOURCE).odb $(STAMPS)/views
 	mkdir -p $(GROUP_DIR)/views
 	$(foreach corner,slow typ fast,\
 	  $(GROUP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(GROUP_DIR)/views \
-	    VIEW_ODB=$(GROUP_DIR)/placed.odb VIEW_SDC=$(GROUP_DIR)/placed.sdc &&) true
+	    VIEW_ODB=$(GROUP_DIR)/$(GROUP_VIEW_SOURCE).odb VIEW_SDC=$(GROUP_DIR)/placed.sdc \
+	    VIEW_SPEF=$(GROUP_DIR)/$(GROUP_VIEW_SOURCE).spef &&) true
+	if [ -f $(GROUP_DIR)/final.gds ]; then cp $(GROUP_DIR)/final.gds $(GROUP_DIR)/views/dsmac_group.gds; fi
 
 # Top
 TOP_DIR = $(BUILD_DIR)/dsmac
@@ -97,7 +147,8 @@ top-place: $(TOP_DIR)/placed.odb doc/images/dsmac_placed.png $(TOP_DIR)/timing_t
 $(GROUP_STUB): $(GROUP_DIR)/synth.v flow/scripts/partition_stub.py
 	$(PYTHON_EXE) flow/scripts/partition_stub.py $< dsmac_group $@
 
-$(TOP_DIR)/synth.v: $(TOP_INPUTS)
+$(eval $(call stamp,top_synth,$(filter-out $(GROUP_STUB),$(TOP_INPUTS))))
+$(TOP_DIR)/synth.v: $(STAMPS)/top_synth $(GROUP_STUB)
 	@test -n "$(TOP_FILES)" || { echo "no file list in $(TOP_JSON)"; exit 1; }
 	@test -f $(TOP_SDC) || { echo "constraints $(TOP_SDC) missing"; exit 1; }
 	rm -rf $(TOP_DIR)/orfs $(TOP_DIR)/floorplan
@@ -106,20 +157,44 @@ $(TOP_DIR)/synth.v: $(TOP_INPUTS)
 
 # The database of the netlist needs the partition's abstract, so it is read
 # here rather than at synthesis.
-$(TOP_DIR)/floorplan/floorplan.mk: $(TOP_DIR)/synth.v $(GROUP_DIR)/views/dsmac_group.lef flow/scripts/floorplan.py
+$(TOP_DIR)/floorplan/floorplan.mk: $(TOP_DIR)/synth.v $(GROUP_DIR)/views/dsmac_group.lef $(STAMPS)/floorplan_generator
 	$(TOP_ORFS) do-1_synth
 	mkdir -p $(TOP_DIR)/floorplan
 	$(OPENROAD_EXE) -python -exit flow/scripts/floorplan.py --level top \
 	  --odb $(TOP_RESULTS)/1_synth.odb --out $(TOP_DIR)/floorplan | tee $(TOP_DIR)/floorplan/report.txt
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/floorplan/floorplan.mk $(FLOORPLAN_SCRIPTS) flow/scripts/pdn_top.tcl
+$(eval $(call stamp,top_floorplan,$(FLOORPLAN_SCRIPTS) flow/scripts/pdn_top.tcl))
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/floorplan/floorplan.mk $(STAMPS)/top_floorplan
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_DIR)/placed.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(TOP_DIR)/placed.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $@
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/placed.sdc
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_DIR)/final.odb
+
+$(eval $(call stamp,top_cts,$(CTS_SCRIPTS) $(TOP_CTS_SCRIPTS)))
+$(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/placed.odb $(STAMPS)/top_cts
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/route
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_DIR)/final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_DIR)/final.spef
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
 
 # Pictures and timing of each placed level
 doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb flow/scripts/save_image.tcl flow/scripts/save_image.py
@@ -138,3 +213,6 @@ CHECK_LEVELS ?= dsmac_group dsmac
 .PHONY: check-floorplan
 check-floorplan:
 	$(OPENROAD_EXE) -python -exit scripts/check_floorplan.py --build $(BUILD_DIR) --levels $(CHECK_LEVELS)
+
+# Project checks beside the sign-off command
+include $(PROJECT_ROOT)/flow/checks.mk

@@ -7,6 +7,10 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
+set routed [expr { [info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)] }]
+if { $routed } {
+  set ::clock_tree_built 1
+}
 
 # The model would count the clock port's driving cell into every arc, so the
 # constraints are read without their driving cells.
@@ -19,8 +23,12 @@ puts $out [regsub -all -line {^set_driving_cell .*$} $text ""]
 close $out
 read_sdc $stripped
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
