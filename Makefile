@@ -51,6 +51,6 @@ signoff-top: signoff-group top-final
 
 # The project's own checks of the finished levels
 .PHONY: project-reports
-project-reports: xprop ir-split check-floorplan
+project-reports: xprop scan-shift ir-split check-floorplan
 
 -include flow/flow.mk

@@ -358,8 +358,27 @@ Core insertion budget
   padded at its root when it comes out shorter, so a partition sink lands between 2.6 + 1.7 = 4.3 ns and 2.9 + 2.2 =
   5.1 ns. The top's own sinks hang on taps of the trunk whose delay is matched to the partitions' mean (about 4.7 ns). Port
   registers of the core and ctl domains sit at that mean, so a neighbour clocked at the 5.1 ns cap is at most 0.8 ns later
-  than our port registers. The locked port budgets rely on that. The ctl divider sits at the root and is a clock source,
-  not a sink, for the skew figures.
+  than our port registers. The locked port budgets rely on that. The ctl divider is a clock source, not a sink, for the
+  skew figures.
+
+Trunk and taps
+  The trunk is built by the flow's own script before the tree builder runs. It puts the root mux beside the ``core_clk``
+  pin and drives the H-tree with sg13g2_buf_16 at the root, the branch points and the pin drivers, and pairs of
+  sg13g2_inv_8 about 300 um apart between them. Root to centre is about 3,450 um, each second-level branch about
+  1,570 um and each first-level branch about 790 um, so every partition pin sees the same 26 cells and about 5,870 um of
+  wire. Delay cells at the root bring the pins to the middle of the 2.6 to 2.9 ns window. The top's own sinks are split
+  into eight columns along the band, each with up to three taps (registers, clock gates, SRAMs) fed from the nearest
+  leaf, and the tree builder grows trees only below the taps and the clock gates. Once those trees exist, delay cells in
+  front of each tap bring its mean to the partitions' pin mean plus 1.95 ns.
+
+  The ctl divider takes its clock from the root run at about 1.2 ns, ahead of every branch. Clocked at the trunk's
+  end, it missed recovery from the core reset synchronizer, whose released reset arrives about 3 ns after that flop's
+  own 4.7 ns clock. Clocked much earlier, the core-to-ctl hold paths need more repair.
+
+Partition tree
+  The partition's tree is built by the stock tree builder with buffers 300 um apart and leaf clusters of 8 sinks (the
+  kit's fanout limit). At 100 um the builder repeated every branch and padded the ungated registers to the depth of
+  the 265 clock gates, which gave a mean of 2.48 ns and 1.0 ns of spread.
 
 .. include:: budgets.rst
 

@@ -27,3 +27,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 ifeq ($(DESIGN_NAME),dsmac_group)
 export CLOCK_PAD_TCL = $(FLOW_SCRIPTS)/clock_pad.tcl
 endif
+
+# Top clock trunk
+ifeq ($(DESIGN_NAME),dsmac)
+-include $(PROJECT_ROOT)/flow/top_cts.mk
+endif

@@ -43,15 +43,16 @@ endef
 SYNTH_SCRIPTS = flow/common.mk $(addprefix flow/scripts/,synth.tcl post_synth.tcl check_sdc.tcl)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan.py scan_replace.tcl capture_rows.tcl \
   post_floorplan.tcl checks.tcl make_tracks.tcl tapcell.tcl post_macro_place.tcl post_pdn.tcl)
-PLACE_SCRIPTS = $(addprefix flow/scripts/,check_pins_placed.tcl pre_global_place.tcl post_global_place.tcl \
+PLACE_SCRIPTS = $(addprefix flow/scripts/,check_pins_placed.tcl pre_global_place.tcl post_global_place.tcl scan_stitch.tcl \
   post_resize.tcl)
 CTS_SCRIPTS = flow/backend.mk flow/scripts/post_cts.tcl flow/scripts/clock_pad.tcl
 ROUTE_SCRIPTS = flow/scripts/pre_global_route.tcl
-TOP_CTS_SCRIPTS =
+TOP_CTS_SCRIPTS = flow/top_cts.mk flow/scripts/top_trunk.tcl flow/scripts/top_post_cts.tcl
 $(eval $(call stamp,floorplan_generator,flow/scripts/floorplan.py))
 $(eval $(call stamp,place,$(PLACE_SCRIPTS)))
 $(eval $(call stamp,group_cts,$(CTS_SCRIPTS)))
-$(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
+$(eval $(call stamp,group_route,$(ROUTE_SCRIPTS)))
+$(eval $(call stamp,top_route,$(ROUTE_SCRIPTS) flow/scripts/partition_antennas.tcl))
 $(eval $(call stamp,views,flow/scripts/write_views.tcl))
 
 # Partition
@@ -104,7 +105,7 @@ group-final: $(GROUP_DIR)/final.odb
 $(GROUP_RESULTS)/4_cts.odb: $(GROUP_DIR)/placed.odb $(STAMPS)/group_cts
 	$(GROUP_ORFS) do-cts
 
-$(GROUP_RESULTS)/5_1_grt.odb: $(GROUP_RESULTS)/4_cts.odb $(STAMPS)/route
+$(GROUP_RESULTS)/5_1_grt.odb: $(GROUP_RESULTS)/4_cts.odb $(STAMPS)/group_route
 	$(GROUP_ORFS) do-5_1_grt
 
 $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
@@ -183,7 +184,7 @@ $(eval $(call stamp,top_cts,$(CTS_SCRIPTS) $(TOP_CTS_SCRIPTS)))
 $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/placed.odb $(STAMPS)/top_cts
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/route
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_route
 	$(TOP_ORFS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
@@ -216,3 +217,4 @@ check-floorplan:
 
 # Project checks beside the sign-off command
 include $(PROJECT_ROOT)/flow/checks.mk
+include $(PROJECT_ROOT)/flow/scan.mk

@@ -273,18 +273,19 @@ def check_scan(level, report):
     # A chain of this level starts on a scan flop; scan inputs that feed a
     # partition belong to the partition's own chains.
     chains = [bterm for bterm in level.block.getBTerms()
-              if re.fullmatch(r"scan_in\[\d+\]", bterm.getName()) and bterm.getNet() is not None
-              and any(iterm.getMTerm().getName() == "SCD" or "lockup" in iterm.getInst().getName()
-                      for iterm in bterm.getNet().getITerms())]
-    if not chains:
-        print(f"{level.name}: note  scan chains are not stitched yet, so their length and ends are not checked")
-        return
+              if re.fullmatch(r"scan_in\[\d+\]", bterm.getName()) and trace_chain(bterm)[0] > 0]
+    expected = sum(SCAN_PORTS[domain] for domain in domains)
+    report.check(len(chains) == expected, f"{len(chains)} stitched chains, {expected} expected from the domains present")
+    traced = 0
     for bterm in chains:
-        length, end, chain_domains = trace_chain(bterm)
+        length, end, chain_domains, port = trace_chain(bterm)
+        traced += length
         report.check(length <= MAX_CHAIN_LENGTH, f"chain {bterm.getName()} holds {length} flops")
         report.check(not re.search(r"/first_stage", end), f"chain {bterm.getName()} ends on {end}")
         report.check(len(chain_domains) <= 1 or "lockup" in end,
                      f"chain {bterm.getName()} runs in {', '.join(sorted(chain_domains))}")
+        report.check(port is not None, f"chain {bterm.getName()} reaches scan output {port}")
+    report.check(traced == sum(domains.values()), f"{traced} of {sum(domains.values())} scan flops on the traced chains")
 
 
 def source_net(net):
@@ -299,28 +300,68 @@ def source_net(net):
     return net.getId()
 
 
+def is_buffer(inst):
+    master = inst.getMaster().getName()
+    return master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate")
+
+
+def scan_pins(net):
+    return [iterm for iterm in net.getITerms()
+            if iterm.getMTerm().getName() == "SCD" or "lockup" in iterm.getInst().getName()]
+
+
+def reaches_chain(net, depth=8):
+    """Whether a string of buffers from this net ends on a scan pin or a scan output."""
+    if scan_pins(net) or any(term.getName().startswith("scan_out") for term in net.getBTerms()):
+        return True
+    if depth == 0:
+        return False
+    return any(reaches_chain(iterm.getInst().findITerm("X").getNet(), depth - 1)
+               for iterm in net.getITerms()
+               if iterm.isInputSignal() and is_buffer(iterm.getInst())
+               and iterm.getInst().findITerm("X").getNet() is not None)
+
+
+def next_stage(net):
+    """The scan pin that a chain net feeds, else the repair buffer that leads to one."""
+    pins = scan_pins(net)
+    if pins:
+        return pins[0].getInst(), True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and is_buffer(inst):
+            output = inst.findITerm("X").getNet()
+            if output is not None and reaches_chain(output):
+                return inst, False
+    return None, False
+
+
 def trace_chain(bterm):
-    """Follows SCD pins from a scan input to the scan output."""
+    """Follows SCD pins, through repair buffers, from a scan input to its scan output."""
     length = 0
     end = bterm.getName()
     domains = set()
     net = bterm.getNet()
     seen = set()
+    port = None
     while net is not None and net.getName() not in seen:
         seen.add(net.getName())
-        following = [iterm for iterm in net.getITerms()
-                     if iterm.getMTerm().getName() == "SCD" or "lockup" in iterm.getInst().getName()]
-        if not following:
+        outputs = [term.getName() for term in net.getBTerms() if term.getName().startswith("scan_out")]
+        if outputs and length:
+            port = outputs[0]
             break
-        inst = following[0].getInst()
-        length += 1 if inst.getMaster().getName() in SCAN_TWINS else 0
-        end = inst.getName()
-        tag = odb.dbStringProperty.find(inst, "scan_domain")
-        if tag is not None:
-            domains.add(tag.getValue())
-        output = inst.findITerm("Q")
+        inst, scan_pin = next_stage(net)
+        if inst is None:
+            break
+        if scan_pin:
+            length += 1 if inst.getMaster().getName() in SCAN_TWINS else 0
+            end = inst.getName()
+            tag = odb.dbStringProperty.find(inst, "scan_domain")
+            if tag is not None:
+                domains.add(tag.getValue())
+        output = inst.findITerm("Q") or inst.findITerm("X")
         net = output.getNet() if output is not None else None
-    return length, end, domains
+    return length, end, domains, port
 
 
 def check_group(level, report):

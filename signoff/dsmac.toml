@@ -2,10 +2,14 @@
 include = "signoff/dsmac.limits.toml"
 design = "design.json"
 
+# Build folder of the run; another one is given with -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/dsmac/synth.v"
-odb = "build/dsmac/final.odb"
-gds = "build/dsmac/final.gds"
+synth = "$build/dsmac/synth.v"
+odb = "$build/dsmac/final.odb"
+gds = "$build/dsmac/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,9 +30,9 @@ output_ns = [0.0, 4.167]
 # Partition, hardened once and placed four times
 [[macro]]
 name = "dsmac_group"
-lef = "build/dsmac_group/views/dsmac_group.lef"
-gds = "build/dsmac_group/views/dsmac_group.gds"
-lib = { slow = "build/dsmac_group/views/dsmac_group_slow.lib", fast = "build/dsmac_group/views/dsmac_group_fast.lib", typical = "build/dsmac_group/views/dsmac_group_typ.lib" }
+lef = "$build/dsmac_group/views/dsmac_group.lef"
+gds = "$build/dsmac_group/views/dsmac_group.gds"
+lib = { slow = "$build/dsmac_group/views/dsmac_group_slow.lib", fast = "$build/dsmac_group/views/dsmac_group_fast.lib", typical = "$build/dsmac_group/views/dsmac_group_typ.lib" }
 
 # Kit SRAMs of the top
 [[macro]]

@@ -2,10 +2,14 @@
 include = "signoff/dsmac_group.limits.toml"
 design = "designs/dsmac_group.json"
 
+# Build folder of the run; another one is given with -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/dsmac_group/synth.v"
-odb = "build/dsmac_group/final.odb"
-gds = "build/dsmac_group/final.gds"
+synth = "$build/dsmac_group/synth.v"
+odb = "$build/dsmac_group/final.odb"
+gds = "$build/dsmac_group/final.gds"
 
 [[mode]]
 name = "func"

@@ -9,3 +9,7 @@ if { $::env(MAX_ROUTING_LAYER) == "TopMetal1" } {
   set_global_routing_layer_adjustment TopMetal1 0.15
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+if { [[ord::get_db] findMaster dsmac_group] != "NULL" } {
+  source $::env(FLOW_SCRIPTS)/partition_antennas.tcl
+}
