@@ -51,6 +51,6 @@ signoff-top: signoff-group top-final
 
 # The project's own checks of the finished levels
 .PHONY: project-reports
-project-reports: xprop scan-shift ir-split check-floorplan
+project-reports: xprop scan-shift flat-timing gray-report clock-report ir-split check-floorplan
 
 -include flow/flow.mk

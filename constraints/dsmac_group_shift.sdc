@@ -39,3 +39,9 @@ set_input_delay {*}$scan_outside -max 20.0 $shift_inputs
 set_input_delay {*}$scan_outside -min 0.0 $shift_inputs
 set_output_delay {*}$scan_outside -max 20.0 [all_outputs]
 set_output_delay {*}$scan_outside -min -0.8 [all_outputs]
+
+# Flops outside the chains
+# While the chains shift, scan_en holds every scan flop on its scan input. The synchronizer stages stay out of the
+# chains, and their outputs reach only data inputs that the scan muxes deselect, so nothing that a shift depends on is
+# captured by them. Their hold between the core and grp trees is not checked in this mode; their setup still is.
+set_false_path -hold -to [get_pins -hierarchical {*first_stage*/D *second_stage*/D}]

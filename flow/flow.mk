@@ -52,8 +52,9 @@ $(eval $(call stamp,floorplan_generator,flow/scripts/floorplan.py))
 $(eval $(call stamp,place,$(PLACE_SCRIPTS)))
 $(eval $(call stamp,group_cts,$(CTS_SCRIPTS)))
 $(eval $(call stamp,group_route,$(ROUTE_SCRIPTS)))
-$(eval $(call stamp,top_route,$(ROUTE_SCRIPTS) flow/scripts/partition_antennas.tcl))
+$(eval $(call stamp,top_route,$(ROUTE_SCRIPTS) flow/scripts/partition_antennas.tcl flow/scripts/partition_ports.tcl))
 $(eval $(call stamp,views,flow/scripts/write_views.tcl))
+$(eval $(call stamp,eco,flow/scripts/eco.tcl))
 
 # Partition
 GROUP_DIR = $(BUILD_DIR)/dsmac_group
@@ -111,12 +112,26 @@ $(GROUP_RESULTS)/5_1_grt.odb: $(GROUP_RESULTS)/4_cts.odb $(STAMPS)/group_route
 $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
 	$(GROUP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(GROUP_DIR)/final.odb: $(GROUP_RESULTS)/5_route.odb
-	$(GROUP_ORFS) do-finish do-gds
-	cp $(GROUP_RESULTS)/6_final.odb $@
-	cp $(GROUP_RESULTS)/6_final.gds $(GROUP_DIR)/final.gds
-	cp $(GROUP_RESULTS)/6_final.spef $(GROUP_DIR)/final.spef
-	cp $(GROUP_RESULTS)/6_final.v $(GROUP_DIR)/final.v
+# Timing ECO on the routed database, then the finishing stages on its result
+# as a flow variant of its own. The partition is mended at both corners in one
+# session. The top times the divided ctl clock, so it takes one session a
+# corner, setup first.
+ECO_HOLD_MARGIN ?= 0.1
+ECO_SETUP_MARGIN ?= 0.05
+eco_results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
+eco_session = $(call orfs,$(1),,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2) \
+  ECO_CORNERS="$(3)" ECO_SDC=$(4) ECO_IN=$(5) ECO_OUT=$(6) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+define finish_eco
+	cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/5_route.sdc
+	$(call orfs,$(1),,) FLOW_VARIANT=eco do-finish do-gds
+	for kind in odb gds spef v sdc; do cp $(call eco_results,$(1))/6_final.$$kind $(BUILD_DIR)/$(1)/final.$$kind; done
+endef
+
+$(GROUP_DIR)/final.odb: $(GROUP_RESULTS)/5_route.odb $(STAMPS)/eco
+	mkdir -p $(call eco_results,dsmac_group)
+	$(call eco_session,dsmac_group,both,slow fast,$(GROUP_SDC),$(GROUP_RESULTS)/5_route.odb,$(call eco_results,dsmac_group)/5_route.odb)
+	$(call finish_eco,dsmac_group)
 
 # Views for the top, each corner from a session of its own. Until the
 # partition is routed the top can start from its placed database.
@@ -190,12 +205,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_route
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_DIR)/final.odb: $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) do-finish do-gds
-	cp $(TOP_RESULTS)/6_final.odb $@
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_DIR)/final.spef
-	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
+$(TOP_DIR)/final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco
+	mkdir -p $(call eco_results,dsmac) $(TOP_DIR)/eco
+	$(call eco_session,dsmac,setup,slow,$(TOP_SDC),$(TOP_RESULTS)/5_route.odb,$(TOP_DIR)/eco/setup.odb)
+	$(call eco_session,dsmac,hold,fast,$(TOP_SDC),$(TOP_DIR)/eco/setup.odb,$(call eco_results,dsmac)/5_route.odb)
+	$(call finish_eco,dsmac)
 
 # Pictures and timing of each placed level
 doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb flow/scripts/save_image.tcl flow/scripts/save_image.py
@@ -203,6 +217,10 @@ doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb flow/scripts/save_image.tcl f
 	IMAGE_ODB=$< IMAGE_BOXES=$(BUILD_DIR)/$*/placed_boxes.txt \
 	  $(OPENROAD_EXE) -no_splash -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/$*/image.log
 	$(PYTHON_EXE) flow/scripts/save_image.py --boxes $(BUILD_DIR)/$*/placed_boxes.txt --out $@
+
+doc/images/%_routed.png: $(BUILD_DIR)/%/final.gds flow/scripts/save_routed_image.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/scripts/save_routed_image.py --gds $< --out $@
 
 $(BUILD_DIR)/%/timing_triage.txt: $(BUILD_DIR)/%/placed.odb flow/scripts/timing_triage.py flow/scripts/timing_paths.tcl
 	$(call orfs,$*,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/timing_paths.tcl \
@@ -218,3 +236,4 @@ check-floorplan:
 # Project checks beside the sign-off command
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/scan.mk
+include $(PROJECT_ROOT)/flow/reports.mk

@@ -1,4 +1,4 @@
-# Clock tree settings of the top
+# Settings of the top after placement
 
 # The core trunk, the ctl tree and the taps are placed by our own script
 # before the tree builder runs, and the script adds the list of tap nets to
@@ -11,3 +11,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 # The taps are padded to the partitions' mean latency once their trees
 # exist. The shared post-tree hook sources this before timing repair.
 export CLOCK_PAD_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+
+# GDS
+# The partition's own GDS is merged into the top's stream beside the SRAMs.
+export ADDITIONAL_GDS += $(GROUP_VIEWS)/dsmac_group.gds

@@ -70,8 +70,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement, so only the layout has chains"
-
-[[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "sg13g2_dllrq_1 lockup latches where a chain changes clock"

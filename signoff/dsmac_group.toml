@@ -104,6 +104,7 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement, so only the layout has chains"
 
 [[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "sg13g2_dllrq_1 lockup latches where a chain changes clock"
+what = "constant_output"
+names = ["cfg_read_data[18]", "cfg_read_data[19]", "cfg_read_data[21]", "cfg_read_data[23]",
+         "cfg_read_data[27]", "cfg_read_data[28]", "cfg_read_data[29]", "cfg_read_data[31]"]
+reason = "no readable configuration word has these bits set: SAID entries end at bit 16, counters at bit 15, and GROUP_ID (0x47525030) is 0 there"
