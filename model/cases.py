@@ -99,6 +99,7 @@ class Run:
         self.group_resets = []
         self.planned = {}
         self.uncertain = []
+        self.blocked = []
         self.full = {}
         self.no_page = []
         self.end_reads = True
@@ -305,7 +306,13 @@ class ConfigView:
         if frame.said_index is not None:
             base = key_words(frame.said_index, frame.header.key_sequence & 1)
             entry = range(base, base + 8)
-        for time, word, _ in self.writes:
+        # A write that leaves its word as it was cannot change the outcome, wherever it lands.
+        previous = {}
+        for time, word, value in self.writes:
+            same = previous.get(word) == value
+            previous[word] = value
+            if same:
+                continue
             if -600 < time - core_time < 300 and (0x100 <= word < 0x110 or (entry and word in entry)):
                 raise CaseError("%s: configuration write at %d too close to the lookup at %d (frame at %d)"
                                 % (name, time, core_time, frame.position))
@@ -365,6 +372,15 @@ def receive_all(run):
             low[6] = max(0, low[6] - frames)
             high[5] += frames
             high[7] += frames + starts
+
+        # A run of seven or more packets dropped for a full buffer is flagged, and counted, as seven.
+        for group, channel, start, end in run.blocked:
+            if (group, channel) == (g, c):
+                surely = sum(1 for t, value, sync, error in stream if sync and value == 0x47 and start <= t <= end)
+                if surely < 7:
+                    raise CaseError("%s: channel %d.%d: only %d packet starts while its buffer is full"
+                                    % (run.name, g, c, surely))
+                low[2] = max(low[2], 7)
         for frame in nominal.frames:
             if frame.encrypted:
                 views[g].check(frame, run.name)
@@ -703,11 +719,21 @@ def errors(run):
     for c in range(4):
         run.send(3, c, [run.frame(64 + 50 * c), run.frame(1000 - 100 * c)], fast)
 
+    # One missing packet start keeps the lock, so the frames after it arrive. Three in a row unlock the channel, and
+    # a packet start in the very next byte is only the first of the two that lock it again.
+    for g in range(4):
+        run.send(g, 2, [run.frame(150)], fast)
+        run.timelines[(g, 2)].send_raw([0x00] * 188, fast)
+        run.send(g, 2, [run.frame(120), run.frame(90)], fast)
+        run.send(g, 1, [run.frame(130)], fast)
+        run.timelines[(g, 1)].send_raw([0x00] * 377, fast)
+        run.send(g, 1, [run.frame(100), run.frame(200), run.frame(80)], fast)
+
 
 def keys(run):
     aes, des = bpi.MODE_AES, bpi.MODE_DES
     standard_setup(run, saids=[(0, 0, 0x1234, aes, (0, 1)), (0, 5, 0x0005, aes, (0, 1)), (1, 2, 0x2222, des, (0, 1)),
-                               (2, 7, 0x3FFF, aes, (0,)), (None, 9, 0x0999, aes, (0, 1)),
+                               (1, 0, 0x0100, aes, (0,)), (2, 7, 0x3FFF, aes, (0,)), (None, 9, 0x0999, aes, (0, 1)),
                                (None, 10, 0x0AAA, des, (0,))])
     run.lock()
     run.idle_until(setup_end(run))
@@ -718,10 +744,19 @@ def keys(run):
         run.send(0, number % 4, [run.frame(length, said=0x1234 if number % 5 else 0x0005,
                                            key_sequence=number % 4)])
 
+    # A one-byte residual closes its block a cycle after the last full block, so both wait in the queue together.
+    # The lengths vary so that the pair falls on either queue entry and at every offset in a buffer word.
+    for n in range(16):
+        run.send(0, 0, [run.frame(13 + 16 * (1 + n % 3), said=0x1234, key_sequence=n % 2)], 2, stuffing=n % 4)
+
     # DES residual blocks and runts
     lengths = [12 + 8 * (1 + n % 4) + n for n in range(8)] + [12 + n for n in range(1, 8)] + [600]
     for number, length in enumerate(lengths):
         run.send(1, number % 4, [run.frame(length, said=0x2222, key_sequence=number % 2)])
+
+    # Key index 0 after other keys on one channel: the cached key must not be taken for it
+    run.send(1, 0, [run.frame(100, said=0x0100), run.frame(80, said=0x0999, key_sequence=1),
+                    run.frame(120, said=0x0100), run.frame(60, said=0x2222), run.frame(90, said=0x0100)], 4)
 
     # Key rewrite while frames are in progress on two channels of the group
     mode, old_key, old_iv = run.keys[2][(7, 0)]
@@ -746,6 +781,16 @@ def keys(run):
             if g == 3 or c in (2, 3):
                 run.send(g, c, [run.frame(100 + 17 * c + g, said=0x0999, key_sequence=1 + g),
                                 run.frame(45 + c, said=0x0AAA), run.frame(300, said=0x0999)])
+
+    # Key 0 of group 1 written again with its own words while channel 0 keeps loading it. Every write restarts the
+    # load in progress, which must fetch the whole key again, so the frames still decrypt.
+    mode, key, iv = run.keys[1][(0, 0)]
+    begin = max([run.now] + [run.time_of(1, c) for c in range(4)]) + 500
+    run.idle_until(begin - 200, [(1, 0)])
+    run.send(1, 0, [run.frame(44 + 16 * (n % 3), said=0x0100) for n in range(8)], 2)
+    run.at(begin)
+    for _ in range(8):
+        run.program_key(1, 0, 0, mode, key, iv)
 
 
 def registers(run):
@@ -949,6 +994,13 @@ def backpressure(run):
     run.idle_until(hold + 100)
     for g, c in everywhere:
         run.send(g, c, [run.frame(300 + 37 * ((g + c) % 5)) for _ in range(12)], 2, optional=True)
+        run.stuffing(g, c, 10, 2)
+
+    # The sixteen channels bring about 3.7 bytes a core cycle, so the 16 KB pool is used up some 4,400 cycles after
+    # tready falls, and a stalled channel fills its buffer within 2,200 more. From 13,000 cycles on, every packet
+    # start finds its buffer full.
+    for g, c in everywhere:
+        run.blocked.append((g, c, core_to_grp(hold + 13000), run.timelines[(g, c)].time))
     release = max(run.time_of(g, c) for g, c in everywhere) + 2000
     run.at(release)
     run.tready(0)
