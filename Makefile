@@ -41,7 +41,7 @@ early: flow-ci top-synth
 
 # Full sign-off of both levels from a clean checkout: each level through GDS,
 # the sign-off command in both modes, and the project's own reports.
-signoff: signoff-group signoff-top project-reports
+signoff: signoff-group signoff-top project-reports handoff
 
 signoff-group: group-final group-views
 	signoff run signoff/dsmac_group.toml -j $(JOBS) --out build/signoff/dsmac_group

@@ -36,14 +36,15 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 
 # Core side: frm_ and cfg_
-# Budgets count from the mean arrival at our core registers. The top's registers may be 0.8 ns earlier.
+# Budgets count from the mean arrival at our core registers. The top's registers may be 0.8 ns away either way; outputs
+# hold 0.3 ns of that and the top's hold repair the rest.
 set core_outside [at_mean_arrival core]
 set core_inputs [get_ports {frm_ready cfg_valid cfg_write cfg_address* cfg_write_data*}]
 set core_outputs [get_ports {frm_valid frm_data* frm_channel* frm_first frm_last frm_bytes* frm_status* cfg_ready cfg_read_valid cfg_read_data*}]
 set_input_delay {*}$core_outside -max 5.333 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max 6.0 $core_outputs
-set_output_delay {*}$core_outside -min -0.8 $core_outputs
+set_output_delay {*}$core_outside -min -0.3 $core_outputs
 
 # Group side: demod_
 # The demodulator budget counts from the grp_clk pin, not from our registers.

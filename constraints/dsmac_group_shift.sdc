@@ -38,7 +38,7 @@ set shift_inputs [get_ports {scan_in* frm_ready cfg_valid cfg_write cfg_address*
 set_input_delay {*}$scan_outside -max 20.0 $shift_inputs
 set_input_delay {*}$scan_outside -min 0.0 $shift_inputs
 set_output_delay {*}$scan_outside -max 20.0 [all_outputs]
-set_output_delay {*}$scan_outside -min -0.8 [all_outputs]
+set_output_delay {*}$scan_outside -min -0.3 [all_outputs]
 
 # Flops outside the chains
 # While the chains shift, scan_en holds every scan flop on its scan input. The synchronizer stages stay out of the

@@ -18,10 +18,14 @@ late, so the top has 6.0 - 0.8 = 5.2 ns from the partition pin to its own regist
 Inputs split the other way. The top drives ``frm_ready`` and the ``cfg_`` request and has 5.333 - 0.8 = 4.533 ns from its
 register's clock to the partition pin. The partition has the remaining 3.0 ns to its register.
 
-Hold follows the same 0.8 ns. An output must stay unchanged until 0.8 ns after the partition's mean clock, since a top
-register may be clocked that much later, so its minimum output delay is -0.8 ns. An input is given a minimum delay of 0,
-so the partition may assume that its inputs do not move before its own mean clock. The top meets that by its hold check
-against the partition's Liberty, which sees the real trunk delays, with buffers where its path is shorter than the skew.
+Hold splits the same 0.8 ns between the levels. An output stays unchanged until 0.3 ns after the partition's mean
+clock, so its minimum output delay is -0.3 ns, and the top covers the remaining 0.5 ns by its hold check against the
+partition's Liberty, which sees the real trunk delays, with buffers on its side where a path is too short. The partition
+cannot take all of it: a -0.8 ns minimum needs about 0.85 ns of path at the fast corner, which is about 2.1 ns at the
+slow corner, more than the 2.333 - 0.25 = 2.08 ns that the 6.0 ns maximum leaves. On the first routed partition the
+repair tool could not add hold delay to ``frm_data`` without breaking setup. The top has 5.2 ns of setup room on these
+paths. An input is given a minimum delay of 0, so the partition may assume that its inputs do not move before its own
+mean clock. The top meets that by its own hold check as well.
 
 The demodulator budget counts from the clock pin, not from the registers. At the top, data arrives 8.6 to 13.1 ns after
 the edge at ``grp<g>_clk`` (3.5 to 8.0 ns after a demodulator clocked at the 5.1 ns cap). The ``demod<g>_`` and
@@ -32,12 +36,13 @@ a pin register.
 
 In scan shift every root runs from ``scan_clk`` and the limits give each top port 16 ns of its 40 ns period, both ways.
 The top's route from its scan ports in the south-edge gap to the farthest partition pin is kept within 4 ns, so the
-partition gets 20 ns. The scan clock follows the same trees, so outputs again hold 0.8 ns.
+partition gets 20 ns. The scan clock follows the same trees, so outputs again hold 0.3 ns.
 
 The scan ports carry no data in functional mode, where sign-off holds ``scan_en`` low. The flow leaves ``scan_en`` free
 instead (``SCAN_ENABLE_FREE=1``), so that shift paths get their hold repaired at the functional clocks. For that case each
-scan port has half a period of its chain's clock, with a minimum of 0 as in shift. Partition chains 0 to 5 and top
-chains 32 to 37 are on core, partition chains 6 and 7 on grp, and top chains 38 and 39 on ctl.
+scan port has half a period of its chain's clock, with a minimum of 0 as in shift, and ``scan_en`` itself gets only a
+6.0 ns bound from its pin with no hold check, so that the crossing bounds never apply to it. Partition chains 0 to 9 and
+top chains 48 to 57 are on core, partition chains 10 and 11 on grp, and top chains 58 and 59 on ctl.
 
 .. list-table:: Partition port budgets (ns)
    :header-rows: 1
@@ -59,7 +64,7 @@ chains 32 to 37 are on core, partition chains 6 and 7 on grp, and top chains 38 
      - core
      - mean register arrival
      -
-     - -0.8, 6.0
+     - -0.3, 6.0
    * - ``demod_*``
      - func
      - grp
@@ -83,7 +88,7 @@ chains 32 to 37 are on core, partition chains 6 and 7 on grp, and top chains 38 
      - scan
      - mean register arrival
      - 0.0, 20.0
-     - -0.8, 20.0
+     - -0.3, 20.0
 
 Every input is driven by sg13g2_buf_4 and every output carries 20 fF, at both levels.
 

@@ -47,5 +47,13 @@ Scan
 ----
 
 60 chains: ``scan_in[12g+k]`` and ``scan_out[12g+k]`` are chain k of partition g (chains 0 to 9 on the core clock, 10 and
-11 on the group clock), bits 48 to 57 the top's core chains and 58 and 59 its ctl chains. Hold ``scan_mode`` at 1 and
-pulse ``scan_en`` to shift.
+11 on the group clock), bits 48 to 57 the top's core chains and 58 and 59 its ctl chains. The longest chain holds 717
+flops. Hold ``scan_mode`` at 1 and ``scan_en`` at 1 to shift, with every reset released. The chains need no lockup latch
+inside the block, so a tester that concatenates chains across clock domains must add its own.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the block's views under ``build/handoff/``: the GDS, the netlist, the SPEF and the SDC of each
+level, the top's abstract LEF, and its Liberty at the slow, typical and fast corners, each corner written in a session
+of its own. The partition's LEF, Liberty and GDS are the ones the top was built and signed off with.

@@ -410,11 +410,33 @@ Scan
 ----
 
 Scan is inserted after synthesis by the project's own odb scripts: flops are replaced in the floorplan stage and stitched
-by location after global placement. There is one chain set per clock domain, at most 800 flops a chain, with a lockup latch
-(sg13g2_dllrq_1) wherever a chain changes domain. No chain ends on a synchronizer's first stage. The first synthesis gave the
-partition 7,203 core flops and 659 group flops, so it has 12 chains (10 core of at most 721 flops, 2 grp), and the top
-has 12 of its own (10 core, 2 ctl) for about 4,800 core flops. The top therefore has 60 scan inputs and outputs. The scan ports stand
-in the RTL of both levels, with the outputs tied low there, so that the partition's abstract and its RTL agree.
+by location after global placement. There is one chain set per clock domain, at most 800 flops a chain. A chain that
+changed domain would need a lockup latch (sg13g2_dllrq_1), but with one chain set per domain none does. The reset
+synchronizers and both stages of every two-flop synchronizer stay out of the chains, so no chain ends on a first stage
+and a shift can never reset a domain. The scan ports stand in the RTL of both levels, with the outputs tied low there,
+so that the partition's abstract and its RTL agree, and the stitching moves each output onto its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Scan ports
+   * - partition
+     - 0 to 9 core, 10 and 11 grp
+     - 716 or 717 core, 311 grp (7,787 flops)
+     - ``scan_in[11:0]``, ``scan_out[11:0]``
+   * - top
+     - 48 to 57 core, 58 and 59 ctl
+     - 429 or 430 core, 145 or 146 ctl (4,590 flops)
+     - ``scan_in[59:0]``, ``scan_out[59:0]``; bits 12g to 12g+11 are partition g's
+
+In shift mode every clock root selects ``scan_clk`` and ``scan_en`` holds every scan flop on its scan input. The
+synchronizer stages outside the chains then capture nothing that a shift depends on, because their outputs reach only
+data inputs that the scan muxes deselect. The partition's shift constraints therefore leave their hold unchecked
+between the core and grp trees, which are timed as one clock in that mode. The scan shift simulation flushes a 0
+through every position of every chain on the final netlists (review finding R3).
 
 Floorplan
 ---------

@@ -54,7 +54,7 @@ $(eval $(call stamp,group_cts,$(CTS_SCRIPTS)))
 $(eval $(call stamp,group_route,$(ROUTE_SCRIPTS)))
 $(eval $(call stamp,top_route,$(ROUTE_SCRIPTS) flow/scripts/partition_antennas.tcl flow/scripts/partition_ports.tcl))
 $(eval $(call stamp,views,flow/scripts/write_views.tcl))
-$(eval $(call stamp,eco,flow/scripts/eco.tcl))
+$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_extract.tcl))
 
 # Partition
 GROUP_DIR = $(BUILD_DIR)/dsmac_group
@@ -119,9 +119,11 @@ $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
 ECO_HOLD_MARGIN ?= 0.1
 ECO_SETUP_MARGIN ?= 0.05
 eco_results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
-eco_session = $(call orfs,$(1),,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2) \
-  ECO_CORNERS="$(3)" ECO_SDC=$(4) ECO_IN=$(5) ECO_OUT=$(6) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+eco_session = $(call orfs,$(1),,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
+    RUN_LOG_NAME_STEM=eco_$(2)_extract ECO_IN=$(5) ECO_SPEF=$(BUILD_DIR)/$(1)/eco_$(2).spef && \
+  $(call orfs,$(1),,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2) \
+    ECO_CORNERS="$(3)" ECO_SDC=$(4) ECO_IN=$(5) ECO_OUT=$(6) ECO_SPEF=$(BUILD_DIR)/$(1)/eco_$(2).spef \
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 define finish_eco
 	cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/5_route.sdc
 	$(call orfs,$(1),,) FLOW_VARIANT=eco do-finish do-gds
@@ -210,6 +212,25 @@ $(TOP_DIR)/final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco
 	$(call eco_session,dsmac,setup,slow,$(TOP_SDC),$(TOP_RESULTS)/5_route.odb,$(TOP_DIR)/eco/setup.odb)
 	$(call eco_session,dsmac,hold,fast,$(TOP_SDC),$(TOP_DIR)/eco/setup.odb,$(call eco_results,dsmac)/5_route.odb)
 	$(call finish_eco,dsmac)
+
+# Hand-off views of both levels
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+.PHONY: top-views handoff
+top-views: $(TOP_DIR)/views/dsmac.lef
+
+$(TOP_DIR)/views/dsmac.lef: $(TOP_DIR)/final.odb $(STAMPS)/views
+	mkdir -p $(TOP_DIR)/views
+	$(foreach corner,slow typ fast,\
+	  $(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(TOP_DIR)/views \
+	    VIEW_ODB=$(TOP_DIR)/final.odb VIEW_SDC=$(TOP_DIR)/final.sdc VIEW_SPEF=$(TOP_DIR)/final.spef &&) true
+
+handoff: group-views top-views
+	mkdir -p $(HANDOFF_DIR)/dsmac_group $(HANDOFF_DIR)/dsmac
+	for kind in gds v spef sdc; do cp $(GROUP_DIR)/final.$$kind $(HANDOFF_DIR)/dsmac_group/dsmac_group.$$kind; done
+	cp $(GROUP_DIR)/views/dsmac_group.lef $(GROUP_DIR)/views/dsmac_group_*.lib $(HANDOFF_DIR)/dsmac_group/
+	for kind in gds v spef sdc; do cp $(TOP_DIR)/final.$$kind $(HANDOFF_DIR)/dsmac/dsmac.$$kind; done
+	cp $(TOP_DIR)/views/dsmac.lef $(TOP_DIR)/views/dsmac_*.lib $(HANDOFF_DIR)/dsmac/
 
 # Pictures and timing of each placed level
 doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb flow/scripts/save_image.tcl flow/scripts/save_image.py

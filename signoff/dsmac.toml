@@ -70,3 +70,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement, so only the layout has chains"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[1]", "m_axis_tuser[2]", "m_axis_tuser[3]",
+         "s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "the interface fixes tuser[3:1] at 0 and every AXI4-Lite response at OKAY, including unmapped addresses"

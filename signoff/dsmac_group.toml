@@ -24,7 +24,7 @@ sdc = ["constraints/dsmac_group_shift.sdc"]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
-output_ns = [-0.8, 20.0]
+output_ns = [-0.3, 20.0]
 
 [[timing.port]]
 name = "demod*"
@@ -41,12 +41,12 @@ input_ns = [0.0, 5.333]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 5.333]
-output_ns = [-0.8, 6.0]
+output_ns = [-0.3, 6.0]
 
 [[timing.port]]
 name = "frm_*"
 modes = ["func"]
-output_ns = [-0.8, 6.0]
+output_ns = [-0.3, 6.0]
 
 # Scan ports in this mode carry only the shift paths that the flow times while scan_en is free.
 [[timing.port]]

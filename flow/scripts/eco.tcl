@@ -2,8 +2,8 @@
 # Setup, slew and fanout are mended at the slow corner and hold at the fast
 # one. A level whose constraints time a divided clock is mended one corner a
 # session, since with both loaded a generated clock's latency mixes them.
-# Parasitics are extracted afresh from the routed wires, and the wires of
-# every net whose pins changed are routed again.
+# Parasitics come from the routed wires, and the wires of every net whose pins
+# changed are routed again.
 set corners $::env(ECO_CORNERS)
 if { [llength $corners] > 1 } {
   define_corners {*}$corners
@@ -40,7 +40,7 @@ proc net_pins { block } {
   return $pins
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $::env(ECO_SPEF)
 report_worst_slack -min
 report_worst_slack -max
 report_check_types -max_slew -max_fanout -violators
@@ -115,9 +115,4 @@ detailed_route -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -min
-report_worst_slack -max
-report_check_types -max_slew -max_fanout -violators
 write_db $::env(ECO_OUT)

@@ -40,9 +40,13 @@ if { $corner != "slow" } {
 # Abstract
 # Inside the partition only its supply straps use TopMetal1, and they are
 # pins, so the blanket obstruction on that layer is dropped: it would cover
-# the pins on which the top's grid lands its vias.
+# the pins on which the top's grid lands its vias. The top keeps every
+# obstruction.
 set lef [file join $::env(VIEW_DIR) $::env(DESIGN_NAME).lef]
 write_abstract_lef -bloat_occupied_layers $lef
+if { $::env(DESIGN_NAME) != "dsmac_group" } {
+  exit
+}
 set file [open $lef]
 set lines [split [read $file] "\n"]
 close $file
