@@ -41,7 +41,8 @@ First review
      - A 0 shifted into the second flop of a reset synchronizer resets the whole domain and wipes the chains.
      - ``reset_sync`` passes its pin straight through when ``scan_mode`` is 1 and its flops stay out of the chains. The
        reset crossing entry is for mode func, shift has its own.
-     - scan shift simulation with a 0 in every position (with the chains); crossings check in both modes
+     - scan shift simulation (``make scan-shift``) with a 0 in every position, passed on the final partition netlist;
+       crossings check in both modes
    * - R4
      - Reorder window slots have no rule when already taken
      - high
@@ -103,14 +104,16 @@ First review
      - One abstract has one set of pin offsets, and the gaps under the partitions fall at different offsets.
      - The top SRAMs move to one row along the south edge with pins facing north, and the top logic fills the band
        between the partitions and that row.
-     - floorplan check script (pin sides, macro orientation, channels); top global route with no overflow
+     - floorplan check script (pin sides, macro orientation, channels); top global route with no overflow (run record
+       top_first_route)
    * - R12
      - The core insertion budget closes only with a 0.2 ns partition spread
      - medium
      - Trunk 2.7 ns plus partition tree 1.8 ns leaves the partition tree 0.2 ns of spread above the 4.3 ns floor.
      - Every core and ctl sink in 4.3 to 5.1 ns: trunk 2.6 to 2.9 ns, partition tree 1.7 to 2.2 ns padded at its root,
        top sinks on taps matched to the partitions' mean, port registers at that mean, the ctl divider as a source.
-     - clock report script (with the trees): insertion and skew over every flop and SRAM through the partitions
+     - clock report script (``make clock-report``): insertion and skew over every flop and SRAM through the partitions;
+       trunk and taps in run record top_clock_trunk
 
 Second review
 -------------

@@ -8,8 +8,8 @@ xprop:
 
 # IR drop of both levels against their shares of the limit
 IR_THREADS ?= 2
-GROUP_FINAL ?= $(BUILD_DIR)/dsmac_group/orfs/results/ihp-sg13g2/dsmac_group/base/6_final
-TOP_FINAL ?= $(BUILD_DIR)/dsmac/orfs/results/ihp-sg13g2/dsmac/base/6_final
+GROUP_FINAL ?= $(BUILD_DIR)/dsmac_group/final
+TOP_FINAL ?= $(BUILD_DIR)/dsmac/final
 GROUP_FINAL_SPEF ?= $(GROUP_FINAL).spef
 TOP_FINAL_SPEF ?= $(TOP_FINAL).spef
 GROUP_VIEW ?= $(BUILD_DIR)/dsmac_group/views/dsmac_group_typ.lib

@@ -113,9 +113,9 @@ $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
 	$(GROUP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database, then the finishing stages on its result
-# as a flow variant of its own. The partition is mended at both corners in one
-# session. The top times the divided ctl clock, so it takes one session a
-# corner, setup first.
+# as a flow variant of its own, both corners in one session. At the top, that
+# session times the ctl clock's source path at the slow corner for fast hold
+# too, which adds hold buffers that a fast-only session would not.
 ECO_HOLD_MARGIN ?= 0.1
 ECO_SETUP_MARGIN ?= 0.05
 eco_results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
@@ -208,9 +208,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_DIR)/final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco
-	mkdir -p $(call eco_results,dsmac) $(TOP_DIR)/eco
-	$(call eco_session,dsmac,setup,slow,$(TOP_SDC),$(TOP_RESULTS)/5_route.odb,$(TOP_DIR)/eco/setup.odb)
-	$(call eco_session,dsmac,hold,fast,$(TOP_SDC),$(TOP_DIR)/eco/setup.odb,$(call eco_results,dsmac)/5_route.odb)
+	mkdir -p $(call eco_results,dsmac)
+	$(call eco_session,dsmac,both,slow fast,$(TOP_SDC),$(TOP_RESULTS)/5_route.odb,$(call eco_results,dsmac)/5_route.odb)
 	$(call finish_eco,dsmac)
 
 # Hand-off views of both levels

@@ -7,14 +7,12 @@ STA_TIMEOUT ?= 3600
 FLAT_REPORT_DIR ?= $(BUILD_DIR)/reports
 
 # Inputs, the final results of both levels. Each corner may have a SPEF of its own.
-FLAT_GROUP_RESULTS ?= $(BUILD_DIR)/dsmac_group/orfs/results/ihp-sg13g2/dsmac_group/base
-FLAT_TOP_RESULTS ?= $(BUILD_DIR)/dsmac/orfs/results/ihp-sg13g2/dsmac/base
-FLAT_GROUP_DATABASE ?= $(FLAT_GROUP_RESULTS)/6_final.odb
-FLAT_TOP_DATABASE ?= $(FLAT_TOP_RESULTS)/6_final.odb
+FLAT_GROUP_DATABASE ?= $(BUILD_DIR)/dsmac_group/final.odb
+FLAT_TOP_DATABASE ?= $(BUILD_DIR)/dsmac/final.odb
 FLAT_GROUP_NETLIST ?= $(FLAT_REPORT_DIR)/dsmac_group_final.v
 FLAT_TOP_NETLIST ?= $(FLAT_REPORT_DIR)/dsmac_final.v
-FLAT_GROUP_SPEF ?= $(FLAT_GROUP_RESULTS)/6_final.spef
-FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_GROUP_SPEF ?= $(BUILD_DIR)/dsmac_group/final.spef
+FLAT_TOP_SPEF ?= $(BUILD_DIR)/dsmac/final.spef
 # The sign-off run of each level extracts with maximum RC for the slow corner and minimum RC for the fast one, so its
 # parasitics are taken where they exist, and the flow's nominal SPEF otherwise.
 SIGNOFF_PARASITICS = $(BUILD_DIR)/signoff/$(1)/parasitics/$(2).spef

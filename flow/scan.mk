@@ -1,8 +1,8 @@
 # Scan shift simulation of each level's final netlist
 
 SCAN_DIR ?= $(BUILD_DIR)/scan
-SCAN_GROUP_NETLIST ?= $(BUILD_DIR)/dsmac_group/orfs/results/ihp-sg13g2/dsmac_group/base/6_final.v
-SCAN_TOP_NETLIST ?= $(BUILD_DIR)/dsmac/orfs/results/ihp-sg13g2/dsmac/base/6_final.v
+SCAN_GROUP_NETLIST ?= $(BUILD_DIR)/dsmac_group/final.v
+SCAN_TOP_NETLIST ?= $(BUILD_DIR)/dsmac/final.v
 
 .PHONY: scan-shift scan-shift-group scan-shift-top
 scan-shift: scan-shift-group scan-shift-top

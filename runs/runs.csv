@@ -13,3 +13,8 @@ top_placement,dsmac,detailed placement,-16.356,-57713.5,,0.0991,,9086800
 top_placement,dsmac,detailed placement,-16.315,-57638.5,,0.0994,,9085370
 abc_script,dsmac_group,detailed placement,-5.312,-35581.1,,0.0992,,1079831
 abc_script,dsmac,detailed placement,-16.444,-59085.0,,0.0994,,9018960
+partition_clock_tree,dsmac_group,clock tree (buffers 100 um apart),-0.007,-88.1,-0.321,,,
+partition_clock_tree,dsmac_group,clock tree (buffers 300 um apart),-0.230,-2.55,,,,
+partition_first_route,dsmac_group,global route,-0.049,,,0,,
+partition_first_route,dsmac_group,detailed route,,,,,0,
+partition_first_route,dsmac_group,sign-off (slow and fast corners),-0.188,,-0.664,,0,991189

@@ -1,7 +1,6 @@
 # Timing ECO on the routed database
 # Setup, slew and fanout are mended at the slow corner and hold at the fast
-# one. A level whose constraints time a divided clock is mended one corner a
-# session, since with both loaded a generated clock's latency mixes them.
+# one, with both corners loaded unless ECO_CORNERS names one.
 # Parasitics come from the routed wires, and the wires of every net whose pins
 # changed are routed again.
 set corners $::env(ECO_CORNERS)
@@ -112,6 +111,16 @@ foreach net [$block getNets] {
 puts "eco: $touched nets to route again"
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
+
+# Antennas on the rerouted nets
+# The new hold buffers on the scan inputs hang long Metal3 wires on their
+# gates, so diodes are added and the router runs again until none is missing.
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route -droute_end_iter 64 -verbose 1
+  incr rounds
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -7,76 +7,83 @@ AES-128-CBC with residual-block and runt handling) and checks their CRC-32. The 
 groups in a 16 KB pool of pages, puts every bonded DSID back into sequence order, and hands the frames to the host on a
 64-bit AXI4-Stream port. Software programs DSIDs, SAIDs and keys over AXI4-Lite.
 
-![Top after detailed placement: four partitions along the north edge, the SRAM row along the south edge, the top's logic in the band between](doc/images/dsmac_placed.png)
+![Routed partition: the channel buffer SRAM at the north edge, the key store at the southwest corner, the logic routed on Metal2 to Metal5 under the Metal5 and TopMetal1 grid](doc/images/dsmac_group_routed.png)
 
-The design is not signed off. This state of the repository is the trial netlist: specification, protocol models,
-reference model, full RTL and testbench, constraints, and both levels placed on their designed floorplans. Clock trees,
-routing, GDS and the full sign-off run come next.
+The design is not signed off. Both levels are routed, streamed to GDS and run through the full sign-off command in modes
+func and shift; the misses are listed in `signoff/pending` and below. The RTL is frozen at commit 047e45b ("Page pool
+counts a take one cycle late"): no run of this stage called for an RTL change, and a later change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs.csv` and one record per deciding run).
+"Sign-off" is `make signoff-group` or `make signoff-top` (`signoff run` with every check).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Decryption, core cycles per 16-byte block | at most 44 | 42.88 | bench `workload`, `signoff run signoff/dsmac_group.toml --only bench` |
-| Release, 64-bit words per cycle in a backlog | at least 1.0 | 1.000 | bench `workload`, same run |
-| Bench, ten runs at both levels | all pass, under 40 s | all pass, 21 to 43 s | `--only lock,design,bench` at both levels |
-| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | `--only mutants`, signoff/dsmac_group.toml |
-| Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 16 of 20 (open) | `--only mutants`, signoff/dsmac.toml |
-| Resequencer protocol, Murphi | no error, under 5 min each | message model 153,138 states in 27 s, pipeline model 4,106,418 states in 174 s | `make model` |
-| Partition cells (placed-cell estimate) | 18,000 | 33,027 without buffers at synthesis (36,845 with); 40,510 at the first synthesis | runs/abc_script.rst, runs/partition_first_synthesis.rst |
-| Top cells of its own (estimate) | 11,000 | 14,336 without buffers at synthesis (16,306 with), `DSID_CONTEXTS` = 8 | runs/abc_script.rst |
-| Partition outline | 1.2:1 at 52% | 1516.8 x 1266.3 um, 1.198:1, 51.8% | `make flow-ci` (floorplan report and check) |
-| Top outline | about 3.5:1, channels at most 30 um | 6216.0 x 1776.6 um, 3.50:1, channels 30 um, logic band 301 um at 19.8% | top floorplan report |
-| Partition placed setup, slow corner, core reg-to-reg | no worse than -0.42 ns | -0.071 ns | runs/abc_script.rst |
-| Partition placed setup, grp | no worse than -0.9 ns | +10.62 ns | runs/abc_script.rst |
-| Top placed setup, core reg-to-reg | no worse than -0.42 ns | +0.319 ns | runs/abc_script.rst |
+| Decryption, core cycles per 16-byte block | at most 44 | 42.88 | bench `workload` |
+| Release, 64-bit words per cycle in a backlog | at least 1.0 | 1.000 | bench `workload` |
+| Bench, ten runs at both levels | all pass, under 40 s | all pass, 14.9 s (top) and 16.2 s (partition) | `make bench` |
+| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | `make mutants` |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make mutants` |
+| Coverage, lines and branches | 90% each | partition 99.19% and 98.50%, top 97.56% and 95.98% | `signoff run --only coverage` |
+| Resequencer protocol, Murphi | no error, under 5 min each | 153,138 states in 27 s and 4,106,418 states in 174 s | `make model` |
+| Partition cells (placed-cell estimate) | 18,000 | 33,027 without buffers at synthesis (36,845 with), 44,669 placed | runs/abc_script.rst, partition sign-off |
+| Top cells of its own (estimate) | 11,000 | 14,336 without buffers at synthesis, `DSID_CONTEXTS` = 8 | runs/abc_script.rst |
+| Partition outline | 1.2:1 at 52% | die 1526.40 x 1273.86 um (1.944 mm2), core 1516.8 x 1266.3 um, 51.8% placed | floorplan report |
+| Top outline | about 3.5:1, channels at most 30 um | die 6225.60 x 1784.16 um (11.108 mm2), 3.49:1, channels 30 um | floorplan report |
+| Partition core tree | 1.7 to 2.2 ns from its pin | 1.669 to 2.039 ns, mean 1.908 ns (slow, placement parasitics) | runs/partition_clock_tree.rst |
+| Top trunk at the partition pins | 2.6 to 2.9 ns | 2.703 to 2.708 ns | runs/top_clock_trunk.rst |
+| Top's own core and ctl sinks | 4.3 to 5.1 ns, skew 0.8 ns | 4.392 to 4.808 ns, skew 0.415 ns (placement parasitics) | runs/top_clock_trunk.rst |
+| Scan chains | at most 800 flops, no chain on a first stage | partition 12 chains of 311 to 717, top 12 of 145 to 430 | runs/scan_stitching.rst |
+| Scan shift simulation | every chain flushed, 0 in every position | partition: 12 chains, 7,787 of 7,787 flops, pass | `make scan-shift-group` |
+| Four-state reset simulation | no control output unknown after reset | pass | `make xprop` |
+| Partition sign-off | SIGNOFF PASS | see below | `make signoff-group` |
+| Top sign-off | SIGNOFF PASS | see below | `make signoff-top` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the review table with every finding and its covering run, the two Murphi
-models, the Python reference model, the RTL of both levels at full size, the testbench (all ten runs pass at both levels,
-with both throughput goals met), the constraints of both levels and modes, and both levels placed with scan flops, clock
-gates, 5% OCV and the clocks' uncertainty.
+Closed: the specification and interface (doc/), the review table, the Murphi models, the reference model, the RTL of both
+levels at full size, the testbench with its mutant and coverage bars met at both levels, the constraints of both levels
+and modes, scan chains stitched by location at both levels with the shift simulation, the partition's clock tree and the
+top's designed trunk, routing with no overflow and no DRC marker, antenna repair, fill and GDS at both levels, the timing
+ECO stage, and the hand-off views.
 
 Open:
 
 - Size. Both levels come out at more than twice their placed-cell estimates (listed under Size in the specification).
-  The outlines are sized from the measured area, as the review asked.
-- Top mutants: 24 of 30 over all modules against a bar of 26 (signoff/pending).
-- The scan enable is left free in the flow so that shift paths are repaired. The functional constraints then give it
-  input delays on both core and grp, so the 6.0 ns crossing bound between them applies to it and it fails by
-  construction (partition -5.31 ns, top -16.44 ns into the partitions' pins). Sign-off holds it at 0 in mode func; the
-  constraints must keep the crossing bound off the enable.
+  The partition places 44,669 cells against the locked ceiling of 36,000.
 - A clean run of `.ci/run` takes about 46 minutes on this machine, over the 20 minutes aimed at; the top's mutants take
-  22 minutes of it.
-- Clock trees, routing, antenna repair, fill, GDS, the full sign-off run, scan stitching and the scan shift simulation,
-  coverage and the project's own scripts for flat timing, Gray buses, clocks and IR drop belong to the next stage.
+  most of it.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench and mutants at both levels, the partition's flow through global placement with its stop checks, the early constraint checks of both levels, and the floorplan and scan check. `.ci/run` calls it. |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make group-place`, `make top-place` | the flow of each level through detailed placement (OpenROAD-flow-scripts with the project's hooks) |
+| `make ci` | The test command: model self-test, bench, four-state reset simulation and mutants at both levels, the partition's flow through global placement with its stop checks and its floorplan and scan check, and the early constraint checks of both levels. `.ci/run` calls it. |
+| `make bench`, `make mutants` | `signoff run --only lock,design,bench` (and `--only mutants`) at both levels |
+| `make group-final`, `make top-final` | each level from RTL to its routed, ECO-mended database and GDS (OpenROAD-flow-scripts with the project's hooks) |
+| `make signoff` | both levels to GDS, the full sign-off command on each, the project's own reports and the hand-off views |
+| `make scan-shift`, `make flat-timing`, `make gray-report`, `make clock-report`, `make ir-split`, `make xprop`, `make check-floorplan` | the project's own checks of the finished levels |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty (slow, typical, fast) of both levels under `build/handoff/` |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make cases` | writes the bench's case files from the reference model |
 
 Tools it needs, all installed on the build machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
-signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator 5, the IHP SG13G2 PDK
-(`$PDK_ROOT`), Python 3 with the `cryptography` package, and `rumur` for `make model`. `build/` holds every result and is
-never committed.
+signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA, Yosys with read_slang, Verilator 5, Icarus
+Verilog, KLayout's Python module (`$PYTHON_EXE`), the IHP SG13G2 PDK (`$PDK_ROOT`), Python 3 with the `cryptography`
+package, and `rumur` for `make model`. `build/` holds every result and is never committed. A stage is redone when the
+content of its inputs changes, not their dates.
 
 | Folder | Contents |
 |---|---|
 | `rtl/common`, `rtl/group`, `rtl/top` | wrappers (SRAMs, clock gate, clock mux, reset synchronizer, synchronizer), the partition, the top |
 | `tb/` | the top-level testbench |
-| `tests/cases/` | the bench's case files, written by `model/cases.py`; `tests/unit/` has unit benches |
+| `tests/cases/` | the bench's case files, written by `model/cases.py`; `tests/unit/` has unit benches, `tests/xprop/` the four-state reset simulation |
 | `model/` | the reference model; `model/murphi/` the protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `scripts/` | the implementation flow and the floorplan check |
+| `flow/` | the implementation flow: settings by level and stage, hooks, trunk, scan, ECO |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, flat timing, Gray buses, clocks, IR split |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and run records |
