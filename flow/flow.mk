@@ -47,7 +47,7 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,check_pins_placed.tcl pre_global_place
   post_resize.tcl)
 CTS_SCRIPTS = flow/backend.mk flow/scripts/post_cts.tcl flow/scripts/clock_pad.tcl
 ROUTE_SCRIPTS = flow/scripts/pre_global_route.tcl
-TOP_CTS_SCRIPTS = flow/top_cts.mk flow/scripts/top_trunk.tcl flow/scripts/top_post_cts.tcl
+TOP_CTS_SCRIPTS = flow/top_cts.mk flow/scripts/top_trunk.tcl flow/scripts/top_post_cts.tcl flow/scripts/unique_names.tcl
 $(eval $(call stamp,floorplan_generator,flow/scripts/floorplan.py))
 $(eval $(call stamp,place,$(PLACE_SCRIPTS)))
 $(eval $(call stamp,group_cts,$(CTS_SCRIPTS)))

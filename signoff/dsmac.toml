@@ -76,3 +76,11 @@ what = "constant_output"
 names = ["m_axis_tuser[1]", "m_axis_tuser[2]", "m_axis_tuser[3]",
          "s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
 reason = "the interface fixes tuser[3:1] at 0 and every AXI4-Lite response at OKAY, including unmapped addresses"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+         "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]",
+         "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]",
+         "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are whole 32-bit words, and the interface ignores the protection bits and the byte strobes"

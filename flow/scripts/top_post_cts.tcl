@@ -111,3 +111,5 @@ lassign $::trunk_insertion low high
 if { $earliest < $low || $latest > $high || $latest - $earliest > $::trunk_skew } {
   error "top_post_cts: top sinks outside $low to $high ns or skew over $::trunk_skew ns"
 }
+
+source $::env(FLOW_SCRIPTS)/unique_names.tcl
