@@ -18,3 +18,8 @@ partition_clock_tree,dsmac_group,clock tree (buffers 300 um apart),-0.230,-2.55,
 partition_first_route,dsmac_group,global route,-0.049,,,0,,
 partition_first_route,dsmac_group,detailed route,,,,,0,
 partition_first_route,dsmac_group,sign-off (slow and fast corners),-0.188,,-0.664,,0,991189
+partition_ECO,dsmac_group,timing ECO (nominal parasitics),0.06,0.0,,,0,
+signoff_first_full,dsmac_group,sign-off after ECO (slow and fast corners),-0.230,-1.453,-0.678,,0,
+top_first_route,dsmac,global route,,,,0,,
+top_first_route,dsmac,detailed route,,,,,0,
+signoff_first_full,dsmac,sign-off without ECO (slow and fast corners),-3.043,-33.03,-0.822,,,

@@ -112,4 +112,7 @@ if { $earliest < $low || $latest > $high || $latest - $earliest > $::trunk_skew 
   error "top_post_cts: top sinks outside $low to $high ns or skew over $::trunk_skew ns"
 }
 
+# Trunk, tap and pad cells were added after the grid, so their supply pins
+# are tied here.
+global_connect
 source $::env(FLOW_SCRIPTS)/unique_names.tcl

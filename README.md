@@ -34,12 +34,15 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Top outline | about 3.5:1, channels at most 30 um | die 6225.60 x 1784.16 um (11.108 mm2), 3.49:1, channels 30 um | floorplan report |
 | Partition core tree | 1.7 to 2.2 ns from its pin | 1.669 to 2.039 ns, mean 1.908 ns (slow, placement parasitics) | runs/partition_clock_tree.rst |
 | Top trunk at the partition pins | 2.6 to 2.9 ns | 2.703 to 2.708 ns | runs/top_clock_trunk.rst |
-| Top's own core and ctl sinks | 4.3 to 5.1 ns, skew 0.8 ns | 4.392 to 4.808 ns, skew 0.415 ns (placement parasitics) | runs/top_clock_trunk.rst |
+| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | routed: 3.969 to 4.752 ns, skew 0.783 ns; the partitions' sinks sit 0.33 ns under the floor | `make clock-report` |
+| grp sinks | at most 3.0 ns, skew 0.5 ns | 1.435 to 1.597 ns, skew 0.143 ns | `make clock-report` |
 | Scan chains | at most 800 flops, no chain on a first stage | partition 12 chains of 311 to 717, top 12 of 145 to 430 | runs/scan_stitching.rst |
-| Scan shift simulation | every chain flushed, 0 in every position | partition: 12 chains, 7,787 of 7,787 flops, pass | `make scan-shift-group` |
+| Scan shift simulation | every chain flushed, 0 in every position | pass: partition 12 chains, 7,787 flops; top 60 chains through the four partitions, 35,738 flops | `make scan-shift` on the final netlists |
 | Four-state reset simulation | no control output unknown after reset | pass | `make xprop` |
-| Partition sign-off | SIGNOFF PASS | see below | `make signoff-group` |
-| Top sign-off | SIGNOFF PASS | see below | `make signoff-top` |
+| Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bit at most 2.155 ns and every first stage met; spread 1.480 to 1.820 ns on 3 buses at the slow corner (bit 6 of write pointer 0), 0.440 ns at most at the fast corner | `make gray-report` |
+| IR drop, split between the levels | 1.5% a level, 3% together | partition VDD 1.350%, VSS 1.512%; top 0.176% and 0.177%; sums 1.526% and 1.689% (own analysis, default activity, 101.6 mW a partition) | `make ir-split` |
+| Partition sign-off, func and shift | SIGNOFF PASS | FAIL: antenna (6 nets), electrical (SRAM address slew, 10 scan ports without buffer), slack (setup -0.230 ns, shift hold -0.678 ns, shift output hold -0.147 ns); every other check passes | partition sign-off |
+| Top sign-off, func and shift | SIGNOFF PASS | FAIL: grid, ir, crossings, electrical, slack (setup -3.043 ns on scan inputs, hold -0.249 ns, output hold -0.822 ns), structure (since mended); the top ran without its ECO | top sign-off |
 
 ## What is closed and what is open
 
@@ -49,10 +52,27 @@ and modes, scan chains stitched by location at both levels with the shift simula
 top's designed trunk, routing with no overflow and no DRC marker, antenna repair, fill and GDS at both levels, the timing
 ECO stage, and the hand-off views.
 
-Open:
+Open (every sign-off miss is a row in `signoff/pending` with its figure):
 
+- The first full sign-off runs of both levels fail. The partition misses six antenna ratios on nets that its ECO routed
+  again, one SRAM address slew, buffers on ten scan ports, setup by 0.230 ns on one AES path, and hold in shift mode
+  on the demodulator inputs and the chain ends. The top was signed off on its routed database without the ECO stage,
+  for time: its trunk cells were not tied to the grid (which also stops the ir check), the scan inputs cross the die
+  unbuffered (setup -3.043 ns), and hold is not repaired after routing.
+- Crossings at the top: the partitions' reset and configuration pins need `[[crossing]]` entries, and the check takes
+  the partitions' reset pins for no flip-flop (a `tool:` row; each partition's own crossings check passes).
+- Clock insertion: on the routed top the trunk came out faster than at the tree stage, so the partitions' sinks arrive
+  at 3.969 to 4.361 ns, under the 4.3 ns floor (skew 0.783 ns is met). The trunk's pads need tuning to routed RC.
+- Gray buses: bit 6 of the write pointer bus of channel 0 spreads 1.5 to 1.8 ns from its neighbours in three of the
+  four partitions at the slow corner.
+- IR split: the partition's own analysis reads 1.512% on VSS against its 1.5% share, with the default activity
+  (101.6 mW a partition, four times the workload's 25 mW in the first sign-off run).
+- The top's placed database has one flop 0.24 um inside the reorder window SRAM's 10 um keep-out (`make
+  check-floorplan`).
 - Size. Both levels come out at more than twice their placed-cell estimates (listed under Size in the specification).
   The partition places 44,669 cells against the locked ceiling of 36,000.
+- An error on the first or second byte of a transport packet is not defined by the interface; the RTL counts the
+  packet as uncorrectable and the reference model drops it, so no bench run sends one.
 - A clean run of `.ci/run` takes about 46 minutes on this machine, over the 20 minutes aimed at; the top's mutants take
   most of it.
 
