@@ -18,7 +18,8 @@ hold violation with nominal parasitics (worst setup slack +0.06 ns).
 
 Sign-off passed lock, design, size, placement, structure, crossings, grid,
 parasitics, corners, bench, equivalence, LVS, exceptions, constrained, clocks,
-sdc, routing, coverage, power, IR and macros, and failed:
+sdc, routing, coverage, power, IR, macros, gate simulation, DRC (4,252 s) and
+mutants (26 passed in all, verdict FAIL), and failed:
 
 .. code-block:: text
 
@@ -49,6 +50,8 @@ Top
                       core_rst_n reaches u_group0.core_rst_n, which is no flip-flop
    FAIL  electrical   slew: ANTENNA_34/A 8.835 ns (at most 2.507); capacitance: input3787/X 980.7 fF (at most 600);
                       fanout: clkbuf_0_u_buffer/gen_input[0].u_input/_020_/X 16 (at most 8)
+   FAIL  lvs          13344 faults at the edge of RM_IHPSG13_1P_512x64_c2_bm_bist: a wire touches its inner Metal1
+                      at (1927.60, 139.86), ...; 928 at the 512x16; the partition has no passing run to vouch for it
    FAIL  slack        setup/func/slow: -3.043 ns, scan_in[36] to u_group3/scan_in[0], 52 endpoints
                       hold/func/slow: -0.249 ns, u_buffer/u_writer/write_data[63] to u_bank2 A_DIN[63], 13 endpoints
                       output_hold/func/slow: -0.822 ns, u_group1/scan_out[9] to scan_out[21], 15 endpoints
@@ -84,5 +87,12 @@ Project reports on the same databases
    * - IR split, typical corner, default activity from the clocks
      - partition VDD 1.350%, VSS 1.512% (against 1.5%, missed) at 101.6 mW; top VDD 0.176%, VSS 0.177%; sums 1.526%
        and 1.689% against 3%. Sign-off's ir, at the workload's 25 mW, reads 0.08% on the partition
+   * - flat timing, func, slow corner
+     - setup -2.436 ns over 258 core endpoints (worst scan_in[36] into partition 3's first chain flop: the scan
+       inputs' 4.167 ns functional budget does not reach across the die), output setup -2.195 ns, ctl -0.169 ns,
+       hold -0.297 ns over 6 endpoints; the report also failed on its own completeness check (no setup endpoint
+       of grp3)
+   * - flat timing, func, fast corner
+     - setup met (+1.144 ns), hold -0.177 ns over 53 endpoints; completeness check failed (no hold endpoint of ctl)
    * - four-state reset simulation
      - pass

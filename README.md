@@ -40,17 +40,18 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Scan shift simulation | every chain flushed, 0 in every position | pass: partition 12 chains, 7,787 flops; top 60 chains through the four partitions, 35,738 flops | `make scan-shift` on the final netlists |
 | Four-state reset simulation | no control output unknown after reset | pass | `make xprop` |
 | Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bit at most 2.155 ns and every first stage met; spread 1.480 to 1.820 ns on 3 buses at the slow corner (bit 6 of write pointer 0), 0.440 ns at most at the fast corner | `make gray-report` |
+| Flat timing through the partitions, func | no negative slack | slow: setup -2.436 ns (scan_in[36] to partition 3's chain, the scan inputs' 4.167 ns budget across the die), hold -0.297 ns; fast: setup +1.144 ns, hold -0.177 ns | `make flat-timing` |
 | IR drop, split between the levels | 1.5% a level, 3% together | partition VDD 1.350%, VSS 1.512%; top 0.176% and 0.177%; sums 1.526% and 1.689% (own analysis, default activity, 101.6 mW a partition) | `make ir-split` |
-| Partition sign-off, func and shift | SIGNOFF PASS | FAIL: antenna (6 nets), electrical (SRAM address slew, 10 scan ports without buffer), slack (setup -0.230 ns, shift hold -0.678 ns, shift output hold -0.147 ns); every other check passes | partition sign-off |
-| Top sign-off, func and shift | SIGNOFF PASS | FAIL: grid, ir, crossings, electrical, slack (setup -3.043 ns on scan inputs, hold -0.249 ns, output hold -0.822 ns), structure (since mended); the top ran without its ECO | top sign-off |
+| Partition sign-off, func and shift | SIGNOFF PASS | FAIL: antenna (6 nets), electrical (SRAM address slew, 10 scan ports without buffer), slack (setup -0.230 ns, shift hold -0.678 ns, shift output hold -0.147 ns); the other 26 checks pass, DRC and LVS among them | partition sign-off |
+| Top sign-off, func and shift | SIGNOFF PASS | FAIL: grid, ir, crossings, electrical, LVS (wires on the SRAM row's inner Metal1), slack (setup -3.043 ns on scan inputs, hold -0.249 ns, output hold -0.822 ns), structure (since mended); the top ran without its ECO | top sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the review table, the Murphi models, the reference model, the RTL of both
 levels at full size, the testbench with its mutant and coverage bars met at both levels, the constraints of both levels
 and modes, scan chains stitched by location at both levels with the shift simulation, the partition's clock tree and the
-top's designed trunk, routing with no overflow and no DRC marker, antenna repair, fill and GDS at both levels, the timing
-ECO stage, and the hand-off views.
+top's designed trunk, routing with no overflow and no router violation, antenna repair, fill and GDS at both levels, the
+timing ECO stage, and the hand-off views.
 
 Open (every sign-off miss is a row in `signoff/pending` with its figure):
 
@@ -58,7 +59,7 @@ Open (every sign-off miss is a row in `signoff/pending` with its figure):
   again, one SRAM address slew, buffers on ten scan ports, setup by 0.230 ns on one AES path, and hold in shift mode
   on the demodulator inputs and the chain ends. The top was signed off on its routed database without the ECO stage,
   for time: its trunk cells were not tied to the grid (which also stops the ir check), the scan inputs cross the die
-  unbuffered (setup -3.043 ns), and hold is not repaired after routing.
+  unbuffered (setup -3.043 ns), hold is not repaired after routing, and LVS finds wires on the SRAM row's inner Metal1.
 - Crossings at the top: the partitions' reset and configuration pins need `[[crossing]]` entries, and the check takes
   the partitions' reset pins for no flip-flop (a `tool:` row; each partition's own crossings check passes).
 - Clock insertion: on the routed top the trunk came out faster than at the tree stage, so the partitions' sinks arrive
