@@ -63,9 +63,9 @@ trunk stage now ties them itself, and the ir error follows from the same
 cause. The trunk had also named its nets like their cells, which stopped
 Yosys on the final netlist until the nets were renamed (``unique_names.tcl``,
 now part of the trunk stage). The other checks (lock, design, size,
-placement, antenna, bench, equivalence, parasitics, corners, coverage,
-exceptions, clocks, constrained, sdc, power, macros, gate simulation,
-routing) passed.
+placement, antenna, bench, equivalence, RTL match, parasitics, corners,
+coverage, exceptions, clocks, constrained, sdc, power, macros, gate
+simulation, routing, mutants) passed.
 
 Project reports on the same databases
 -------------------------------------

@@ -74,8 +74,8 @@ Open (every sign-off miss is a row in `signoff/pending` with its figure):
   The partition places 44,669 cells against the locked ceiling of 36,000.
 - An error on the first or second byte of a transport packet is not defined by the interface; the RTL counts the
   packet as uncorrectable and the reference model drops it, so no bench run sends one.
-- A clean run of `.ci/run` takes about 46 minutes on this machine, over the 20 minutes aimed at; the top's mutants take
-  most of it.
+- A clean run of `.ci/run` took 48.8 minutes on this machine (dry run on a fresh clone), over the 20 minutes aimed at;
+  the top's mutants take most of it.
 
 ## Using the repository
 
