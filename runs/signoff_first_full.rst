@@ -65,7 +65,10 @@ Yosys on the final netlist until the nets were renamed (``unique_names.tcl``,
 now part of the trunk stage). The other checks (lock, design, size,
 placement, antenna, bench, equivalence, RTL match, parasitics, corners,
 coverage, exceptions, clocks, constrained, sdc, power, macros, gate
-simulation, routing, mutants) passed.
+simulation, routing, mutants) passed. DRC, with the extra rules in tiles, had
+run for over an hour and was still running when this record was written, so
+the top's run has no verdict line and no recorded figures in
+``runs/signoff.csv``.
 
 Project reports on the same databases
 -------------------------------------
