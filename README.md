@@ -43,7 +43,7 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Flat timing through the partitions, func | no negative slack | slow: setup -2.436 ns (scan_in[36] to partition 3's chain, the scan inputs' 4.167 ns budget across the die), hold -0.297 ns; fast: setup +1.144 ns, hold -0.177 ns | `make flat-timing` |
 | IR drop, split between the levels | 1.5% a level, 3% together | partition VDD 1.350%, VSS 1.512%; top 0.176% and 0.177%; sums 1.526% and 1.689% (own analysis, default activity, 101.6 mW a partition) | `make ir-split` |
 | Partition sign-off, func and shift | SIGNOFF PASS | FAIL: antenna (6 nets), electrical (SRAM address slew, 10 scan ports without buffer), slack (setup -0.230 ns, shift hold -0.678 ns, shift output hold -0.147 ns); 26 checks pass, DRC and LVS among them | partition sign-off |
-| Top sign-off, func and shift | SIGNOFF PASS | FAIL: grid, ir, crossings, electrical, LVS (wires on the SRAM row's inner Metal1), slack (setup -3.043 ns on scan inputs, hold -0.249 ns, output hold -0.822 ns), structure (since mended); the top ran without its ECO | top sign-off |
+| Top sign-off, func and shift | SIGNOFF PASS | FAIL: grid, ir, crossings, electrical, LVS (wires on the SRAM row's inner Metal1), slack (setup -3.043 ns on scan inputs, hold -0.249 ns, output hold -0.822 ns), structure (since mended); DRC had not finished when this landed; the top ran without its ECO | top sign-off |
 
 ## What is closed and what is open
 
