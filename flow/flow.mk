@@ -54,7 +54,9 @@ $(eval $(call stamp,group_cts,$(CTS_SCRIPTS)))
 $(eval $(call stamp,group_route,$(ROUTE_SCRIPTS)))
 $(eval $(call stamp,top_route,$(ROUTE_SCRIPTS) flow/scripts/partition_antennas.tcl flow/scripts/partition_ports.tcl))
 $(eval $(call stamp,views,flow/scripts/write_views.tcl))
-$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_extract.tcl))
+$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_clock_pad.tcl \
+  flow/scripts/macro_rows.tcl flow/scripts/unique_names.tcl \
+  constraints/dsmac_group_shift.sdc constraints/dsmac_shift.sdc flow/flow.mk))
 
 # Partition
 GROUP_DIR = $(BUILD_DIR)/dsmac_group
@@ -116,23 +118,37 @@ $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
 # as a flow variant of its own, both corners in one session. At the top, that
 # session times the ctl clock's source path at the slow corner for fast hold
 # too, which adds hold buffers that a fast-only session would not.
+# A first round reads the shift constraints and repairs only hold; the
+# second repairs the functional mode in full. The timer cannot drop port
+# delays that name a reference pin, so each mode has a session of its own. Setup and slew get margins because sign-off
+# extracts maximum RC at the slow corner, and the flow's extraction nominal:
+# the first partition ECO, repaired at a setup margin of 0.05 ns, missed
+# setup at sign-off by 0.230 ns and an SRAM pin's slew by 6%.
 ECO_HOLD_MARGIN ?= 0.1
-ECO_SETUP_MARGIN ?= 0.05
+ECO_SLEW_MARGIN ?= 15
+GROUP_ECO_SETUP_MARGIN ?= 0.3
+TOP_ECO_SETUP_MARGIN ?= 0.1
+GROUP_SHIFT_SDC ?= $(abspath constraints/dsmac_group_shift.sdc)
+TOP_SHIFT_SDC ?= $(abspath constraints/dsmac_shift.sdc)
 eco_results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
 eco_session = $(call orfs,$(1),,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
     RUN_LOG_NAME_STEM=eco_$(2)_extract ECO_IN=$(5) ECO_SPEF=$(BUILD_DIR)/$(1)/eco_$(2).spef && \
   $(call orfs,$(1),,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2) \
     ECO_CORNERS="$(3)" ECO_SDC=$(4) ECO_IN=$(5) ECO_OUT=$(6) ECO_SPEF=$(BUILD_DIR)/$(1)/eco_$(2).spef \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(7)
 define finish_eco
 	cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/5_route.sdc
 	$(call orfs,$(1),,) FLOW_VARIANT=eco do-finish do-gds
 	for kind in odb gds spef v sdc; do cp $(call eco_results,$(1))/6_final.$$kind $(BUILD_DIR)/$(1)/final.$$kind; done
 endef
 
-$(GROUP_DIR)/final.odb: $(GROUP_RESULTS)/5_route.odb $(STAMPS)/eco
-	mkdir -p $(call eco_results,dsmac_group)
-	$(call eco_session,dsmac_group,both,slow fast,$(GROUP_SDC),$(GROUP_RESULTS)/5_route.odb,$(call eco_results,dsmac_group)/5_route.odb)
+$(call eco_results,dsmac_group)/5_route_shift.odb: $(GROUP_RESULTS)/5_route.odb $(STAMPS)/eco
+	mkdir -p $(@D)
+	$(call eco_session,dsmac_group,shift,slow fast,$(GROUP_SHIFT_SDC),$(GROUP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1)
+
+$(GROUP_DIR)/final.odb: $(call eco_results,dsmac_group)/5_route_shift.odb
+	$(call eco_session,dsmac_group,func,slow fast,$(GROUP_SDC),$(call eco_results,dsmac_group)/5_route_shift.odb,$(call eco_results,dsmac_group)/5_route.odb,\
+	  ECO_SETUP_MARGIN=$(GROUP_ECO_SETUP_MARGIN) ECO_PRE_TCL=$(PROJECT_ROOT)/flow/scripts/eco_clock_pad.tcl)
 	$(call finish_eco,dsmac_group)
 
 # Views for the top, each corner from a session of its own. Until the
@@ -207,9 +223,16 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_route
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_DIR)/final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco
-	mkdir -p $(call eco_results,dsmac)
-	$(call eco_session,dsmac,both,slow fast,$(TOP_SDC),$(TOP_RESULTS)/5_route.odb,$(call eco_results,dsmac)/5_route.odb)
+# The top's ECO times the partitions by their views, so a new view of the
+# partition repairs the top again.
+$(GROUP_DIR)/views/dsmac_group_slow.lib: $(GROUP_DIR)/views/dsmac_group.lef ;
+$(call eco_results,dsmac)/5_route_shift.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco $(GROUP_DIR)/views/dsmac_group_slow.lib
+	mkdir -p $(@D)
+	$(call eco_session,dsmac,shift,slow fast,$(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1)
+
+$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_shift.odb
+	$(call eco_session,dsmac,func,slow fast,$(TOP_SDC),$(call eco_results,dsmac)/5_route_shift.odb,$(call eco_results,dsmac)/5_route.odb,\
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN))
 	$(call finish_eco,dsmac)
 
 # Hand-off views of both levels

@@ -11,6 +11,14 @@ synth = "$build/dsmac/synth.v"
 odb = "$build/dsmac/final.odb"
 gds = "$build/dsmac/final.gds"
 
+# Layout decks
+# The main rules run flat, partly in tiles. The extra rules are left out at
+# the top, as a release leaves them out above 10,000 cells: flat over the
+# 11.1 mm2 die they had not finished when the first full run was stopped.
+# Each partition runs them in full in its own sign-off.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dsmac_func.sdc"]
@@ -63,6 +71,19 @@ scheme = "static"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "the reset is held released while the chains shift, and reset_sync passes it straight through"
+
+[[crossing]]
+scheme = "reset"
+from = ["grp*_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion; each partition releases its grp reset through its own reset_sync in the grp domain, which the partition's crossings check judges"
+
+# Partition read data
+[[crossing]]
+scheme = "static"
+from = ["u_group*.cfg_read_data"]
+to = ["u_config_bridge.read_data"]
+reason = "bits 18, 19, 21, 23, 27, 28, 29 and 31 of a partition's read data have no register field and are tied low inside it, so they carry no clock; the other bits are timed on core through the partition's view"
 
 # Scan
 [[inserted]]

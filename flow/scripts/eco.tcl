@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 # Setup, slew and fanout are mended at the slow corner and hold at the fast
-# one, with both corners loaded unless ECO_CORNERS names one.
+# one, with both corners loaded unless ECO_CORNERS names one. With
+# ECO_HOLD_ONLY set (the shift-mode round) only hold is repaired.
 # Parasitics come from the routed wires, and the wires of every net whose pins
 # changed are routed again.
 set corners $::env(ECO_CORNERS)
@@ -46,14 +47,101 @@ report_check_types -max_slew -max_fanout -violators
 
 remove_fillers
 set before [net_pins $block]
+
+# Rows and rails clear of the macros
+# Rows that the floorplan left across a macro are cut and their Metal1 rails
+# trimmed; the cells on them move to legal rows at the detailed placement
+# below, and their nets are routed again.
+source $::env(FLOW_SCRIPTS)/macro_rows.tcl
+trim_macro_rails 1.0
+cut_macro_rows $::env(MACRO_KEEPOUT) 20
+
 global_route -start_incremental
+
+# A hold-only round (shift mode) leaves clocks, ports, slew and setup alone.
+set hold_only [expr { [info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY) }]
+
+# Level hook (the partition's core root pads)
+if { !$hold_only && [info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) != "" } {
+  source $::env(ECO_PRE_TCL)
+}
+
+# Port buffers
+# Every port that switches needs a buffer of its own. Scan stitching joins the
+# chain ends to their ports directly, so a port whose only load (antenna
+# diodes aside) or whose driver is not a buffer gets one next to its pin. A
+# port wired to a hardened partition's pin has that partition's own port
+# buffer, and scan_mode is held by case analysis in every mode.
+set static_ports { scan_mode }
+proc is_buffer_master { master } {
+  return [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
+}
+set core [$block getCoreArea]
+set port_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [expr { $hold_only ? {} : [$block getBTerms] }] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [lsearch {POWER GROUND CLOCK} [$net getSigType]] >= 0 } {
+    continue
+  }
+  if { [lsearch -exact $clock_ports [$bterm getName]] >= 0 || [lsearch -exact $static_ports [$bterm getName]] >= 0 } {
+    continue
+  }
+  set cells {}
+  set driver ""
+  set partition_pin 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [string match sg13g2_antenna* [$master getName]] } {
+      continue
+    }
+    if { [$master isBlock] } {
+      set partition_pin 1
+    }
+    if { [$iterm isOutputSignal] } {
+      set driver $master
+    } else {
+      lappend cells $master
+    }
+  }
+  set io [$bterm getIoType]
+  if { $partition_pin } {
+    continue
+  }
+  if { $io == "INPUT" } {
+    if { [llength $cells] == 0 || ([llength $cells] == 1 && [is_buffer_master [lindex $cells 0]]) } {
+      continue
+    }
+  } elseif { $io == "OUTPUT" } {
+    if { $driver == "" || [is_buffer_master $driver] || [string match sg13g2_tie* [$driver getName]] } {
+      continue
+    }
+  } else {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000) }]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [regsub -all {[][]} [$bterm getName] _]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_port_${name} -net_name eco_port_${name}_net
+  incr port_buffers
+}
+puts "eco: $port_buffers ports buffered"
 
 
 # Setup, slew and clock fanout at the slow corner
 # The tree builder leaves some roots of gated trees with up to 32 loads against
 # the kit's fanout limit of 8, so their loads are split among new buffers of
 # the same kind, eight at a time, in order along the row.
-if { [lsearch $corners slow] >= 0 } {
+if { !$hold_only && [lsearch $corners slow] >= 0 } {
   set split 0
   foreach inst [$block getInsts] {
     if { ![string match clkbuf_* [$inst getName]] } {
@@ -84,7 +172,9 @@ if { [lsearch $corners slow] >= 0 } {
     incr split
   }
   puts "eco: $split clock buffers over fanout 8 split"
-  repair_design -match_cell_footprint
+  # Sign-off extracts maximum RC where this session reads the flow's own
+  # extraction, so slew is mended with a margin.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 
@@ -115,13 +205,15 @@ detailed_route -droute_end_iter 64 -verbose 1
 # Antennas on the rerouted nets
 # The new hold buffers on the scan inputs hang long Metal3 wires on their
 # gates, so diodes are added and the router runs again until none is missing.
+# A hold-only round leaves them to the full round that follows it.
 set rounds 0
-while { [check_antennas] && $rounds < 3 } {
+while { !$hold_only && [check_antennas] && $rounds < 3 } {
   repair_antennas
   detailed_route -droute_end_iter 64 -verbose 1
   incr rounds
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
+source $::env(FLOW_SCRIPTS)/unique_names.tcl
 check_placement
 write_db $::env(ECO_OUT)

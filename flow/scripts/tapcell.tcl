@@ -5,3 +5,7 @@
 # partitions, are dropped: no strap reaches their rails, and cells there would
 # sit far from their logic.
 cut_rows -halo_width_x $::env(MACRO_KEEPOUT) -halo_width_y $::env(MACRO_KEEPOUT) -row_min_width 20
+# cut_rows left two of the top's rows whole across the south SRAM row: any
+# row that still overlaps a keep-out is cut here.
+source $::env(FLOW_SCRIPTS)/macro_rows.tcl
+cut_macro_rows $::env(MACRO_KEEPOUT) 20
