@@ -130,6 +130,10 @@ GROUP_ECO_SETUP_MARGIN ?= 0.3
 TOP_ECO_SETUP_MARGIN ?= 0.1
 GROUP_SHIFT_SDC ?= $(abspath constraints/dsmac_group_shift.sdc)
 TOP_SHIFT_SDC ?= $(abspath constraints/dsmac_shift.sdc)
+# At the top, the router's first pass after the diodes of the first antenna
+# round stayed on one tile, on one thread, for over 20 minutes (second pass,
+# runs/second_pass.rst), so the top's ECO takes no antenna round.
+TOP_ECO_ANTENNA_ROUNDS ?= 0
 eco_results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
 eco_session = $(call orfs,$(1),,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
     RUN_LOG_NAME_STEM=eco_$(2)_extract ECO_IN=$(5) ECO_SPEF=$(BUILD_DIR)/$(1)/eco_$(2).spef && \
@@ -232,7 +236,7 @@ $(call eco_results,dsmac)/5_route_shift.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS
 
 $(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_shift.odb
 	$(call eco_session,dsmac,func,slow fast,$(TOP_SDC),$(call eco_results,dsmac)/5_route_shift.odb,$(call eco_results,dsmac)/5_route.odb,\
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN))
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS))
 	$(call finish_eco,dsmac)
 
 # Hand-off views of both levels

@@ -205,9 +205,11 @@ detailed_route -droute_end_iter 64 -verbose 1
 # Antennas on the rerouted nets
 # The new hold buffers on the scan inputs hang long Metal3 wires on their
 # gates, so diodes are added and the router runs again until none is missing.
-# A hold-only round leaves them to the full round that follows it.
+# A hold-only round leaves them to the full round that follows it, and
+# ECO_ANTENNA_ROUNDS sets how many rounds a level takes (three by default).
+set antenna_rounds [expr { [info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3 }]
 set rounds 0
-while { !$hold_only && [check_antennas] && $rounds < 3 } {
+while { !$hold_only && $rounds < $antenna_rounds && [check_antennas] } {
   repair_antennas
   detailed_route -droute_end_iter 64 -verbose 1
   incr rounds
