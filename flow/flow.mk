@@ -265,6 +265,8 @@ doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb flow/scripts/save_image.tcl f
 	  $(OPENROAD_EXE) -no_splash -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/$*/image.log
 	$(PYTHON_EXE) flow/scripts/save_image.py --boxes $(BUILD_DIR)/$*/placed_boxes.txt --out $@
 
+# The final stream is a product, not an intermediate file of the picture.
+.PRECIOUS: $(BUILD_DIR)/%/final.gds
 doc/images/%_routed.png: $(BUILD_DIR)/%/final.gds flow/scripts/save_routed_image.py
 	mkdir -p doc/images
 	$(PYTHON_EXE) flow/scripts/save_routed_image.py --gds $< --out $@
