@@ -23,3 +23,7 @@ signoff_first_full,dsmac_group,sign-off after ECO (slow and fast corners),-0.230
 top_first_route,dsmac,global route,,,,0,,
 top_first_route,dsmac,detailed route,,,,,0,
 signoff_first_full,dsmac,sign-off without ECO (slow and fast corners),-3.043,-33.03,-0.822,,,
+second_pass,dsmac_group,timing ECO in two rounds (nominal parasitics),0.291,0.0,0.100,,0,
+second_pass,dsmac_group,sign-off after ECO (slow and fast corners),-0.155,-0.619,0.088,,0,
+second_pass,dsmac,timing ECO in two rounds (nominal parasitics),-0.627,,0.101,,0,
+second_pass,dsmac,sign-off after ECO (slow and fast corners),-2.325,-19.83,0.012,,0,

@@ -215,7 +215,21 @@ while { !$hold_only && $rounds < $antenna_rounds && [check_antennas] } {
   incr rounds
 }
 filler_placement $::env(FILL_CELLS)
+# global_connect leaves dont_touch cells alone, and the top's trunk cells are
+# dont_touch: their supply pins stayed on no net in the second pass (grid
+# check, 320 pins). They are released for the connection only.
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "eco: [llength $held] dont_touch cells tied to the grid with the rest"
 source $::env(FLOW_SCRIPTS)/unique_names.tcl
 check_placement
 write_db $::env(ECO_OUT)

@@ -113,6 +113,9 @@ if { $earliest < $low || $latest > $high || $latest - $earliest > $::trunk_skew 
 }
 
 # Trunk, tap and pad cells were added after the grid, so their supply pins
-# are tied here.
+# are tied here. global_connect leaves dont_touch cells alone, so the trunk
+# is released for it.
+set_dont_touch_trunk 0
 global_connect
+set_dont_touch_trunk 1
 source $::env(FLOW_SCRIPTS)/unique_names.tcl
