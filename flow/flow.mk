@@ -56,7 +56,7 @@ $(eval $(call stamp,top_route,$(ROUTE_SCRIPTS) flow/scripts/partition_antennas.t
 $(eval $(call stamp,views,flow/scripts/write_views.tcl))
 $(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_clock_pad.tcl \
   flow/scripts/macro_rows.tcl flow/scripts/unique_names.tcl \
-  constraints/dsmac_group_shift.sdc constraints/dsmac_shift.sdc flow/flow.mk))
+  constraints/dsmac_group_shift.sdc constraints/dsmac_shift.sdc flow/eco.mk))
 
 # Partition
 GROUP_DIR = $(BUILD_DIR)/dsmac_group
@@ -114,57 +114,24 @@ $(GROUP_RESULTS)/5_1_grt.odb: $(GROUP_RESULTS)/4_cts.odb $(STAMPS)/group_route
 $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
 	$(GROUP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed database, then the finishing stages on its result
-# as a flow variant of its own, both corners in one session. At the top, that
-# session times the ctl clock's source path at the slow corner for fast hold
-# too, which adds hold buffers that a fast-only session would not.
-# A first round reads the shift constraints and repairs only hold; the
-# second repairs the functional mode in full. The timer cannot drop port
-# delays that name a reference pin, so each mode has a session of its own. Setup and slew get margins because sign-off
-# extracts maximum RC at the slow corner, and the flow's extraction nominal:
-# the first partition ECO, repaired at a setup margin of 0.05 ns, missed
-# setup at sign-off by 0.230 ns and an SRAM pin's slew by 6%.
-ECO_HOLD_MARGIN ?= 0.1
-ECO_SLEW_MARGIN ?= 15
-GROUP_ECO_SETUP_MARGIN ?= 0.3
-TOP_ECO_SETUP_MARGIN ?= 0.1
-GROUP_SHIFT_SDC ?= $(abspath constraints/dsmac_group_shift.sdc)
-TOP_SHIFT_SDC ?= $(abspath constraints/dsmac_shift.sdc)
-# At the top, the router's first pass after the diodes of the first antenna
-# round stayed on one tile, on one thread, for over 20 minutes (second pass,
-# runs/second_pass.rst), so the top's ECO takes no antenna round.
-TOP_ECO_ANTENNA_ROUNDS ?= 0
-eco_results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
-eco_session = $(call orfs,$(1),,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
-    RUN_LOG_NAME_STEM=eco_$(2)_extract ECO_IN=$(5) ECO_SPEF=$(BUILD_DIR)/$(1)/eco_$(2).spef && \
-  $(call orfs,$(1),,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2) \
-    ECO_CORNERS="$(3)" ECO_SDC=$(4) ECO_IN=$(5) ECO_OUT=$(6) ECO_SPEF=$(BUILD_DIR)/$(1)/eco_$(2).spef \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(7)
-define finish_eco
-	cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/5_route.sdc
-	$(call orfs,$(1),,) FLOW_VARIANT=eco do-finish do-gds
-	for kind in odb gds spef v sdc; do cp $(call eco_results,$(1))/6_final.$$kind $(BUILD_DIR)/$(1)/final.$$kind; done
-endef
-
-$(call eco_results,dsmac_group)/5_route_shift.odb: $(GROUP_RESULTS)/5_route.odb $(STAMPS)/eco
-	mkdir -p $(@D)
-	$(call eco_session,dsmac_group,shift,slow fast,$(GROUP_SHIFT_SDC),$(GROUP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1)
-
-$(GROUP_DIR)/final.odb: $(call eco_results,dsmac_group)/5_route_shift.odb
-	$(call eco_session,dsmac_group,func,slow fast,$(GROUP_SDC),$(call eco_results,dsmac_group)/5_route_shift.odb,$(call eco_results,dsmac_group)/5_route.odb,\
-	  ECO_SETUP_MARGIN=$(GROUP_ECO_SETUP_MARGIN) ECO_PRE_TCL=$(PROJECT_ROOT)/flow/scripts/eco_clock_pad.tcl)
-	$(call finish_eco,dsmac_group)
-
 # Views for the top, each corner from a session of its own. Until the
-# partition is routed the top can start from its placed database.
+# partition is routed the top can start from its placed database. A routed
+# partition's views read sign-off's parasitics of their corner (maximum RC
+# at slow, minimum at fast), so that the top sees the partition as sign-off
+# does.
 GROUP_VIEW_SOURCE ?= final
-$(GROUP_DIR)/views/dsmac_group.lef: $(GROUP_DIR)/$(GROUP_VIEW_SOURCE).odb $(STAMPS)/views
+$(GROUP_DIR)/final_slow.spef: $(GROUP_DIR)/final.odb $(STAMPS)/eco
+	$(GROUP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=final_extract \
+	  ECO_IN=$< ECO_SPEF=$(GROUP_DIR)/final_typ.spef ECO_SPEF_SLOW=$@ ECO_SPEF_FAST=$(GROUP_DIR)/final_fast.spef
+view_spef = $(if $(filter final,$(GROUP_VIEW_SOURCE)),$(GROUP_DIR)/final_$(1).spef,$(GROUP_DIR)/$(GROUP_VIEW_SOURCE).spef)
+$(GROUP_DIR)/views/dsmac_group.lef: $(GROUP_DIR)/$(GROUP_VIEW_SOURCE).odb $(STAMPS)/views \
+    $(if $(filter final,$(GROUP_VIEW_SOURCE)),$(GROUP_DIR)/final_slow.spef)
 	mkdir -p $(GROUP_DIR)/views
 	$(foreach corner,slow typ fast,\
 	  $(GROUP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(GROUP_DIR)/views \
 	    VIEW_ODB=$(GROUP_DIR)/$(GROUP_VIEW_SOURCE).odb VIEW_SDC=$(GROUP_DIR)/placed.sdc \
-	    VIEW_SPEF=$(GROUP_DIR)/$(GROUP_VIEW_SOURCE).spef &&) true
+	    VIEW_SPEF=$(call view_spef,$(corner)) &&) true
 	if [ -f $(GROUP_DIR)/final.gds ]; then cp $(GROUP_DIR)/final.gds $(GROUP_DIR)/views/dsmac_group.gds; fi
 
 # Top
@@ -195,7 +162,11 @@ $(TOP_DIR)/synth.v: $(STAMPS)/top_synth $(GROUP_STUB)
 
 # The database of the netlist needs the partition's abstract, so it is read
 # here rather than at synthesis.
-$(TOP_DIR)/floorplan/floorplan.mk: $(TOP_DIR)/synth.v $(GROUP_DIR)/views/dsmac_group.lef $(STAMPS)/floorplan_generator
+# The abstract's content, not its date, decides: a timing ECO of the
+# partition writes the same pins and obstructions again.
+$(STAMPS)/group_lef: $(GROUP_DIR)/views/dsmac_group.lef
+$(eval $(call stamp,group_lef,$(GROUP_DIR)/views/dsmac_group.lef))
+$(TOP_DIR)/floorplan/floorplan.mk: $(TOP_DIR)/synth.v $(STAMPS)/group_lef $(STAMPS)/floorplan_generator
 	$(TOP_ORFS) do-1_synth
 	mkdir -p $(TOP_DIR)/floorplan
 	$(OPENROAD_EXE) -python -exit flow/scripts/floorplan.py --level top \
@@ -226,18 +197,6 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-# The top's ECO times the partitions by their views, so a new view of the
-# partition repairs the top again.
-$(GROUP_DIR)/views/dsmac_group_slow.lib: $(GROUP_DIR)/views/dsmac_group.lef ;
-$(call eco_results,dsmac)/5_route_shift.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco $(GROUP_DIR)/views/dsmac_group_slow.lib
-	mkdir -p $(@D)
-	$(call eco_session,dsmac,shift,slow fast,$(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1)
-
-$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_shift.odb
-	$(call eco_session,dsmac,func,slow fast,$(TOP_SDC),$(call eco_results,dsmac)/5_route_shift.odb,$(call eco_results,dsmac)/5_route.odb,\
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS))
-	$(call finish_eco,dsmac)
 
 # Hand-off views of both levels
 HANDOFF_DIR = $(BUILD_DIR)/handoff
@@ -281,6 +240,9 @@ CHECK_LEVELS ?= dsmac_group dsmac
 .PHONY: check-floorplan
 check-floorplan:
 	$(OPENROAD_EXE) -python -exit scripts/check_floorplan.py --build $(BUILD_DIR) --levels $(CHECK_LEVELS)
+
+# Timing ECO of both levels
+include $(PROJECT_ROOT)/flow/eco.mk
 
 # Project checks beside the sign-off command
 include $(PROJECT_ROOT)/flow/checks.mk

@@ -87,3 +87,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_stream_words_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: four partitions in a row with 30 um channels, about 3.5:1, die 6225.60 x 1784.16 um.
+[[goal]]
+figure = "die_area_um2"
+max = 11140000

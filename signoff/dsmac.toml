@@ -60,6 +60,22 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Resets
+# The partitions' reset pins lead into their own reset_sync, inside the macro, which this check does not enter. The
+# partition's own crossings check judges those synchronizers and passes.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_group*.core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n enters each partition at its core_rst_n pin and is released there by the partition's own reset_sync, which the partition's crossings check judges"
+
+[[crossing]]
+scheme = "other"
+from = ["grp*_rst_n"]
+to = ["u_group*.grp_rst_n"]
+modes = ["func"]
+reason = "each grp reset enters its partition at the grp_rst_n pin and is released there by the partition's own reset_sync in the grp domain, which the partition's crossings check judges"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -72,11 +88,14 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "the reset is held released while the chains shift, and reset_sync passes it straight through"
 
+
+# Partition scan inputs in func
 [[crossing]]
-scheme = "reset"
-from = ["grp*_rst_n"]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_group*.scan_in"]
 modes = ["func"]
-reason = "asynchronous assertion; each partition releases its grp reset through its own reset_sync in the grp domain, which the partition's crossings check judges"
+reason = "scan inputs, which the functional constraints take as no clock's data: scan_en is held at 0 in func, so no scan flop in the partition selects them ('make scan-func-proof' shows that no register's next state depends on them)"
 
 # Partition read data
 [[crossing]]

@@ -37,3 +37,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_decrypt_cycles_per_block"
 max = 44
+
+# Outline at RTL freeze: 1.2:1 with the core at 52% utilization gives a die of 1526.40 x 1273.86 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1950000

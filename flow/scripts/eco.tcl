@@ -40,7 +40,15 @@ proc net_pins { block } {
   return $pins
 }
 
-read_spef $::env(ECO_SPEF)
+# Sign-off's parasitics: maximum RC at the slow corner, minimum at the fast one
+# (eco_extract.tcl).
+if { [llength $corners] > 1 } {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+  }
+} else {
+  read_spef $::env(ECO_SPEF_[string toupper $corners])
+}
 report_worst_slack -min
 report_worst_slack -max
 report_check_types -max_slew -max_fanout -violators
@@ -72,7 +80,7 @@ if { !$hold_only && [info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) != "
 # diodes aside) or whose driver is not a buffer gets one next to its pin. A
 # port wired to a hardened partition's pin has that partition's own port
 # buffer, and scan_mode is held by case analysis in every mode.
-set static_ports { scan_mode }
+set static_ports {}
 proc is_buffer_master { master } {
   return [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
 }
@@ -136,6 +144,138 @@ foreach bterm [expr { $hold_only ? {} : [$block getBTerms] }] {
 }
 puts "eco: $port_buffers ports buffered"
 
+# Drivers at the SRAMs' inputs
+# An SRAM's address, control and write data should come from a driver by its
+# pins: in the second pass a sg13g2_buf_1 430 um from the key store drove
+# A_ADDR[0] at 0.632 ns against the macro's 0.595 ns limit. Each SRAM input
+# whose driver stands farther than ECO_MACRO_DRIVER_UM (Manhattan, cell
+# origin to pin) gets a sg13g2_buf_4 of its own, 8 um outside the macro's
+# keep-out in front of the pin; timing repair below then sizes it.
+proc macro_input_buffers { block far_um keepout_um } {
+  set dbu [$block getDbUnitsPerMicron]
+  set far [expr { round($far_um * $dbu) }]
+  set step [expr { round(($keepout_um + 8.0) * $dbu) }]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]] } {
+      continue
+    }
+    set mbox [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || ![$iterm isInputSignal] || [lsearch {POWER GROUND CLOCK} [$net getSigType]] >= 0 } {
+        continue
+      }
+      if { [string match *CLK* [[$iterm getMTerm] getName]] } {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver $other
+        }
+      }
+      if { $driver == "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok px py
+      if { !$ok } {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      if { abs($dx - $px) + abs($dy - $py) <= $far } {
+        continue
+      }
+      # In front of the nearest macro edge
+      set edges [list \
+        [list [expr { $py - [$mbox yMin] }] $px [expr { [$mbox yMin] - $step }]] \
+        [list [expr { [$mbox yMax] - $py }] $px [expr { [$mbox yMax] + $step }]] \
+        [list [expr { $px - [$mbox xMin] }] [expr { [$mbox xMin] - $step }] $py] \
+        [list [expr { [$mbox xMax] - $px }] [expr { [$mbox xMax] + $step }] $py]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] gap bx by
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set tag [regsub -all {[^A-Za-z0-9_]} $pin_name _]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin_name] \
+        -location [list [expr { double($bx) / $dbu }] [expr { double($by) / $dbu }]] \
+        -buffer_name eco_macro_$tag -net_name eco_macro_${tag}_net
+      incr count
+    }
+  }
+  return $count
+}
+
+# Synchronized Gray pointers
+# A pointer flop should drive its first stage and nothing long. Scan
+# stitching can end a chain on one, whose Q then carries the wire to the
+# chain's port: bit 6 of write pointer 0 arrived 0.5 ns after the rest of its
+# bus (second pass, spread 1.46 to 2.01 ns against 1.0). Loads other than
+# first stages that stand farther than ECO_SYNC_LOAD_UM from the driver move
+# behind a buffer next to it.
+proc isolate_sync_drivers { block far_um } {
+  set dbu [$block getDbUnitsPerMicron]
+  set far [expr { round($far_um * $dbu) }]
+  set count 0
+  set seen {}
+  foreach inst [$block getInsts] {
+    if { ![string match *first_stage* [$inst getName]] } {
+      continue
+    }
+    set d [$inst findITerm D]
+    if { $d == "NULL" || [$d getNet] == "NULL" } {
+      continue
+    }
+    set net [$d getNet]
+    if { [lsearch -exact $seen [$net getName]] >= 0 } {
+      continue
+    }
+    lappend seen [$net getName]
+    if { [llength [$net getBTerms]] } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if { $iterm == $driver || ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [string match *first_stage* [$load getName]] || [string match sg13g2_antenna* [[$load getMaster] getName]] } {
+        continue
+      }
+      lassign [$load getLocation] lx ly
+      if { abs($lx - $dx) + abs($ly - $dy) > $far } {
+        lappend moved [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if { [llength $moved] == 0 } {
+      continue
+    }
+    set tag [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $moved \
+      -location [list [expr { double($dx) / $dbu }] [expr { double($dy) / $dbu }]] \
+      -buffer_name eco_sync_$tag -net_name eco_sync_${tag}_net
+    incr count
+  }
+  return $count
+}
+
+if { !$hold_only } {
+  set far_um [expr { [info exists ::env(ECO_MACRO_DRIVER_UM)] ? $::env(ECO_MACRO_DRIVER_UM) : 150 }]
+  puts "eco: [macro_input_buffers $block $far_um $::env(MACRO_KEEPOUT)] SRAM inputs given a driver by the pin"
+  set sync_um [expr { [info exists ::env(ECO_SYNC_LOAD_UM)] ? $::env(ECO_SYNC_LOAD_UM) : 40 }]
+  puts "eco: [isolate_sync_drivers $block $sync_um] synchronizer drivers with their far loads behind a buffer"
+}
+
 
 # Setup, slew and clock fanout at the slow corner
 # The tree builder leaves some roots of gated trees with up to 32 loads against
@@ -172,9 +312,23 @@ if { !$hold_only && [lsearch $corners slow] >= 0 } {
     incr split
   }
   puts "eco: $split clock buffers over fanout 8 split"
-  # Sign-off extracts maximum RC where this session reads the flow's own
-  # extraction, so slew is mended with a margin.
+  # Static test inputs: the case analysis on scan_mode makes its net a
+  # constant, which repair_design leaves alone, so the slew on its 23 pins
+  # across the top stayed at 9.2 ns (second pass). The case is lifted for
+  # this repair and set again before timing repair.
+  set lifted {}
+  foreach port { scan_mode } {
+    if { [llength [get_ports -quiet $port]] } {
+      unset_case_analysis [get_ports $port]
+      lappend lifted $port
+    }
+  }
+  # The parasitics are sign-off's, so the slew margin covers only the
+  # rerouting of the nets that this session changes.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+  foreach port $lifted {
+    set_case_analysis 0 [get_ports $port]
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 
@@ -200,6 +354,15 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental
+# A level may hook its own antenna handling (ECO_ANTENNA_TCL): a procedure
+# eco_hook_before_detailed_route, run here, and eco_hook_antennas, run in
+# place of the rounds below.
+if { !$hold_only && [info exists ::env(ECO_ANTENNA_TCL)] && $::env(ECO_ANTENNA_TCL) != "" } {
+  source $::env(ECO_ANTENNA_TCL)
+}
+if { [llength [info procs eco_hook_before_detailed_route]] } {
+  eco_hook_before_detailed_route
+}
 detailed_route -droute_end_iter 64 -verbose 1
 
 # Antennas on the rerouted nets
@@ -209,10 +372,14 @@ detailed_route -droute_end_iter 64 -verbose 1
 # ECO_ANTENNA_ROUNDS sets how many rounds a level takes (three by default).
 set antenna_rounds [expr { [info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3 }]
 set rounds 0
-while { !$hold_only && $rounds < $antenna_rounds && [check_antennas] } {
-  repair_antennas
-  detailed_route -droute_end_iter 64 -verbose 1
-  incr rounds
+if { [llength [info procs eco_hook_antennas]] } {
+  eco_hook_antennas
+} else {
+  while { !$hold_only && $rounds < $antenna_rounds && [check_antennas] } {
+    repair_antennas
+    detailed_route -droute_end_iter 64 -verbose 1
+    incr rounds
+  }
 }
 filler_placement $::env(FILL_CELLS)
 # global_connect leaves dont_touch cells alone, and the top's trunk cells are
