@@ -248,3 +248,4 @@ include $(PROJECT_ROOT)/flow/eco.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/scan.mk
 include $(PROJECT_ROOT)/flow/reports.mk
+include $(PROJECT_ROOT)/flow/proofs.mk

@@ -1,0 +1,14 @@
+# Formal checks of the final netlists
+
+PROOF_DIR ?= $(BUILD_DIR)/proofs
+
+# Scan inputs in functional mode, on both levels
+# Both levels always run, and the target fails if either fails.
+.PHONY: scan-func-proof
+scan-func-proof: $(FLAT_GROUP_NETLIST) $(FLAT_TOP_NETLIST)
+	status=0; \
+	$(PYTHON_EXE) scripts/scan_func_proof.py --top dsmac_group --netlist $(FLAT_GROUP_NETLIST) \
+	  --out $(PROOF_DIR)/scan_func_dsmac_group || status=1; \
+	$(PYTHON_EXE) scripts/scan_func_proof.py --top dsmac --netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_GROUP_NETLIST) \
+	  --out $(PROOF_DIR)/scan_func_dsmac || status=1; \
+	exit $$status
