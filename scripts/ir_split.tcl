@@ -1,15 +1,15 @@
 # Static IR drop of one level on VDD and VSS, run by scripts/ir_split.py
 set_thread_count $::env(IR_THREADS)
 set out $::env(IR_OUT)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 read_db $::env(IR_ODB)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 # Typical corner
 # The kit's SRAMs have Liberty power. A hardened partition's timing view has
 # none, so its power comes from its own run and is added below.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(IR_STDCELL_LIB)
 set partition_power [dict create {*}$::env(IR_PARTITION_POWER)]
 set sram_masters {}
 set partitions {}
@@ -27,22 +27,35 @@ foreach inst [$block getInsts] {
   }
 }
 foreach master [lsort -unique $sram_masters] {
-  read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+  read_liberty $::env(IR_SRAM_LIB_DIR)/${master}_typ_1p20V_25C.lib
 }
 foreach view $::env(IR_VIEWS) {
   read_liberty $view
 }
 read_sdc $::env(IR_SDC)
+read_spef $::env(IR_SPEF)
 
-# Parasitics
-if { $::env(IR_SPEF) != "" } {
-  read_spef $::env(IR_SPEF)
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
+# Workload activity
+# The sign-off run's file keeps its table in the namespace ::so. Clock network
+# pins take their clock's activity from the constraints instead, which is
+# counted as set. A pin left unknown switches at zero.
+namespace eval ::so {}
+source $::env(IR_ACTIVITY)
+set origins {}
+foreach inst [sta::network_leaf_instances] {
+  if { [$inst liberty_cell] == "NULL" } {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if { [$pin is_pwr_gnd] || [$pin net] == "NULL" } {
+      continue
+    }
+    dict incr origins [lindex [get_property $pin activity] 2]
+  }
 }
+puts "IR_SPLIT activity $origins"
 
-# Power at the clocks' default activity
+# Power
 report_power
 set total [lindex [sta::design_power [sta::cmd_scene]] 3]
 puts "IR_SPLIT power_w $total"
@@ -59,25 +72,70 @@ foreach inst $partitions {
   puts "IR_SPLIT partition [$inst getName] $watts"
 }
 
+# Cells off the grid
+# A cell whose supply pins are on no net draws no current in the analysis, so
+# each one is listed with its power and the split fails.
+foreach inst [sta::network_leaf_instances] {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { ($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL" } {
+      set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+      puts "IR_SPLIT unconnected [get_full_name $inst] $watts"
+      break
+    }
+  }
+}
+
+# Layer resistances
+# The database holds the flow's set_layer_rc values, which fit signal wires
+# (Metal1 ten times the sheet value, vias a tenth of a cut). The grid is
+# analysed with the technology LEF's sheet and cut resistances instead.
+foreach {name ohms} $::env(IR_OHMS) {
+  set layer [$tech findLayer $name]
+  if { $layer == "NULL" } {
+    error "technology LEF layer $name is not in the database"
+  }
+  $layer setResistance $ohms
+}
+set lef_layers [dict keys $::env(IR_OHMS)]
+
 # Supply pins
 # Each rail is fed over its block pins, which must lie on the highest layer of
-# the rail's grid. analyze_power_grid then places its sources on that layer.
+# the rail's grid. A pin on a lower layer is an error, because the analysis
+# would feed the rail there as well.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if { $net == "NULL" } {
     error "no net $net_name"
   }
   set top_level 0
+  set used {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if { [$wire isVia] } {
+        if { [$wire getTechVia] != "NULL" } {
+          set via [$wire getTechVia]
+        } else {
+          set via [$wire getBlockVia]
+        }
+        foreach box [$via getBoxes] {
+          if { [$box getTechLayer] != "NULL" } {
+            dict set used [[$box getTechLayer] getName] 1
+          }
+        }
         continue
       }
+      dict set used [[$wire getTechLayer] getName] 1
       set level [[$wire getTechLayer] getRoutingLevel]
       if { $level > $top_level } {
         set top_level $level
         set top_layer [[$wire getTechLayer] getName]
       }
+    }
+  }
+  foreach name [dict keys $used] {
+    if { $name ni $lef_layers } {
+      error "$net_name has shapes on $name, which has no resistance in the technology LEF"
     }
   }
   set pins 0
@@ -104,7 +162,7 @@ foreach net_name {VDD VSS} {
 set_pdnsim_net_voltage -net VDD -voltage $::env(IR_SUPPLY)
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net_name {VDD VSS} {
-  analyze_power_grid -net $net_name -source_type FULL \
+  analyze_power_grid -net $net_name \
     -voltage_file $out/$net_name.voltage.csv \
     -error_file $out/$net_name.errors.rpt
 }

@@ -119,3 +119,7 @@ set_dont_touch_trunk 0
 global_connect
 set_dont_touch_trunk 1
 source $::env(FLOW_SCRIPTS)/unique_names.tcl
+
+# Connecting the trunk's supply pins leaves the timer's parasitics stale:
+# timing repair then stopped with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
