@@ -17,12 +17,8 @@ GROUP_ECO_SETUP_MARGIN ?= 0.1
 TOP_ECO_SETUP_MARGIN ?= 0.1
 GROUP_SHIFT_SDC ?= $(abspath constraints/dsmac_group_shift.sdc)
 TOP_SHIFT_SDC ?= $(abspath constraints/dsmac_shift.sdc)
-# At the top, the router's first pass after the diodes of the first antenna
-# round stayed on one tile, on one thread, for over 20 minutes (second pass,
-# runs/second_pass.rst). The top's ECO now mends the rerouted nets with
-# jumpers on their global routes first (eco_top_antennas.tcl) and takes one
-# round of diodes after the detailed route.
-TOP_ECO_ANTENNA_ROUNDS ?= 1
+# The top's antenna rounds are its own (eco_top_antennas.tcl).
+TOP_ECO_ANTENNA_ROUNDS ?= 3
 eco_results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
 eco_spefs = ECO_SPEF=$(BUILD_DIR)/$(1)/eco_$(2).spef ECO_SPEF_SLOW=$(BUILD_DIR)/$(1)/eco_$(2)_slow.spef \
     ECO_SPEF_FAST=$(BUILD_DIR)/$(1)/eco_$(2)_fast.spef

@@ -1,23 +1,20 @@
-# Antenna handling of the top's ECO (ECO_ANTENNA_TCL), sourced by eco.tcl
-# In the second pass the top's ECO routed 1,930 nets again and left 53
-# antenna nets (worst cfg_read_data[34], ratio 566 on Metal3), and the
-# detailed route after the first round of diodes stayed on one tile for over
-# 20 minutes. At the top's global route stage, jumpers had mended 137 of the
-# 191 violations before any diode (5_1_grt log). Here the nets that the ECO
-# routes again get the same treatment on their global routes, before the
-# detailed router lays them, and diodes mend what is left after it.
-
-proc eco_hook_before_detailed_route {} {
-  repair_antennas -jumper_only -ratio_margin 20
-}
+# Antenna rounds of the top's ECO (ECO_ANTENNA_TCL), sourced by eco.tcl
+# In the second pass the router's first pass after the first round's diodes
+# stayed on one tile for over 20 minutes, and the top's ECO then took no
+# round at all (53 nets left). A trial on that database with sign-off's
+# parasitics routed 3,428 nets, found 57 antenna nets, and routed 91 diodes
+# clean in 14 minutes with no stall. Jumpers on the global routes ahead of the
+# detailed route, tried first, left pins without an access point (DRT-1231).
+# Diodes are sized for 10% over the ratio, since the router lays some of the
+# rerouted wires longer than the check before it sees.
 
 proc eco_hook_antennas {} {
-  set rounds [expr { [info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1 }]
+  set rounds [expr { [info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3 }]
   set done 0
   while { $done < $rounds && [check_antennas] } {
-    repair_antennas -diode_only -ratio_margin 10
+    repair_antennas -ratio_margin 10
     detailed_route -droute_end_iter 64 -verbose 1
     incr done
   }
-  puts "eco: $done diode rounds after the jumpers"
+  puts "eco: $done antenna rounds"
 }
