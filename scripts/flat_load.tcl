@@ -108,17 +108,208 @@ cd $project_root
 read_sdc $sdc_file
 cd $here
 
-# Each partition's own constraints bound its core and grp crossings at 6.0 ns and drop their hold checks. The top's
-# constraints never see these paths, because the partition is a macro there, so the flat session declares the same
-# relation for every partition's grp clock.
-if {$flat_mode eq "func"} {
-    foreach clock [get_clocks grp*] {
-        set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core] -to $clock
-        set_max_delay 6.0 -ignore_clock_latency -from $clock -to [get_clocks core]
-        set_false_path -hold -from [get_clocks core] -to $clock
-        set_false_path -hold -from $clock -to [get_clocks core]
+# Partition constraints
+# The top's constraints see each partition as a macro, so the partition's own exceptions are read here as well, from
+# its SDC for the mode, once for every instance. The SDC runs in an interpreter of its own. Exceptions on the
+# partition's cells, pins and clocks are issued at the instance, and its clocks stand for the top's clocks at the
+# instance's clock pins. Its clocks, port delays, loads and derates, and every exception that names one of its ports,
+# are budgets that the top's constraints replace, so they are left out. Any other command stops the session.
+set group_sdc_file [input_file $project_root/constraints/dsmac_group_$flat_mode.sdc]
+
+namespace eval partition_sdc {
+    variable replaced {
+        set_propagated_clock set_clock_uncertainty set_clock_latency set_clock_transition set_input_delay
+        set_output_delay set_driving_cell set_load set_input_transition set_timing_derate
+    }
+    variable exceptions {
+        set_false_path set_max_delay set_min_delay set_multicycle_path set_case_analysis set_disable_timing
+    }
+    variable signoff_helper /opt/signoff/sdc.tcl
+    variable partitions $::partitions
+    variable clocks {}
+    variable pin_clocks {}
+    variable issued {}
+    variable left_out {}
+}
+
+# A partition port stands as port:<instance pin>.
+proc partition_sdc::get_ports {instance args} {
+    set found {}
+    foreach pattern [concat {*}[lsearch -all -inline -not -glob $args -*]] {
+        set pins [::get_pins -quiet $instance/$pattern]
+        if {![llength $pins] && "-quiet" ni $args} { error "no partition port matches $pattern" }
+        foreach pin $pins { lappend found port:[get_full_name $pin] }
+    }
+    return $found
+}
+
+proc partition_sdc::all_inputs {instance} {
+    return [lmap pin [::get_pins -of_objects $instance -filter "direction == input"] {string cat port: [get_full_name $pin]}]
+}
+
+proc partition_sdc::all_outputs {instance} {
+    return [lmap pin [::get_pins -of_objects $instance -filter "direction == output"] {string cat port: [get_full_name $pin]}]
+}
+
+proc partition_sdc::create_clock {instance args} {
+    variable clocks
+    set name_index [lsearch -exact $args -name]
+    set sources [lindex $args end]
+    if {$name_index < 0 || ![llength $sources] || [llength [lsearch -all -not -glob $sources port:*]]} {
+        error "create_clock [describe $args] is not a named clock on partition ports"
+    }
+    dict set clocks $instance [lindex $args $name_index+1] [lmap source $sources {regsub {^port:[^/]+/} $source {}}]
+}
+
+# A partition clock stands for the top's clocks at the instance's clock pins. A hierarchical pin has no clocks of its
+# own, so they are taken from its loads inside the instance. The pin is looked up at every partition at once, because
+# each lookup after an issued exception would propagate the clocks again.
+proc partition_sdc::pin_clocks {instance port} {
+    variable pin_clocks
+    variable partitions
+    if {![dict exists $pin_clocks $instance/$port]} {
+        foreach partition $partitions {
+            set found {}
+            foreach load [get_fanout -from [::get_pins $partition/$port] -flat -pin_levels 1] {
+                if {[string match $partition/* [get_full_name $load]] && [get_property $load direction] eq "input"} {
+                    lappend found {*}[get_property $load clocks]
+                }
+            }
+            dict set pin_clocks $partition/$port [lsort -unique $found]
+        }
+    }
+    return [dict get $pin_clocks $instance/$port]
+}
+
+proc partition_sdc::get_clocks {instance args} {
+    variable clocks
+    set defined [expr {[dict exists $clocks $instance] ? [dict get $clocks $instance] : {}}]
+    set found {}
+    foreach pattern [concat {*}[lsearch -all -inline -not -glob $args -*]] {
+        set names [lsearch -all -inline -glob [dict keys $defined] $pattern]
+        if {![llength $names] && "-quiet" ni $args} { error "no partition clock matches $pattern" }
+        foreach name $names {
+            foreach port [dict get $defined $name] {
+                lappend found {*}[pin_clocks $instance $port]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc partition_sdc::all_clocks {instance} {
+    return [get_clocks $instance *]
+}
+
+# Object queries look inside the instance only, and every pattern must match.
+proc partition_sdc::query {instance command args} {
+    set options {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set argument [lindex $args $index]
+        if {$argument in {-of_objects -filter -hsc}} {
+            lappend options $argument [lindex $args [incr index]]
+        } elseif {[string match -* $argument]} {
+            lappend options $argument
+        } else {
+            lappend patterns {*}$argument
+        }
+    }
+    sta::set_current_instance [::get_cells $instance]
+    set code [catch {
+        set found {}
+        if {![llength $patterns]} { set found [::$command {*}$options] }
+        foreach pattern $patterns {
+            set matched [::$command -quiet {*}$options $pattern]
+            if {![llength $matched] && "-quiet" ni $options} { error "$command $pattern matches nothing" }
+            lappend found {*}$matched
+        }
+    } message]
+    sta::set_current_instance [sta::top_instance]
+    if {$code} { error $message }
+    if {![llength $found] && "-quiet" ni $options} { error "$command [describe $args] matches nothing" }
+    return $found
+}
+
+proc partition_sdc::exception {instance command args} {
+    variable issued
+    variable left_out
+    if {[llength [lsearch -all -glob [concat {*}$args] port:*]]} {
+        dict lappend left_out $instance "$command [describe $args]"
+        return
+    }
+    if {"" in $args} { error "$command [describe $args] names an empty list" }
+    ::$command {*}$args
+    dict lappend issued $instance "$command [describe $args]"
+}
+
+proc partition_sdc::replaced {instance command args} {
+    variable left_out
+    dict lappend left_out $instance $command
+}
+
+proc partition_sdc::source {instance file} {
+    variable signoff_helper
+    if {$file ne $signoff_helper} { error "source $file is not the sign-off helper" }
+}
+
+# Arguments for the report, with objects by name or count
+proc partition_sdc::describe {arguments} {
+    set words {}
+    foreach argument $arguments {
+        set first [lindex $argument 0]
+        if {[string match port:* $first]} {
+            set names [lmap port $argument {regsub {^port:[^/]+/} $port {}}]
+        } elseif {[llength $argument] && [sta::is_object $first]} {
+            set names [lmap object $argument {get_full_name $object}]
+        } else {
+            lappend words $argument
+            continue
+        }
+        if {[llength $names] > 3} {
+            lappend words "\[[llength $names] objects: [lindex $names 0] ...\]"
+        } else {
+            lappend words "\[[join $names { }]\]"
+        }
+    }
+    return [join $words { }]
+}
+
+set stream [open $group_sdc_file]
+set group_sdc [read $stream]
+close $stream
+foreach partition $partitions {
+    set interpreter [interp create]
+    foreach command {get_ports all_inputs all_outputs create_clock get_clocks all_clocks source} {
+        interp alias $interpreter $command {} partition_sdc::$command $partition
+    }
+    foreach command {get_pins get_cells get_nets} {
+        interp alias $interpreter $command {} partition_sdc::query $partition $command
+    }
+    foreach command $partition_sdc::exceptions {
+        interp alias $interpreter $command {} partition_sdc::exception $partition $command
+    }
+    foreach command $partition_sdc::replaced {
+        interp alias $interpreter $command {} partition_sdc::replaced $partition $command
+    }
+    interp eval $interpreter {
+        set ::clock_tree_built 1
+        proc at_mean_arrival {clock} { return [list -clock [get_clocks $clock]] }
+    }
+    if {[catch {interp eval $interpreter $group_sdc} message]} {
+        puts "ERROR: $group_sdc_file at $partition: $message"
+        puts [join [lrange [split $::errorInfo \n] 0 8] \n]
+        exit 2
+    }
+    interp delete $interpreter
+}
+set partition_constraints {}
+foreach partition $partitions {
+    foreach line [expr {[dict exists $partition_sdc::issued $partition] ? [dict get $partition_sdc::issued $partition] : {}}] {
+        lappend partition_constraints [list $partition $line]
     }
 }
+set partition_left_out [lsort -unique [concat {*}[dict values $partition_sdc::left_out]]]
 
 # Annotation
 # Every level needs its SPEF, and at most FLAT_MAX_UNANNOTATED drivers may go without parasitics. A driver with nothing

@@ -17,6 +17,17 @@ puts $report "Top netlist        $top_netlist"
 puts $report "Partition netlist  $group_netlist"
 puts $report "Partitions         $partitions"
 puts $report "Constraints        $sdc_file"
+puts $report "Partition SDC      $group_sdc_file at every partition"
+foreach entry $partition_constraints {
+    puts $report [format "  %-10s %s" {*}$entry]
+}
+foreach command [lsearch -all -inline $partition_left_out {* *}] {
+    puts $report [format "  %-10s %s" "left out" $command]
+}
+set settings [lsearch -all -inline -not $partition_left_out {* *}]
+if {[llength $settings]} {
+    puts $report [format "  %-10s %s" "left out" [join $settings {, }]]
+}
 puts $report "Liberty            stdcell $cell_corner, SRAM $sram_corner ([join $macros {, }])"
 puts $report ""
 
@@ -56,14 +67,37 @@ proc slack_table {side} {
             if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
         }
     }
+
+    # A clock's outputs and path delays share its path group, so a worse one of those hides the clock's register
+    # checks from the searches above. Such a clock is searched further down its endpoints until a register check turns
+    # up or none are left.
+    foreach clock [all_clocks] {
+        set key [list [get_name $clock] [expr {$side eq "max" ? "setup" : "hold"}]]
+        set count 64
+        while {![dict exists $worst $key]} {
+            set path_ends [find_timing_paths -to $clock -path_delay $side -group_path_count $count \
+                               -endpoint_path_count 1 -unique_paths_to_endpoint]
+            foreach path_end $path_ends {
+                if {[end_key $path_end $side] ne $key} continue
+                set slack [get_property $path_end slack]
+                if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
+            }
+            if {[llength $path_ends] < $count} break
+            set count [expr {$count * 16}]
+        }
+    }
+
+    # A failing endpoint also sets the worst of its key, so that no key with failures goes without a row.
     set total {}
     set failing {}
     foreach path_end [find_timing_paths -path_delay $side -slack_max 0.0 -group_path_count 1000000 \
                           -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set key [end_key $path_end $side]
+        set slack [get_property $path_end slack]
         if {![dict exists $total $key]} { dict set total $key 0.0 }
-        dict set total $key [expr {[dict get $total $key] + [get_property $path_end slack]}]
+        dict set total $key [expr {[dict get $total $key] + $slack}]
         dict incr failing $key
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
     }
     set rows {}
     foreach key [lsort [dict keys $worst]] {

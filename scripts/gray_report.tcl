@@ -156,6 +156,7 @@ puts $report "Gray pointer buses and synchronizers of dsmac, mode $flat_mode, co
 puts $report ""
 puts $report "Top netlist        $top_netlist"
 puts $report "Partition netlist  $group_netlist"
+puts $report "Constraints        $sdc_file, and $group_sdc_file at every partition"
 puts $report "Parasitics         [expr {[llength $parasitics] ? [join [lmap entry $parasitics {join $entry { }}] {, }] : {none}}]"
 puts $report "Unannotated        $unannotated drivers, $partial partially ($unloaded more without loads)"
 puts $report [format "Limits             %.2f ns a bit, %.2f ns spread, first-stage slack at least %.0f%% of the period" \
