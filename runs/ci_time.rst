@@ -1,0 +1,225 @@
+CI time
+=======
+
+CI runs ``.ci/run`` on a fresh clone, which installs what the checks use and
+calls ``make ci``. The last dry run of the old ``make ci`` took 41.5 minutes
+on an idle 15-core machine, with ``JOBS=8`` and every part one after another.
+CI aims at 20 minutes.
+
+Where the time went
+-------------------
+
+We timed each part alone in a fresh clone of commit fa067f1, at two threads
+(``-j 2`` and ``FLOW_THREADS=2``), with the same empty-HOME environment as
+the dry run. The machine was busy with other flow runs the whole time, and
+its one-minute load average stayed between 10.6 and 19.4 on 15 cores. These
+times are therefore longer than on an idle machine. The right column is the
+dry run, read from the time stamps of its logs. Since that commit, the
+inputs of CI have changed only in the top's functional constraints and in
+entries of the sign-off configurations that these parts do not judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - minutes at 2 threads, loaded
+     - minutes in the dry run, 8 threads
+   * - model self-test
+     - 0.05
+     - 0.06
+   * - bench, partition
+     - 0.72
+     - 0.48
+   * - bench, top
+     - 0.74
+     - 0.55
+   * - four-state reset simulation (one thread)
+     - 0.71
+     - 0.72
+   * - coverage, partition
+     - 0.87
+     - not in CI
+   * - coverage, top
+     - 0.89
+     - not in CI
+   * - partition synthesis
+     - 3.34
+     - 9.27 for these four rows
+   * - partition floorplan
+     - 1.30
+     -
+   * - partition global placement
+     - 4.45
+     -
+   * - floorplan and scan check
+     - 0.11
+     -
+   * - top synthesis
+     - 1.06
+     - 1.25
+   * - early checks, partition
+     - 1.73
+     - 0.98
+   * - early checks, top
+     - 0.83
+     - 0.55
+   * - mutants, partition
+     - 21.09
+     - 9.57
+   * - mutants, top
+     - 37.67
+     - 17.97
+   * - total
+     - 75.56
+     - 41.5
+
+The two mutant checks take two thirds of the dry run and more than three
+quarters of our runs, and their logs show why. Each one first prepares the mutated design, and the longest step of that
+is two Yosys passes that run side by side on one thread each. Only then do
+the bench runs of every mutant spread over the cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants
+     - preparation (min)
+     - bench runs (min)
+     - closing (min)
+   * - top, 2 threads, loaded
+     - 9.9
+     - 27.7
+     - 0.0
+   * - top, dry run, 8 threads
+     - 9.5
+     - 6.8
+     - 1.7
+   * - partition, 2 threads, loaded
+     - 3.2
+     - 17.3
+     - 0.7
+   * - partition, dry run, 8 threads
+     - 2.7
+     - 5.6
+     - 1.2
+
+At the top, each of the two passes took 7.7 to 7.9 minutes and 7.2 GB
+(``time: 461.24s``, ``MEM: 7155.77 MB peak`` and ``time: 474.98s``, ``MEM:
+7250.62 MB peak``), so the top's mutants cannot finish in less than about
+nine and a half minutes however many cores they get. Their bench runs come to
+about 55 core-minutes in both runs, and they scale with the cores.
+
+The flow does not scale. Global placement took 4:21 at two threads and 4:26
+at eight (``CPU time: user 349.29`` and ``user 508.29`` in the two
+``3_3_place_gp`` logs), and the partition's synthesis, floorplan and
+placement together took 9.2 minutes here against 9.3 in the dry run.
+
+What changed
+------------
+
+``make ci`` now runs its parts side by side. Each part is a target of its own
+(``ci-top-mutants``, ``ci-flow`` and so on) that runs one make into
+``build/ci/PART.log`` and prints one line with its time. A failing part
+prints the last 60 lines of its log, and ``ci`` fails when any part fails or
+does not run. The last line reads ``ci: N passed, N failed``. Coverage of both
+levels is a new part, run as ``signoff run ... --only coverage`` with its
+own ``--out`` folder, like the bench and the mutants. The partition's
+synthesis is built once, and then its flow and the top's synthesis run side
+by side. Each early check starts as soon as its own database or netlist is
+ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cores
+     - waits for
+   * - mutants, top
+     - 12
+     -
+   * - mutants, partition
+     - 8
+     -
+   * - partition synthesis
+     - 2
+     -
+   * - partition floorplan, global placement and check
+     - 2
+     - partition synthesis
+   * - top synthesis
+     - 1
+     - partition synthesis
+   * - early checks, partition
+     - 2
+     - partition flow
+   * - early checks, top
+     - 1
+     - top synthesis
+   * - bench and coverage, each level
+     - 2 each
+     -
+   * - model self-test, four-state reset simulation
+     - 1 each
+     -
+
+The shares add up to more than 15 on purpose. The top's mutants use two
+cores for their first nine and a half minutes, and in that time the
+partition's mutants run their benches on eight. The four Yosys passes of
+the two mutant parts need about 18 GB together, of the machine's 48.
+
+``.ci/run`` now also installs the Debian packages that the benches and the
+flow call (make, g++, perl, util-linux for prlimit, coreutils, diffutils),
+and installs cryptography through apt where pip refuses the system Python.
+
+Estimate
+--------
+
+On an idle 15-core machine we expect the parts to end at about these times,
+from the dry run's figures and the core-minutes above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - ends after (min)
+   * - short parts (bench, coverage, model self-test, reset simulation)
+     - 2
+   * - top synthesis and its early check
+     - 5.2
+   * - partition mutants: 2.7 + 45 core-minutes on 8 + 1.2
+     - 9.5
+   * - partition flow and its early check: 9.3 + 1.0
+     - 10.3
+   * - top mutants: 9.5 + 55 core-minutes on 12 + 1.7
+     - 15.8
+
+So CI should take about 16 minutes, and the top's mutants set that time. In
+the first two minutes about 17 threads want the 15 cores, and the top's
+bench runs may not scale quite linearly to 12. Together these may add a
+minute or two, which gives 16 to 18 minutes.
+
+Not yet checked
+---------------
+
+The new ``make ci`` has not been run end to end, and the estimate is still
+to be measured on an idle machine of this kind, with ``time bash .ci/run``
+in a fresh clone and CI's environment (an empty HOME and ``CI=true``). We
+ran its parts in smaller groups instead, with one thread each on the same
+loaded machine, and all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parts run together
+     - result
+   * - partition synthesis, then its flow beside the top's synthesis, then both early checks
+     - 5 passed in 12.2 minutes (229, 389 and 115 s along the partition's lane)
+   * - bench of both levels
+     - 2 passed, 67 and 71 s
+   * - coverage of both levels
+     - 2 passed, 72 and 76 s
+
+A failing part was also tried, with a missing constraint file given to the
+partition's synthesis. It printed its log's tail, the flow that waits for it
+did not start, and ``ci`` ended with ``ci: 1 passed, 2 failed`` and exit code
+2. The mutant parts were not run side by side with other parts. The lock
+check had nothing to compare in our clone (N/A), as in the dry run.
