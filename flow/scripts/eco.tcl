@@ -354,14 +354,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental
-# A level may hook its own antenna handling (ECO_ANTENNA_TCL): a procedure
-# eco_hook_before_detailed_route, run here, and eco_hook_antennas, run in
-# place of the rounds below.
+# A level may hook its own antenna rounds (ECO_ANTENNA_TCL): a procedure
+# eco_hook_antennas runs in place of the rounds below.
 if { !$hold_only && [info exists ::env(ECO_ANTENNA_TCL)] && $::env(ECO_ANTENNA_TCL) != "" } {
   source $::env(ECO_ANTENNA_TCL)
-}
-if { [llength [info procs eco_hook_before_detailed_route]] } {
-  eco_hook_before_detailed_route
 }
 detailed_route -droute_end_iter 64 -verbose 1
 
