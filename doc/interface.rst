@@ -72,12 +72,21 @@ Packet sync
 
 Packet filter
   A locked packet is kept only if its PID (13 bits from bytes 1 and 2) is 0x1FFE. Other PIDs are discarded without a
-  count. A packet whose first byte has ``error`` set is discarded and counted as uncorrectable. A kept packet is discarded
-  whole and counted if its channel buffer lacks room for 47 words when its first byte arrives. The adaptation field
-  control is taken as payload only.
+  count. A kept packet is discarded whole and counted if its channel buffer lacks room for 47 words when its first byte
+  arrives. The adaptation field control is taken as payload only.
+
+Errors on the packet header
+  Bytes 0 to 2 carry the packet start and the PID, so an ``error`` on any of them makes the whole packet uncorrectable.
+  While locked, a byte with ``error`` set at a start position counts as a packet start whatever its value and ``sync``,
+  so it never counts towards losing lock. That packet, like one with ``error`` on byte 1 or 2, is discarded and counted
+  as uncorrectable, and the MAC frame in progress on the channel ends as failed (see Continuity). The check comes before
+  the PID and room checks, so a packet of another PID is counted too, and a packet that meets a full buffer is counted
+  as uncorrectable, not as full. While unlocked, a start with ``error`` set neither begins nor completes a lock. For
+  example, after an unlock the starts A to E follow 188 bytes apart and A and C have ``error`` set. A is ignored, C ends
+  the attempt that began at B, D begins a new one, and E locks the channel.
 
 Error inside a packet
-  If ``error`` rises after the first byte of a kept packet, that byte and the rest of the packet are replaced by 0xFF and
+  If ``error`` rises on byte 3 or later of a kept packet, that byte and the rest of the packet are replaced by 0xFF and
   the next kept packet carries a flag. No byte is missing, so the MAC frame that the packet cuts runs to its length,
   fails its CRC-32 and is counted as a CRC-32 failure.
 

@@ -729,6 +729,44 @@ def errors(run):
         run.timelines[(g, 1)].send_raw([0x00] * 377, fast)
         run.send(g, 1, [run.frame(100), run.frame(200), run.frame(80)], fast)
 
+    # Errors on the sync byte while locked. Three start positions in a row carry a wrong value or a lost sync flag,
+    # but their error flag makes them present starts of uncorrectable packets, so the channel stays locked.
+    packets = run.pack(0, 2, [run.frame(700), run.frame(100)])
+    for packet, value, sync in zip(packets[1:4], (0x47, 0x07, 0x00), (False, True, False)):
+        packet.data[0] = value
+        packet.sync[0] = sync
+        packet.error[0] = True
+    run.transmit(0, 2, packets, fast)
+    run.send(0, 2, [run.frame(128), run.frame(129)], fast)
+
+    # Errors on the PID bytes of DOCSIS packets
+    packets = run.pack(0, 3, [run.frame(600), run.frame(90)])
+    packets[1].error[1] = True
+    run.transmit(0, 3, packets, fast)
+    packets = run.pack(0, 3, [run.frame(400), run.frame(91)])
+    mark_error(packets[1], 1)
+    run.transmit(0, 3, packets, fast)
+    packets = run.pack(0, 3, [run.frame(500), run.frame(92)])
+    packets[2].error[2] = True
+    run.transmit(0, 3, packets, fast)
+    run.send(0, 3, [run.frame(93), run.frame(94)], fast)
+
+    # An error on the PID of another PID's packet fails the DOCSIS frame around it, as that packet may have been ours
+    packets = run.pack(1, 2, [run.frame(500), run.frame(80)])
+    foreign = other_packet(0x0100, 5)
+    foreign.error[1] = True
+    run.transmit(1, 2, packets[:2] + [foreign] + packets[2:], fast)
+    run.send(1, 2, [run.frame(95)], fast)
+
+    # Starts with an error never lock. After the unlock the first start has an error, and so has the start 188 bytes
+    # after the next clean one, so only the fifth start locks the channel.
+    run.timelines[(3, 1)].send_raw([0x00] * 377, fast)
+    hunt = [run.packers[(3, 1)].stuffing_packet() for _ in range(5)]
+    hunt[0].error[0] = True
+    hunt[2].error[0] = True
+    run.transmit(3, 1, hunt, fast)
+    run.send(3, 1, [run.frame(110), run.frame(111)], fast)
+
 
 def keys(run):
     aes, des = bpi.MODE_AES, bpi.MODE_DES

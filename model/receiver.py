@@ -171,10 +171,11 @@ class Ingest:
 
     def byte(self, time, value, sync, error):
         start = sync and value == 0x47
+        clean_start = start and not error
         index = self.count
         self.count += 1
         if not self.locked:
-            if start:
+            if clean_start:
                 if self.last_start is not None and index - self.last_start == PACKET:
                     self.locked = True
                     self.offset = 0
@@ -184,10 +185,12 @@ class Ingest:
                     self.last_start = index
             if not self.locked:
                 return
-        elif start and self.offset != 0 and self.variant["track_starts_while_locked"]:
+        elif clean_start and self.offset != 0 and self.variant["track_starts_while_locked"]:
             self.last_start = index
+
+        # A byte with error at a start position is a present start of an uncorrectable packet, whatever its value.
         if self.offset == 0:
-            if start:
+            if start or error:
                 self.missed = 0
                 self._begin(time, value, error)
             else:
@@ -200,7 +203,10 @@ class Ingest:
                         self.last_start = None
                     return
         elif self.packet is not None:
-            if error and not self.packet["error"]:
+            # An error on byte 1 or 2 leaves the PID unknown, so the whole packet counts as uncorrectable.
+            if error and self.offset < 3:
+                self.packet["error"] = True
+            elif error and not self.packet["error"]:
                 self.packet["cut"] = True
             self.packet["bytes"].append(0xFF if self.packet["cut"] else value)
             self.packet["times"].append(time)

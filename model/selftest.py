@@ -185,6 +185,58 @@ def round_trip(corrupt):
     return None
 
 
+# Errors on the packet header
+
+class HeaderErrorsIgnored(receiver.Ingest):
+    """Drops the error flag on bytes 0 to 2 and on every byte while hunting."""
+
+    def byte(self, time, value, sync, error):
+        header = not self.locked or self.offset < 3
+        super().byte(time, value, sync, error and not header)
+
+
+def header_errors(ingest_class):
+    ingest = ingest_class(receiver.default_variant())
+    packer = transport.Packer()
+
+    def feed(packet):
+        for index in range(transport.PACKET):
+            ingest.byte(0, packet.data[index], packet.sync[index], packet.error[index])
+
+    for _ in range(3):
+        feed(packer.stuffing_packet())
+    if len(ingest.packets) != 2:
+        return "%d packets kept after locking" % len(ingest.packets)
+
+    # PID bytes, then starts of a wrong value
+    for position in (1, 2, 0, 0, 0):
+        packet = packer.stuffing_packet()
+        packet.error[position] = True
+        if position == 0:
+            packet.data[0] = 0x00
+            packet.sync[0] = False
+        feed(packet)
+    feed(packer.stuffing_packet())
+    problem = (expect(ingest.locked, True, "locked")
+               or expect(len(ingest.packets), 3, "packets kept")
+               or expect(ingest.packets[-1].flags, 5 << 3, "flags"))
+    if problem:
+        return problem
+
+    # Hunting: starts with an error neither begin nor complete a lock
+    for _ in range(377):
+        ingest.byte(0, 0x00, False, False)
+    if ingest.locked:
+        return "still locked after three missing starts"
+    for number in range(5):
+        packet = packer.stuffing_packet()
+        packet.error[0] = number in (0, 2)
+        feed(packet)
+        if ingest.locked != (number == 4):
+            return "locked is %s after start %d" % (ingest.locked, number)
+    return None
+
+
 # Resequencer rules
 
 class Item:
@@ -286,6 +338,7 @@ def main():
           lambda pair: against_library(*pair), (aes, des), (Broken(aes), des))
     check("CRC-16 and CRC-32 check values", crc_values, (crc.crc16_x25, crc.crc32), (crc16_no_final, crc.crc32))
     check("round trip through packets and the receiver", round_trip, False, True)
+    check("errors on the packet header", header_errors, receiver.Ingest, HeaderErrorsIgnored)
     check("resequencer rules", resequencer_rules, resequencer.Resequencer, HoldsLate)
     passed = sum(results)
     print("%d passed, %d failed" % (passed, len(results) - passed))
