@@ -37,9 +37,19 @@ $(call eco_results,dsmac_group)/5_route_shift.odb: $(GROUP_RESULTS)/5_route.odb 
 	mkdir -p $(@D)
 	$(call eco_session,dsmac_group,shift,slow fast,$(GROUP_SHIFT_SDC),$(GROUP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1)
 
-$(GROUP_DIR)/final.odb: $(call eco_results,dsmac_group)/5_route_shift.odb
-	$(call eco_session,dsmac_group,func,slow fast,$(GROUP_SDC),$(call eco_results,dsmac_group)/5_route_shift.odb,$(call eco_results,dsmac_group)/5_route.odb,\
+$(call eco_results,dsmac_group)/5_route_func.odb: $(call eco_results,dsmac_group)/5_route_shift.odb
+	$(call eco_session,dsmac_group,func,slow fast,$(GROUP_SDC),$<,$@,\
 	  ECO_SETUP_MARGIN=$(GROUP_ECO_SETUP_MARGIN) ECO_PRE_TCL=$(PROJECT_ROOT)/flow/scripts/eco_clock_pad.tcl)
+
+# A last round sizes cells on what setup misses once the diodes and rerouted
+# wires of the functional round exist (eco_setup.tcl).
+$(eval $(call stamp,eco_setup,flow/scripts/eco_setup.tcl))
+$(GROUP_DIR)/final.odb: $(call eco_results,dsmac_group)/5_route_func.odb $(STAMPS)/eco_setup
+	$(call orfs,dsmac_group,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_setup_extract ECO_IN=$< $(call eco_spefs,dsmac_group,setup)
+	$(call orfs,dsmac_group,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=eco_setup \
+	  ECO_SDC=$(GROUP_SDC) ECO_IN=$< ECO_OUT=$(call eco_results,dsmac_group)/5_route.odb $(call eco_spefs,dsmac_group,setup) \
+	  ECO_SETUP_MARGIN=$(GROUP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(call finish_eco,dsmac_group)
 
 # The top's ECO times the partitions by their views, so a new view of the
