@@ -92,21 +92,19 @@ foreach group {0 1 2 3} {
     set_output_delay {*}$grp_outside -min 0.0 [scan_ports out $grp_chains]
 }
 
-# Scan inputs of the partitions in this mode: chains 0 to 47
-set partition_chains {}
-for {set chain 0} {$chain < 48} {incr chain} {
-    lappend partition_chains $chain
-}
+# Scan inputs of the partitions' core chains in this mode
+set partition_chains [lsearch -all -inline -not -regexp $core_chains {^(4[89]|5[0-7])$}]
 # Here scan_en is held at 0, so no scan flop selects its scan input and no scan_in bit reaches a register's data: the
 # scan_in ports are not data of any clock in this mode. The partitions' timing views carry the setup arcs of their scan
-# inputs without that condition, so the paths from scan_in[0] to scan_in[47] to u_group*/scan_in were timed against
+# inputs without that condition, so the paths from the core chains' scan inputs to u_group*/scan_in were timed against
 # 4.167 ns (-2.325 ns at the slow corner in the second pass). Their setup is not checked in this mode; their hold check
 # stays, as on every clocked port, and shift mode times them against the shift clock. Proof that the select blocks
 # them: 'make scan-func-proof' ties scan_en and scan_mode low in each final netlist and finds no register whose next
-# state depends on a scan_in bit. Our own chains 48 to 59 need no such line, since the same case analysis blocks their
-# scan muxes in our netlist, as it does inside the partition under the partition's own constraints. While scan_en is
-# free in the flow (below), the line also keeps the flow from buffering scan inputs across the die for a budget that
-# applies only in shift mode.
+# state depends on a scan_in bit. The grp chains (12g+10, 12g+11) keep their setup here: in shift the grp clock pins
+# are held low, so the partition views time those inputs only in this mode. Our own chains 48 to 59 need no such line,
+# since the same case analysis blocks their scan muxes in our netlist, as it does inside the partition under the
+# partition's own constraints. While scan_en is free in the flow (below), the line also keeps the flow from buffering
+# scan inputs across the die for a budget that applies only in shift mode.
 set_false_path -setup -from [scan_ports in $partition_chains]
 
 # While scan_en is free in the flow it is a quasi-static test input, not data of any clock: a delay on core, ctl and the
