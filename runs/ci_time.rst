@@ -223,3 +223,38 @@ partition's synthesis. It printed its log's tail, the flow that waits for it
 did not start, and ``ci`` ended with ``ci: 1 passed, 2 failed`` and exit code
 2. The mutant parts were not run side by side with other parts. The lock
 check had nothing to compare in our clone (N/A), as in the dry run.
+
+End-to-end run
+--------------
+
+``.ci/run`` on a clean clone of commit f0b11ee, with an empty HOME
+(``env -i`` with PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE only),
+finished with ``ci: 13 passed, 0 failed`` and exit code 0 in 18 minutes
+26 seconds (153.9 minutes of user time). The top's DRC of the third pass
+ran beside it on a few cores, so an idle machine may be a little faster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - seconds
+   * - top mutants
+     - 1,105
+   * - partition mutants
+     - 612
+   * - partition flow to global placement
+     - 550
+   * - partition synthesis
+     - 277
+   * - early checks, partition / top
+     - 141 / 107
+   * - top synthesis
+     - 105
+   * - coverage, partition / top
+     - 71 / 76
+   * - bench, partition / top
+     - 64 / 55
+   * - four-state reset simulation
+     - 60
+   * - model self-test
+     - 2

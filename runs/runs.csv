@@ -27,3 +27,8 @@ second_pass,dsmac_group,timing ECO in two rounds (nominal parasitics),0.291,0.0,
 second_pass,dsmac_group,sign-off after ECO (slow and fast corners),-0.155,-0.619,0.088,,0,
 second_pass,dsmac,timing ECO in two rounds (nominal parasitics),-0.627,,0.101,,0,
 second_pass,dsmac,sign-off after ECO (slow and fast corners),-2.325,-19.83,0.012,,0,
+third_pass,dsmac_group,timing ECO in three rounds (sign-off parasitics; setup round estimate),0.102,0.0,0.101,,0,
+third_pass,dsmac_group,sign-off after ECO (slow and fast corners),-0.043,-0.080,0.046,,0,1003180
+third_pass,dsmac,detailed route (rebuilt from synthesis),,,,0,0,
+third_pass,dsmac,timing ECO in two rounds (sign-off parasitics),-0.717,,-0.131,,0,
+third_pass,dsmac,sign-off after ECO (slow and fast corners),0.072,0.0,0.059,,,
