@@ -192,7 +192,10 @@ on:
            error inside/dsmac_group: nothing shows that this macro is clean: give its SPICE as netlist, or give
            its gds and sign that off first
 
-DRC (main rules) had not finished when this record was written.
+DRC (main rules) had not finished when this record was written, after 73
+minutes, so the run wrote no verdict line and no figures: the ``dsmac`` rows
+of ``runs/signoff.csv`` still hold the second pass's figures, and the top's
+IR split could not run (it needs the run's report).
 
 Causes, as far as read:
 
