@@ -287,3 +287,13 @@ The partition's views were written from the functional round's database for
 the top's ECO, and again after the setup round for sign-off and the reports.
 The two sets differ by under 1 ps in their arcs (area by 0.75 um2); the LEF
 is the same file.
+
+Build state
+-----------
+
+The partition's shift and functional rounds ran before three edits to the
+files that stamp the ECO: the rules moved from flow/flow.mk to flow/eco.mk,
+the top's antenna rounds were set, and a hook that no level used was dropped
+from eco.tcl. None of them changes what the partition's rounds do, so their
+stamp was taken as current rather than running the rounds again. A clean
+checkout runs every stage afresh.
