@@ -23,7 +23,11 @@ puts $out [regsub -all -line {^set_driving_cell .*$} $text ""]
 close $out
 read_sdc $stripped
 
+# The constraints written at placement have ideal clocks, and a model written
+# on them left the partition's own tree (1.7 to 2.0 ns at slow) out of every
+# arc, until the third pass. The routed tree is propagated here.
 if { $routed } {
+  set_propagated_clock [all_clocks]
   read_spef $::env(VIEW_SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
