@@ -42,7 +42,7 @@ $(call eco_results,dsmac_group)/5_route_func.odb: $(call eco_results,dsmac_group
 	  ECO_SETUP_MARGIN=$(GROUP_ECO_SETUP_MARGIN) ECO_PRE_TCL=$(PROJECT_ROOT)/flow/scripts/eco_clock_pad.tcl)
 
 # A last round sizes cells on what setup misses once the diodes and rerouted
-# wires of the functional round exist (eco_setup.tcl).
+# wires of the functional round exist (eco_setup.tcl), at both levels.
 $(eval $(call stamp,eco_setup,flow/scripts/eco_setup.tcl))
 $(GROUP_DIR)/final.odb: $(call eco_results,dsmac_group)/5_route_func.odb $(STAMPS)/eco_setup
 	$(call orfs,dsmac_group,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
@@ -55,13 +55,25 @@ $(GROUP_DIR)/final.odb: $(call eco_results,dsmac_group)/5_route_func.odb $(STAMP
 # The top's ECO times the partitions by their views, so a new view of the
 # partition repairs the top again.
 $(GROUP_DIR)/views/dsmac_group_slow.lib: $(GROUP_DIR)/views/dsmac_group.lef ;
-$(eval $(call stamp,top_eco,flow/scripts/eco_top_antennas.tcl))
+$(eval $(call stamp,top_eco,flow/scripts/eco_top_antennas.tcl flow/scripts/eco_top_ports.tcl))
 $(call eco_results,dsmac)/5_route_shift.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco $(GROUP_DIR)/views/dsmac_group_slow.lib
 	mkdir -p $(@D)
 	$(call eco_session,dsmac,shift,slow fast,$(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1)
 
-$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_shift.odb $(STAMPS)/top_eco
-	$(call eco_session,dsmac,func,slow fast,$(TOP_SDC),$(call eco_results,dsmac)/5_route_shift.odb,$(call eco_results,dsmac)/5_route.odb,\
+$(call eco_results,dsmac)/5_route_func.odb: $(call eco_results,dsmac)/5_route_shift.odb $(STAMPS)/top_eco
+	$(call eco_session,dsmac,func,slow fast,$(TOP_SDC),$<,$@,\
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
+	  ECO_PRE_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_ports.tcl \
 	  ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl)
+
+# The top's last round reads the finished wires too, and mends slew and
+# capacitance there as well (ECO_REPAIR_DESIGN).
+$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_func.odb $(STAMPS)/eco_setup
+	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_setup_extract ECO_IN=$< $(call eco_spefs,dsmac,setup)
+	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=eco_setup \
+	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$(call eco_results,dsmac)/5_route.odb $(call eco_spefs,dsmac,setup) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
 	$(call finish_eco,dsmac)

@@ -1,4 +1,4 @@
-# Setup touch-up on the routed database, by sizing only
+# Last ECO round on the routed database: sizing, hold and (at the top) slew
 # The functional round repairs setup before its antenna diodes and rerouted
 # wires exist: at the partition it left +0.064 ns on sign-off's parasitics,
 # and sign-off then read -0.083 ns over 5 AES endpoints (third pass). This
@@ -15,10 +15,6 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-report_worst_slack -max
-report_worst_slack -min
 set block [ord::get_db_block]
 
 proc pin_places { block } {
@@ -39,10 +35,119 @@ proc pin_places { block } {
 # Sizing
 remove_fillers
 set start [pin_places $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -verbose
+
+# Parasitics
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+report_parasitic_annotation
+report_worst_slack -max
+report_worst_slack -min
+
+# Pointer flops behind a port buffer
+# The functional round buffers a chain end at its port with insert_buffer
+# -net, which moves every load behind the buffer. Where the chain ends on a
+# synchronized pointer bit, the first stage was then fed from the die edge:
+# bit 6 of write pointer 0 reached a spread of 1.995 ns against 1.0 (third
+# pass). The first stage goes back to the pointer flop's net, and the port
+# buffer's input moves behind a buffer by the flop.
+set rejoined 0
+foreach inst [$block getInsts] {
+  if { ![string match *first_stage* [$inst getName]] } {
+    continue
+  }
+  set d [$inst findITerm D]
+  if { $d == "NULL" || [$d getNet] == "NULL" } {
+    continue
+  }
+  set port_net [$d getNet]
+  if { [llength [$port_net getBTerms]] == 0 } {
+    continue
+  }
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isOutputSignal] && [string match eco_port_* [[$iterm getInst] getName]] } {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if { $port_buffer == "" } {
+    continue
+  }
+  set pointer_net [[$port_buffer findITerm A] getNet]
+  set pointer_flop ""
+  foreach iterm [$pointer_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set pointer_flop [$iterm getInst]
+    }
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $d disconnect
+  $d connect $pointer_net
+  $inst setDoNotTouch $held
+  lassign [$pointer_flop getLocation] flop_x flop_y
+  set dbu [$block getDbUnitsPerMicron]
+  set tag [regsub -all {[^A-Za-z0-9_]} [$pointer_net getName] _]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins "[$port_buffer getName]/A"] \
+    -location [list [expr { double($flop_x) / $dbu }] [expr { double($flop_y) / $dbu }]] \
+    -buffer_name eco_sync_$tag -net_name eco_sync_${tag}_net
+  puts "eco_setup: [$inst getName] back on [$pointer_flop getName], [$port_buffer getName] behind eco_sync_$tag"
+  incr rejoined
+}
+puts "eco_setup: $rejoined first stages taken back from port buffers"
+
+# Slew and capacitance on the finished wires
+# The top's functional round reads its own new nets as bare pins, and once
+# they were routed wire17525 drove 481.9 fF and partition antenna diodes saw
+# up to 3.1 ns of slew (third pass). Here every net but this round's own
+# carries sign-off's extraction. scan_mode's case is lifted for the repair,
+# as in the functional round.
+if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
+  report_check_types -max_slew -max_capacitance -violators
+  set lifted [get_ports -quiet scan_mode]
+  if { [llength $lifted] } {
+    unset_case_analysis $lifted
+  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+  if { [llength $lifted] } {
+    set_case_analysis 0 $lifted
+  }
+}
+
+# Sizing only
+# A pin swap or a removed buffer leaves its net partly annotated, and repair
+# then reads slack that the wires do not have. The third pass's round read
+# +0.102 ns after 12 swaps, and sign-off found -0.043 ns; a replay of its
+# repair left 28 nets partly annotated.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+  -skip_pin_swap -skip_gate_cloning -verbose
+report_parasitic_annotation
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+report_parasitic_annotation
+
+# Legalize only what changed
+# Unchanged cells are locked, so only resized and new cells move and fewer
+# nets are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] != "PLACED" } {
+    continue
+  }
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco_setup: [llength $locked] cells held in place"
 
 # Nets whose pins moved or changed cell
 set end [pin_places $block]
@@ -64,11 +169,17 @@ global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
 
 # Antennas
-set rounds 0
-while { $rounds < 3 && [check_antennas] } {
-  repair_antennas
-  detailed_route -droute_end_iter 64 -verbose 1
-  incr rounds
+# A level may bring its own rounds (ECO_ANTENNA_TCL), as in eco.tcl.
+if { [info exists ::env(ECO_ANTENNA_TCL)] && $::env(ECO_ANTENNA_TCL) != "" } {
+  source $::env(ECO_ANTENNA_TCL)
+  eco_hook_antennas
+} else {
+  set rounds 0
+  while { $rounds < 3 && [check_antennas] } {
+    repair_antennas
+    detailed_route -droute_end_iter 64 -verbose 1
+    incr rounds
+  }
 }
 
 # Fill and supplies
