@@ -158,3 +158,4 @@ signoff-top: signoff-group top-final
 project-reports: xprop scan-shift flat-timing gray-report clock-report ir-split check-floorplan scan-func-proof
 
 -include flow/flow.mk
+-include flow/handoff.mk

@@ -198,25 +198,6 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_route
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hand-off views of both levels
-HANDOFF_DIR = $(BUILD_DIR)/handoff
-.PHONY: top-views handoff
-top-views: $(TOP_DIR)/views/dsmac.lef
-
-$(TOP_DIR)/views/dsmac.lef: $(TOP_DIR)/final.odb $(STAMPS)/views
-	mkdir -p $(TOP_DIR)/views
-	$(foreach corner,slow typ fast,\
-	  $(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(TOP_DIR)/views \
-	    VIEW_ODB=$(TOP_DIR)/final.odb VIEW_SDC=$(TOP_DIR)/final.sdc VIEW_SPEF=$(TOP_DIR)/final.spef &&) true
-
-handoff: group-views top-views
-	mkdir -p $(HANDOFF_DIR)/dsmac_group $(HANDOFF_DIR)/dsmac
-	for kind in gds v spef sdc; do cp $(GROUP_DIR)/final.$$kind $(HANDOFF_DIR)/dsmac_group/dsmac_group.$$kind; done
-	cp $(GROUP_DIR)/views/dsmac_group.lef $(GROUP_DIR)/views/dsmac_group_*.lib $(HANDOFF_DIR)/dsmac_group/
-	for kind in gds v spef sdc; do cp $(TOP_DIR)/final.$$kind $(HANDOFF_DIR)/dsmac/dsmac.$$kind; done
-	cp $(TOP_DIR)/views/dsmac.lef $(TOP_DIR)/views/dsmac_*.lib $(HANDOFF_DIR)/dsmac/
-
 # Pictures and timing of each placed level
 doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb flow/scripts/save_image.tcl flow/scripts/save_image.py
 	mkdir -p doc/images

@@ -57,6 +57,23 @@ its bad input with a non-zero exit status and a line that names the fault.
      - ``placed_pin_on_wrong_edge.py``
      - all targets met
      - FAIL, exit 2
+   * - ``make check-lef-pins``
+     - ``frm_valid`` moved 5.76 um along the south edge in the partition's LEF
+     - ``lef_pin_moved.py``
+     - PASS, 230 pins at the partition and 511 at the top
+     - FAIL, exit 2
+   * - ``make check-lib-timing``
+     - Rise hold of ``demod_valid[0]`` raised by 0.05 ns in the slow Liberty
+     - ``liberty_arc_changed.py``
+     - FAIL on the third-pass views at every corner (a fault of the views, below); PASS on views written again with
+       propagated clocks
+     - FAIL, exit 2, that arc alone
+   * - ``make scan-shift-proof``
+     - ``SCE`` of the second stage of bit 3 of write pointer 0 tied low, or its ``D`` and ``SCD`` swapped (record
+       ``scan_func_proof``)
+     - ``scan_enable_tied.py``, ``scan_pins_swapped.py``
+     - PASS, 72 stages at the partition and 292 at the top
+     - FAIL, exit 2, that first stage in every partition
 
 Exit status 2 is make's own status when the script under it returns 1.
 
@@ -237,6 +254,107 @@ On the unchanged copies of both placed databases every line read ``ok``
 all targets met``. The top's placed database was written after the second
 pass, whose check had found one flop 0.24 um inside a keep-out.
 
+Hand-off view checks
+--------------------
+
+These two checks ran on the third-pass final results of both levels, laid out
+as a build folder in ``$SNAP``, with the partition's corner SPEFs written again
+by its own rule (``eco_extract.tcl``). They compare the hand-off copies, so the
+LEF and Liberty are the ones ``make handoff`` ships.
+
+The LEF check reads every pin of the abstract and every block terminal of the
+final database and compares names, directions, use, layers and rectangles, and
+the macro's size. The bad LEF moves the one Metal4 shape of ``frm_valid`` by
+5.76 um along the south edge.
+
+::
+
+   make handoff BUILD_DIR=$SNAP FLOW_THREADS=2 STA_THREADS=2
+
+   check_lef_pins: dsmac_group: 230 pins with 268 shapes against 230 block terminals, 0 faults  PASS
+   check_lef_pins: dsmac: 511 pins with 556 shapes against 511 block terminals, 0 faults  PASS
+
+   python3 tests/cases/own_checks/lef_pin_moved.py $SNAP/handoff/dsmac_group/dsmac_group.lef \
+     $OUT/lef/dsmac_group/dsmac_group.lef --pin frm_valid --dx 5.76
+   make check-lef-pins BUILD_DIR=$SNAP LEF_CHECK_DIR=$OUT/lef LEF_CHECK_LEVELS=dsmac_group
+
+   check_lef_pins: dsmac_group: pin frm_valid: database shape Metal4 (1348.17 0) (1348.47 1) is not in the LEF
+   check_lef_pins: dsmac_group: pin frm_valid: LEF shape Metal4 (1353.93 0) (1354.23 1) is not in the database
+   check_lef_pins: dsmac_group: 230 pins with 268 shapes against 230 block terminals, 2 faults  FAIL
+
+The Liberty check times the partition's hand-off netlist with the SPEF of the
+same corner and the constraints that the view session read (``view_slow.sdc``
+and so on), without driving cells, source latency or derating, as
+``write_timing_model`` works. The clocks are propagated through the routed
+tree. Every single-bit port and the first and last bit of every bus are
+compared, 37 ports and 114 arcs a corner: setup and hold at the inputs and
+clock to output at the load that the constraints put on the port.
+
+On the third-pass views it failed on every arc at every corner. The views of
+the partition are written on ideal clocks, because ``write_views.tcl`` reads
+``placed.sdc``, which the flow wrote before the clock tree and which carries no
+``set_propagated_clock``. The arcs therefore leave out the partition's own tree,
+although its clock-tree arcs (1.709 to 2.016 ns on ``core_clk``, 1.256 to 1.473
+ns on ``grp_clk`` at slow) report it. The top reads these views with its clocks
+propagated and takes the arcs as they stand. At slow the views give the outputs
+1.4 to 2.0 ns too early, ask 1.3 to 1.9 ns too little hold at the inputs and 1.0
+to 2.0 ns too much setup.
+
+::
+
+   lib timing slow: 114 arcs on 37 ports, worst difference +2.004 ns in setup and hold, -2.016 ns clock to output, 114 faults  FAIL
+   lib timing typ: 114 arcs on 37 ports, worst difference +1.294 ns in setup and hold, -1.304 ns clock to output, 114 faults  FAIL
+   lib timing fast: 114 arcs on 37 ports, worst difference +0.899 ns in setup and hold, -0.911 ns clock to output, 114 faults  FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, ns
+     - View
+     - Layout
+     - Difference
+   * - ``frm_valid`` rise, clock to output
+     - 1.579
+     - 3.480
+     - -1.902
+   * - ``demod_valid[0]`` rise, hold to ``grp_clk``
+     - -1.790
+     - -0.515
+     - -1.276
+   * - ``demod_valid[0]`` rise, setup to ``grp_clk``
+     - 1.870
+     - 0.603
+     - +1.266
+
+With its ``set_propagated_clock`` line taken out, the check passes on the same
+slow view (setup and hold within 0.001 ns, clock to output within 0.007 ns), so
+the clocks are the whole difference. To see the check pass we wrote the three
+corner views again with ``write_views.tcl`` from the same database and SPEFs,
+with ``set_propagated_clock [all_clocks]`` added to the end of the SDC it reads,
+and ran ``make handoff`` on a copy of ``$SNAP`` that held these views. The bad
+input raises one hold value of that slow view by 0.05 ns, the hold uncertainty.
+
+::
+
+   lib timing slow: 114 arcs on 37 ports, worst difference +0.000 ns in setup and hold, -0.007 ns clock to output, 0 faults  PASS
+   lib timing typ: 114 arcs on 37 ports, worst difference +0.000 ns in setup and hold, -0.008 ns clock to output, 0 faults  PASS
+   lib timing fast: 114 arcs on 37 ports, worst difference -0.000 ns in setup and hold, -0.009 ns clock to output, 0 faults  PASS
+   handoff: 29 files under $OUT/propagated/handoff, listed in MANIFEST.tsv
+
+   python3 tests/cases/own_checks/liberty_arc_changed.py $OUT/propagated/handoff/dsmac_group/dsmac_group_slow.lib \
+     $OUT/lib/dsmac_group_slow.lib --pin 'demod_valid[0]' --timing-type hold_rising --related-pin grp_clk \
+     --table rise_constraint --ns 0.05
+   make check-lib-timing BUILD_DIR=$OUT/propagated LIB_CHECK_VIEW_DIR=$OUT/lib LIB_CHECK_CORNERS=slow
+
+   lib timing slow: 114 arcs on 37 ports, worst difference +0.050 ns in setup and hold, -0.007 ns clock to output, 1 faults  FAIL
+     hold_rising  demod_valid[0]       rise  grp           -0.465    -0.515    +0.050  FAIL
+
+Each ``make handoff`` took about 3.5 minutes on two threads, the Liberty check
+about 45 s a corner. On the third-pass results ``make handoff`` stops at
+``check-lib-timing`` and writes no manifest. The partition's views have not
+been written again in the flow, and the top has not been repaired or signed
+off against views with propagated clocks.
+
 Not covered
 -----------
 
@@ -247,3 +365,8 @@ Not covered
   are set. The fast corner of ``make gray-report`` read the good parasitics.
 - The bad scan netlists were simulated at the partition only, not inside the
   top.
+- The Liberty check compares 37 of the partition's 216 timed ports, and only
+  setup, hold and clock to output. Clock-tree arcs, transitions, the top's
+  Liberty and the shift mode are not compared. The bad Liberty was run at the
+  slow corner only.
+- The LEF check covers pins and size, not the obstructions.
