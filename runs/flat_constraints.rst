@@ -245,3 +245,272 @@ Open points
   stages carry other names. The flat session applies the pattern exactly as
   the partition's sign-off does.
 * The typical corner was not run, and the clock report was run at slow only.
+
+Third pass against the hierarchical sign-off
+--------------------------------------------
+
+In the third pass the flat check failed where the top's sign-off with the
+partition views met timing (func setup +0.072 ns at slow, shift hold +0.059
+ns at fast) and the partition alone read -0.043 ns. We ran the four flat
+sessions again on the third-pass databases, with the same netlists and
+sign-off parasitics as the third pass's own run, and compared the worst flat
+paths with the top's sign-off paths of the same endpoints. Those came from a
+session that loads the top's database with the partition's Liberty view and
+sign-off's parasitics, which gives sign-off's slack to the picosecond
+(``scan_out[41]`` +1.3395 ns, ``u_config_bridge/read_data[5]`` +1.6384 ns).
+
+Causes
+~~~~~~
+
+Kit Liberty
+   ``flat_load.tcl`` read the standard cells from the kit's ``libs.ref``
+   (revision 0.1.4), while the flow, the partition views and sign-off read
+   the platform copy in the flow's folder (revision 0.1.3). The tables differ
+   by one to two percent, and that alone made 164 of the 183 failing
+   endpoints at slow. The ctl path from ``u_reseq/g_state[5].state_entry[35]`` to
+   ``u_registers/s_axil_rdata[28]`` read -0.071 ns flat against +0.144 ns in
+   sign-off, and reads +0.1440 ns flat on the platform file. The func fast
+   hold miss (``u_reseq/link_target[6]`` into ``A_DIN[21]`` of the
+   descriptor store, -0.002 ns) reads +0.0674 ns, as in sign-off. This was
+   an error of the flat check.
+
+Reference register of the port budgets
+   ``at_mean_arrival`` picks the register nearest the clock's mean arrival
+   among the registers that the session sees. The top's sign-off sees only
+   the top's own registers, since the partitions and SRAMs are macros there,
+   but the flat session also saw every register inside the partitions. At
+   slow in func the top's core budgets counted from
+   ``u_group3/u_bpi_decrypt/mask[110]`` (4.886 ns) instead of
+   ``u_reseq/sweep_index[0]`` (4.805 ns). The grp budgets counted from a
+   register inside each partition, where sign-off, which finds no top
+   register on grp0 to grp3, counts from the clock's edge. The flat check
+   read the same constraint line with a different result.
+
+Partition views without the partition's own tree
+   The views are written from the constraints saved at placement, which have
+   no propagated clocks, so every clock-to-output arc of the partition starts
+   at its clock pin and leaves out its own core tree. The top's sign-off and
+   its ECO therefore see every partition output about 2 ns early. This is a
+   real miss that sign-off cannot see. The two worst such paths at slow, in
+   ns, from the top's sign-off to the flat run:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Step
+        - ``scan_out[41]``
+        - ``u_config_bridge/read_data[5]``
+      * - Top sign-off with the views
+        - +1.339
+        - +1.638
+      * - Clock at ``u_group3/core_clk`` (2.755 ns in both)
+        - 0.000
+        - 0.000
+      * - Partition's core tree behind the pin, not in the view
+        - -1.971
+        - -2.032
+      * - View arc against the partition's netlist to the pin
+        - -0.001
+        - -0.009
+      * - First top stage after the pin (boundary parasitics)
+        - -0.023
+        - -0.011
+      * - Flat, platform Liberty and sign-off's reference register
+        - -0.655
+        - -0.413
+      * - Flat in the third pass (kit Liberty, flat reference register)
+        - -0.692
+        - -0.564
+
+   .. code-block:: text
+
+      top sign-off, view arc
+                          0.0309    0.0015    2.7545 ^ u_group3/core_clk (dsmac_group)
+           2    0.1052    0.6714    1.9068    4.6613 ^ u_group3/scan_out[5] (dsmac_group)
+      flat
+                          0.0333    0.0016    4.7250 ^ u_group3/u_group_config/said_value[215]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+           3    0.0722    0.4617    0.6389    5.3639 ^ u_group3/u_group_config/said_value[215]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+           2    0.1052    0.6733    1.2692    6.6331 ^ u_group3/hold20632/X (sg13g2_dlygate4sd3_1)
+
+   Eleven endpoints miss this way at slow: the core chain ends of
+   ``u_group3`` at ``scan_out[36]`` to ``scan_out[45]`` and of ``u_group2``
+   at ``scan_out[26]`` (down to -0.655 ns against the 4.167 ns budget), and
+   ``u_group3/cfg_read_valid`` into ``u_config_bridge/read_data[5]``
+   (-0.413 ns). In the last one the partition's port is driven by the hold
+   delay cell ``hold20131`` (1.30 ns into 158 fF of the top's wire). The
+   remaining eight failing endpoints are the partition's own
+   ``u_bpi_decrypt/result_data[64]`` and ``[34]`` at every instance, -0.043
+   ns and -0.037 ns, as in the partition's sign-off. The same views give the
+   input pins hold arcs that are short by the tree, so the top's hold check on
+   the partition inputs is optimistic by it too. The fix is in the view
+   session, which must propagate the clocks once the level is routed. The top's
+   ECO and sign-off then have to be run on the new views.
+
+Demodulator inputs in shift
+   The top's shift constraints give ``demod*`` 0 ns of hold against the scan
+   clock's mean arrival. In shift the grp root of each partition takes
+   ``scan_clk`` from the partition's own pin, and the top routes that pin as
+   a plain net, so ``u_group2`` and ``u_group3`` clock their ingest pin flops
+   at about 7.1 ns against the top's mean of 4.6 ns:
+
+   .. code-block:: text
+
+           4    0.3850    2.4257    2.0370    3.9421 ^ wire17527/X (sg13g2_buf_1)
+           2    0.1662    1.0505    1.5231    5.4652 ^ u_group3/input2218/X (sg13g2_buf_1)
+           2    0.0431    0.1838    0.6513    6.1165 ^ u_group3/u_grp_clock_mux/u_cell/X (sg13g2_mux2_2)
+
+   The top's sign-off never times these pins in shift, because the view
+   relates them to ``grp_clk``, which the top holds at 0. No demodulator bit
+   is captured while the chains shift, though. In a shift session the 176
+   ``demod`` ports reach 176 timing endpoints, all of them ``D`` pins of
+   ingest pin flops (``sg13g2_sdfrbpq_1``) with ``SCE`` at 1, and otherwise
+   only 132 antenna diodes. The intent is
+   therefore no timing requirement in shift, and the constraints should say
+   so with a false path and its proof. That is a constraint change, so
+   nothing was added to the flat scripts for it.
+
+Other shift misses
+   With the demod inputs set aside, one miss is left at each corner, and the
+   top's sign-off sees neither. At slow, ``scan_in[35]`` reaches the first
+   flop of chain 11 of ``u_group2``
+   (``u_buffer_writer/g_read_sync[2].u_read_sync/data_out[2]``, ``SCD``) at
+   6.432 ns against a clock at 7.078 ns, -0.328 ns. That is a real shift
+   path, whose clock comes late over the same ``scan_clk`` net. At fast,
+   ``u_registers/access_word[9]`` into ``u_group1/u_group_config/key_write``
+   holds -0.012 ns, where the top's sign-off reads +0.857 ns on the view's
+   hold arc at ``u_group1/cfg_address[9]``, which is short by the
+   partition's tree as above. This path ends on a ``D`` pin, which
+   ``scan_en`` deselects in shift, but no constraint says so.
+
+Changes
+~~~~~~~
+
+``scripts/flat_load.tcl`` reads the standard-cell Liberty from
+``$FLOW_HOME/platforms/ihp-sg13g2/lib``, the folder that the flow and
+sign-off read, and stops with exit code 2 when ``FLOW_HOME`` is not set or
+the file is missing. The SRAMs still come from the kit, as in the flow.
+
+While the top's SDC is read, the clock pin of every register inside a
+partition and of every SRAM is held at 0 by case analysis, and released
+afterwards. ``at_mean_arrival`` then picks its register among the top's own,
+as sign-off does, and a clock that reaches only partition registers (grp0 to
+grp3) gets no reference register and counts from its edge. ``set_disable_timing`` on those pins was tried
+first and left the reference unchanged, because a disabled clock pin still
+has an arrival. ``scripts/flat_timing.tcl`` prints the reference registers
+and the Liberty file in the report header:
+
+.. code-block:: text
+
+   Constraints        /work/main/constraints/dsmac_func.sdc
+     reference  core budgets from u_reseq/sweep_index[0]$_DFF_PN0_/CLK
+     reference  ctl budgets from u_registers/context_dsid[44]$_DFFE_PN0P_/CLK
+   Liberty            /opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+Every session picks the register that the top's sign-off of the same mode
+and corner picked (``u_buffer/u_frame_queue/entries[204]`` and
+``u_registers/context_dsid[64]`` at fast in func,
+``u_buffer/u_writer/channel_head[72]`` and ``channel_word[19]`` in shift).
+
+Proposed constraint
+~~~~~~~~~~~~~~~~~~~
+
+The shift constraints of both levels would get a false path from the
+demodulator ports, each with its reason:
+
+.. code-block:: tcl
+
+   # dsmac_shift.sdc
+   set_false_path -from [get_ports demod*]
+
+   # dsmac_group_shift.sdc
+   set_false_path -from [get_ports {demod_data* demod_valid* demod_sync* demod_error*}]
+
+It is a false path inside one clock, so it needs a proof before it goes in:
+with ``scan_en`` and ``scan_mode`` tied high in the final netlists, no
+register's next state and no output may depend on a ``demod`` bit. The
+structural check above is not that proof. The flat sessions below were run
+on a copy of the constraints with these lines, by setting ``PROJECT_ROOT``.
+
+Commands
+~~~~~~~~
+
+Each session was run on two threads as ``make flat-timing`` runs it, with
+the netlists and parasitics of the third pass given by the variables of
+``flow/reports.mk`` (as in the commands above). The "before" sessions ran
+the scripts as committed, on the current constraints.
+
+Results
+~~~~~~~
+
+Worst slack in ns, with the number of failing endpoints in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+     - Hold, proposed constraint
+     - Result after
+   * - func, slow
+     - -0.692 (183)
+     - -0.655 (19)
+     - +0.164
+     - +0.298
+     - not run
+     - FAIL, setup
+   * - func, fast
+     - +1.957
+     - +1.935
+     - -0.002 (1)
+     - +0.067
+     - not run
+     - PASS
+   * - shift, slow
+     - +16.012
+     - +15.884
+     - -1.453 (89)
+     - -1.370 (89)
+     - -0.328 (1)
+     - FAIL, hold
+   * - shift, fast
+     - +20.958
+     - +20.872
+     - -0.481 (105)
+     - -0.461 (89)
+     - -0.012 (1)
+     - FAIL, hold
+
+The top's sign-off of the third pass read func hold +0.298 ns at slow, as
+the flat run now does. The sessions took 162 to 275 s each.
+
+Bad inputs
+~~~~~~~~~~
+
+With ``FLOW_HOME`` unset, and with it pointing to an empty folder, the
+session stopped at once with exit code 2:
+
+.. code-block:: text
+
+   ERROR: FLOW_HOME is not set
+   ERROR: input .../flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib is missing
+
+Open points
+~~~~~~~~~~~
+
+* Func setup at slow fails on the eleven partition outputs above, a real
+  miss of the layout. The views must carry the partition's tree, and then
+  the top's ECO has to close these paths.
+* The top routes ``scan_clk`` to the partitions' ``scan_clk`` pins as a
+  plain net (a ``sg13g2_buf_1`` into 385 fF, 2.4 ns of slew at slow), which
+  puts the grp roots of ``u_group2`` and ``u_group3`` about 2.5 ns behind
+  the top's registers in shift. It needs a clock driver that lands these
+  pins with the core trunk. The views have no ``scan_clk`` arcs, so only the
+  flat check times the partitions' grp side in shift.
+* The demod false path waits for its proof.
+* The Gray and clock reports read the same loader. At slow they ran with it
+  and moved by at most 4 ps (Gray: worst bit 2.327 ns, spread 1.994 ns, FAIL
+  as before; clock: core and ctl 4.167 to 4.714 ns, skew 0.547 ns, MISS as
+  before). The Gray report at fast and the typical corner were not run.

@@ -41,6 +41,9 @@ if {$flat_mode ni {func shift}} {
 }
 
 # Liberty of the corner
+# Standard cells are read from the flow's platform folder, as the flow, the partition views and sign-off read them. The
+# kit's libs.ref holds a later revision of the same library whose tables differ by one to two percent.
+set platform_library_dir [setting FLOW_HOME]/platforms/ihp-sg13g2/lib
 set library_dir [setting PDK_ROOT]/ihp-sg13g2/libs.ref
 switch $flat_corner {
     slow { set cell_corner slow_1p08V_125C; set sram_corner slow_1p08V_125C }
@@ -50,7 +53,8 @@ switch $flat_corner {
         exit 2
     }
 }
-read_liberty [input_file $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+set cell_library [input_file $platform_library_dir/sg13g2_stdcell_$cell_corner.lib]
+read_liberty $cell_library
 
 # Every SRAM that either netlist places
 set macros {}
@@ -103,10 +107,24 @@ if {$group_spef ne "none"} {
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::clock_tree_built 1
 set sdc_file [input_file $project_root/constraints/dsmac_$flat_mode.sdc]
+
+# The top's port budgets count from the register nearest its clock's mean arrival (at_mean_arrival). The top's
+# sign-off picks that register among the top's own, since the partitions and SRAMs are macros there. Here the clock
+# pins of every other register are held at 0 while the SDC is read, so that the budgets count from the same register.
+# A constant is used because set_disable_timing on a clock pin still leaves it an arrival.
+set hidden_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    set instance [get_cells -of_objects $pin]
+    if {[lindex [split [get_full_name $pin] /] 0] in $partitions || [get_property $instance ref_name] in $macros} {
+        lappend hidden_clock_pins $pin
+    }
+}
+set_case_analysis 0 $hidden_clock_pins
 set here [pwd]
 cd $project_root
 read_sdc $sdc_file
 cd $here
+unset_case_analysis $hidden_clock_pins
 
 # Partition constraints
 # The top's constraints see each partition as a macro, so the partition's own exceptions are read here as well, from

@@ -17,6 +17,10 @@ puts $report "Top netlist        $top_netlist"
 puts $report "Partition netlist  $group_netlist"
 puts $report "Partitions         $partitions"
 puts $report "Constraints        $sdc_file"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock register
+    puts $report [format "  %-10s %s budgets from %s" reference $clock $register]
+}
 puts $report "Partition SDC      $group_sdc_file at every partition"
 foreach entry $partition_constraints {
     puts $report [format "  %-10s %s" {*}$entry]
@@ -28,7 +32,8 @@ set settings [lsearch -all -inline -not $partition_left_out {* *}]
 if {[llength $settings]} {
     puts $report [format "  %-10s %s" "left out" [join $settings {, }]]
 }
-puts $report "Liberty            stdcell $cell_corner, SRAM $sram_corner ([join $macros {, }])"
+puts $report "Liberty            $cell_library"
+puts $report "                   SRAM $sram_corner ([join $macros {, }])"
 puts $report ""
 
 # Parasitics
