@@ -71,13 +71,13 @@ top chains 48 to 57 are on core, partition chains 10 and 11 on grp, and top chai
      - ``grp_clk`` pin
      - 8.2, 13.5
      -
-   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - func
      - core
      - mean register arrival
      - 0.0, 4.167
      - 0.0, 4.167
-   * - ``scan_in[7:6]``, ``scan_out[7:6]``
+   * - ``scan_in[11:10]``, ``scan_out[11:10]``
      - func
      - grp
      - mean register arrival
@@ -123,9 +123,26 @@ that they are, with no multicycle path. Every exception below has its reason as 
      - both levels, func
      - Functional operation. ``scan_en`` is held only in sign-off, so that the crossing check sees no scan mux in front of
        a synchronizer.
+   * - ``set_max_delay 6.0`` and ``set_false_path -hold`` from ``scan_en``, while the flow leaves it free
+     - both levels, func
+     - ``scan_en`` is then a quasi-static test input. A delay on a clock would put it under the crossing bounds on top of
+       its external delay.
+   * - ``set_false_path -setup`` from the partitions' core-chain scan inputs (``scan_in`` bits 12g to 12g+9)
+     - top, func
+     - With ``scan_en`` low no scan flop selects its scan input, but the partition's timing view carries the scan-input
+       setup arcs without that condition. Hold stays checked. ``make scan-func-proof`` shows that no ``scan_in`` bit
+       reaches a state element or an output with ``scan_en`` and ``scan_mode`` low. The grp chains keep their setup.
    * - ``set_case_analysis 1`` on ``scan_mode``, ``scan_en`` and every reset
      - both levels, shift
      - Shift runs every root from ``scan_clk``, and the resets stay released while the chains shift.
+   * - ``set_case_analysis 0`` on ``grp0_clk`` to ``grp3_clk``
+     - top, shift
+     - Each partition's grp root selects ``scan_clk``, so the group clock pins drive nothing that is timed. The partition
+       views treat ``grp_clk`` as a clock pin, so the pins are held still rather than given a delay.
+   * - ``set_false_path -hold`` to the D pins of the synchronizer stages
+     - partition, shift
+     - The stages stay out of the chains, and while the chains shift their outputs reach only data inputs that the scan
+       muxes deselect. Their hold between the core and grp trees is not checked in this mode, their setup still is.
 
 The Gray buses have two more limits that the SDC cannot state: at most 1.0 ns of spread between the bits of one bus,
 and a first-stage slack of at least 75% of the destination period. Both are measured on the routed partition, outside

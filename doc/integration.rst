@@ -1,59 +1,247 @@
 Integration
 ===========
 
-These notes are for the team that places ``dsmac`` in the SoC. Ports, registers and reset behaviour are in the Interface
-chapter. Sizes and figures that come from a run name that run in the README's results table.
+``dsmac`` is delivered as one hard block of 6225.60 x 1784.16 um (3.49:1) on a single supply, VDD and VSS. Its four
+partitions ``u_group0`` to ``u_group3`` stand in a row along the north edge, west to east, with 30 um channels between
+them, so the block belongs right under the row of demodulator groups. The six top SRAMs stand in a row along the south
+edge, and the top's own logic fills the band between the two rows. The ports, registers and the behaviour at them are
+given in the Interface chapter, and the sizes and budgets below are derived in the Specification chapter.
+
+Placement and pins
+------------------
+
+Every signal pin is on the north, west or south edge. The east edge has none. Each north pin stands straight above the
+partition pin that it feeds, and those ports are wired to the partition pins with no buffer of the top in between.
+
+.. csv-table::
+   :header: "Pins", "Edge", "Layer", "Place (um, from the southwest corner)"
+   :widths: 30, 8, 14, 48
+
+   "``demod<g>_*``, ``grp<g>_clk``, ``grp<g>_rst_n`` (184)", "north", "Metal4", "over partition g, x from 37.9 to
+   6186.7"
+   "``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``, ``scan_mode``", "west", "Metal3", "y = 207.48 to 227.64 in
+   that order, 5.04 apart, at the foot of the logic band"
+   "``s_axil_*``, ``ctl_phase``, ``m_axis_*``, ``scan_in``, ``scan_out`` (320)", "south", "Metal2 and Metal4 in
+   turn", "in the gap of the SRAM row, x from 2607.4 to 3070.6, 1.45 apart, in that order"
+   "``VDD`` (23), ``VSS`` (24)", "whole die", "TopMetal2", "horizontal straps 2.2 wide over the full width, 75.6 apart
+   for each net"
+
+Signals inside the block use Metal2 to TopMetal1 and TopMetal2 carries the power straps, so the SoC should plan no
+signal route across the block.
 
 Clocks
 ------
 
-``core_clk`` enters at the west edge at the height of the logic band, next to the SoC clock generator at the southwest
-corner. The block builds its own core tree from that pin, and every core and ctl register and SRAM inside sees the clock
-4.3 to 5.1 ns after the pin at the slow corner. Neighbours on ``core_clk`` must be clocked within that window for the port
-budgets to hold (their registers at the 5.1 ns cap are at most 0.8 ns later than our port registers at the mean).
+``core_clk`` (120 MHz) enters on the west edge 207 um above the southwest corner, beside the SoC clock generator. The
+block builds its core tree from that pin. An H-tree trunk along the logic band reaches the four partitions' ``core_clk``
+pins in 2.6 to 2.9 ns, and each partition's tree adds 1.7 to 2.2 ns, so that every core and ctl register and SRAM sees
+the clock 4.3 to 5.1 ns after the pin at the slow corner, with at most 0.8 ns of skew. The measured window is under
+Status. The 5.1 ns cap and the skew limit come from the requirements. The 4.3 ns floor is ours, and the port budgets
+rest on it. The SoC is expected to clock its registers that face our core and ctl ports at the 5.1 ns cap, counted from
+the edge at our ``core_clk`` pin, and such a register is then at most 0.8 ns later than our port registers.
 
-The ctl clock is made inside the block. A neighbour that talks to the AXI4-Lite port on a 60 MHz clock of its own must be
-phase aligned to ``ctl_phase``: ``ctl_phase`` is 1 in the core cycle that ends with a ctl rising edge.
+The clock report (``make clock-report``) checks this on the flat netlists with sign-off's parasitics. It holds the core
+and ctl sinks together to 4.3 to 5.1 ns with 0.8 ns of skew, each group clock to at most 3.0 ns with 0.5 ns of skew, and
+every port register to within 0.3 ns or 2% of the period of its clock's mean, whichever is wider. The demodulator pin
+registers are listed there but not judged, because their budget counts from the clock pin.
 
-``grp0_clk`` to ``grp3_clk`` come from the four demodulator groups and are asynchronous to everything else. Each enters on
-the north edge over its partition. The demodulator's data is timed against its own clock at the pin: 3.5 ns minimum and
-8.0 ns maximum after the clock, which itself arrives at up to the 5.1 ns insertion cap.
+ctl (60 MHz) is ``core_clk`` divided by two inside the block, and the AXI4-Lite port runs on it. The block gives its
+phase at the boundary as ``ctl_phase``, a core-clock output that is 1 in the core cycle that ends with a ctl rising
+edge. An AXI4-Lite master must be synchronous to it, either on ``core_clk`` with ``ctl_phase`` as its qualifier or on a
+60 MHz clock whose rising edges fall where ``ctl_phase`` says.
 
-In scan shift all roots run from ``scan_clk`` (25 MHz) while ``scan_mode`` is 1.
+``grp0_clk`` to ``grp3_clk`` (55.6 MHz) come from the demodulator groups and are asynchronous to core and to each other.
+Only Gray pointers and synchronized single bits cross between the group and core domains inside a partition.
+
+With ``scan_mode`` at 1 every root takes ``scan_clk`` (25 MHz) through its ``clock_mux``: the core root beside the
+``core_clk`` pin, the ctl root after the divider, and the grp root inside each partition.
+
+Port budgets
+------------
+
+Core and ctl ports count from the mean clock arrival at the port registers inside the block, as sign-off measures it.
+The demodulator inputs count from the edge at their ``grp<g>_clk`` pin. The core and ctl input budgets are 0.8 ns longer
+than the figures in the requirements (4.0 ns becomes 4.8 ns, 7.5 ns becomes 8.3 ns) and the outputs hold for 0.8 ns, to
+cover a neighbour at the 5.1 ns cap. The demodulator figures are the 3.5 and 8.0 ns of the requirements after a
+demodulator clock that arrives at 5.1 ns. Each input is driven by sg13g2_buf_4 and each output carries 20 fF in both
+modes.
+
+.. csv-table:: Port budgets of ``dsmac`` (ns)
+   :header: "Interface", "Ports", "Mode and clock", "Input min, max", "Output min, max"
+   :widths: 14, 36, 18, 16, 16
+
+   "Demodulator g", "``demod<g>_data``, ``_valid``, ``_sync``, ``_error``", "func, grp<g> at the pin", "8.6, 13.1", ""
+   "AXI4-Stream", "``m_axis_tready``", "func, core", "0.0, 4.8", ""
+   "AXI4-Stream", "``m_axis_tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``", "func, core", "", "-0.8, 4.2"
+   "ctl phase", "``ctl_phase``", "func, core", "", "-0.8, 4.2"
+   "AXI4-Lite", "``s_axil_*`` inputs", "func, ctl", "0.0, 8.3", ""
+   "AXI4-Lite", "``s_axil_*`` outputs", "func, ctl", "", "-0.8, 8.0"
+   "Scan, core chains", "``scan_in``, ``scan_out`` bits 12g to 12g+9 and 48 to 57", "func, core", "0.0, 4.167", "0.0,
+   4.167"
+   "Scan, grp chains", "bits 12g+10 and 12g+11", "func, grp<g>", "0.0, 8.99", "0.0, 8.99"
+   "Scan, ctl chains", "bits 58 and 59", "func, ctl", "0.0, 8.333", "0.0, 8.333"
+   "Shift", "``scan_in``, ``scan_out``, ``m_axis_*``, ``s_axil_*``, ``demod*``", "shift, scan", "0.0, 16.0", "0.0, 16.0"
+
+The scan ports carry no data in functional operation. Their functional budgets are half a period of the chain's clock,
+which the flow needs because it leaves ``scan_en`` free to repair shift paths at the functional clocks. The budgets of
+the partition are in the Specification chapter, section Partition port budgets.
+
+Timing exceptions
+-----------------
+
+Both constraint sets (``dsmac_group`` and ``dsmac``, each in modes func and shift) declare crossings by clock relation,
+never by register pair. One partition set serves all four instances, which is why it names its clocks ``core`` and
+``grp``. core and ctl are timed as the synchronous clocks that they are, with no multicycle path.
+
+.. csv-table::
+   :header: "Constraint", "Set", "Reason"
+   :widths: 36, 14, 50
+
+   "``set_max_delay 6.0 -ignore_clock_latency`` between ``core`` and ``grp`` both ways, with ``set_false_path
+   -hold``", "partition, func", "Only Gray pointer bits and single bits through ``sync_2ff`` cross. Each bit must reach
+   its first stage within 6.0 ns whatever the two trees do, and hold means nothing between unrelated clocks."
+   "``set_max_delay 3.0 -ignore_clock_latency`` from ``core_rst_n`` and ``grp_rst_n``, with ``set_false_path
+   -hold``", "partition, func", "The raw resets reach only the reset synchronizers and the ``sync_2ff`` that carry each
+   reset into the other domain. The bound keeps that wire short, and release is timed from the synchronizers on."
+   "``set_max_delay 6.0 -ignore_clock_latency`` from ``core_rst_n`` and ``grp<g>_rst_n``, with ``set_false_path
+   -hold``", "top, func", "The same route seen from the top pin. It includes the partition's 3.0 ns."
+   "``create_generated_clock ctl`` on ``u_ctl_root/u_cell/X``", "top, func", "The tree builder fails on a clock created
+   at the divider flop's own output, so ctl starts after its root mux."
+   "``set_false_path -setup`` from ``scan_in`` bits 12g to 12g+9", "top, func", "With ``scan_en`` at 0 no scan flop
+   selects its scan input, but the partition views carry their scan-input setup arcs without that condition. Hold stays
+   checked. ``make scan-func-proof`` ties ``scan_en`` and ``scan_mode`` low in both final netlists and shows that no
+   ``scan_in`` bit reaches a state element or an output. The grp chains keep their setup, because in shift the top holds
+   the grp clock pins low and the partition views then time nothing through those inputs."
+   "``set_case_analysis 0`` on ``scan_mode``, and on ``scan_en`` in sign-off", "both levels, func", "Functional
+   operation. The flow leaves ``scan_en`` free (``SCAN_ENABLE_FREE=1``) so that shift paths get their hold repaired at
+   the functional clocks."
+   "``set_max_delay 6.0`` and ``set_false_path -hold`` from ``scan_en`` while it is free", "both levels,
+   func", "``scan_en`` is then a quasi-static test input. A clocked delay would put it under the 6.0 ns crossing bounds
+   on top of its external delay, which fails by construction."
+   "``set_case_analysis 1`` on ``scan_mode``, ``scan_en`` and every reset", "both levels, shift", "Every root runs from
+   ``scan_clk``, and the resets stay released while the chains shift."
+   "``set_false_path -hold`` to the D pins of every synchronizer stage", "partition, shift", "The stages stay out of the
+   chains and feed only data inputs that the scan muxes deselect, so nothing they capture while shifting is used. Their
+   setup is still checked."
+   "``set_case_analysis 0`` on ``grp<g>_clk``", "top, shift", "Each partition's grp root selects ``scan_clk``. The pins
+   are held still rather than given a delay, because the partition views treat ``grp_clk`` as a clock pin."
 
 Resets
 ------
 
-All five resets are active low, asserted asynchronously and released synchronously inside the block. Every clock must run
-while its reset is asserted, a pulse must last at least 288 ns, and at power-up all five must be asserted together. A
-group reset alone is safe at any time: the host sees no partial or stale frame. The reset pins carry a maximum delay of
-6.0 ns to their synchronizers.
+.. csv-table::
+   :header: "Pin", "Resets", "Asserted alone"
+   :widths: 14, 26, 60
 
-Constraints
------------
+   "``core_rst_n``", "core and ctl, in the top and in all four partitions", "Every register returns to its reset value,
+   the pages are freed, the DSID contexts are disabled and out of sync, and the SAID tables and counters are cleared.
+   Key store contents are kept but unusable until the SAID table is written again. Frames in flight are lost and every
+   channel buffer is emptied. Nothing is accepted on AXI4-Lite and ``m_axis_tvalid`` stays 0 until the reset ends."
+   "``grp<g>_rst_n``", "the ingest side of partition g", "Partition g's four channels unlock and drop their packets in
+   progress, and their buffers are emptied. Frames of those channels already started are ended as aborted and discarded
+   by the top, which consumes their sequence numbers, so no stale byte reaches the host. Keys, SAID tables, counters and
+   the other partitions are not touched."
 
-The constraint sets are ``constraints/`` by level and mode (func and shift). The partition's set serves all four
-instances and names its clocks ``core`` and ``grp``. The top's set uses the SDC names ``core``, ``ctl``, ``grp0`` to
-``grp3`` and ``scan``. Crossings between core and the group clocks are declared by clock relation, as a maximum delay of
-6.0 ns with the hold check removed. Only Gray pointers and synchronized single bits cross.
+All five resets are active low, asserted asynchronously and released through a two-flop ``reset_sync`` in every domain
+that they reset. Each pin also enters the other domain of its partition through a ``sync_2ff``, so that the channel
+buffer's pointer logic sees both resets. A pulse must last at least 288 ns (16 cycles of the slowest clock), every clock
+must run while its reset is asserted, and at power-up all five must be asserted together. Keep the group clocks running
+through a core reset as well, because the ingests see it on the group clock. A group reset alone is safe at any time.
+With ``scan_mode`` at 1, ``reset_sync`` passes its pin straight through, so every reset must be held at 1 while
+shifting. The details, including an access in the first cycle after a reset, are in the Interface chapter, sections
+Clocks and resets and Reset of one domain.
 
 Power
 -----
 
-The top is fed from its TopMetal2 straps, which the SoC grid meets. Static IR drop inside the block is held to 1.5% per
-rail at the top and 1.5% inside each partition, so the block's own drop stays within 3%.
+The block has one voltage domain. The SRAM array supply is tied to VDD inside, so the SoC connects only VDD and VSS, and
+it should meet every TopMetal2 strap, since the block's analyses take each of them as an ideal source. Inside, the top's
+grid reaches the partitions' TopMetal1 supply straps from TopMetal2.
+
+The requirements limit static IR drop to 3% per rail. The drops of the two levels add, so the block splits the limit
+evenly, 1.5% inside a partition and 1.5% in the top (18 mV each at 1.2 V), counted from the TopMetal2 straps. The split
+takes the whole 3%, and none of it is left for the SoC grid that feeds the straps. The requirements give no figure for
+the drop in the SoC grid. Both levels are far below their shares. The IR reconciliation run (record ``ir_reconcile``)
+put the sum of the two levels at 0.147% on VDD and 0.142% on VSS on the second pass's databases, with 160 trunk cells of
+the top then left off the grid.
 
 Scan
 ----
 
-60 chains: ``scan_in[12g+k]`` and ``scan_out[12g+k]`` are chain k of partition g (chains 0 to 9 on the core clock, 10 and
-11 on the group clock), bits 48 to 57 the top's core chains and 58 and 59 its ctl chains. The longest chain holds 717
-flops. Hold ``scan_mode`` at 1 and ``scan_en`` at 1 to shift, with every reset released. The chains need no lockup latch
-inside the block, so a tester that concatenates chains across clock domains must add its own.
+The block has 60 chains, one chain set per clock domain, stitched by location after global placement. No chain leaves
+its domain, so the block has no lockup latch. A tester or SoC wrapper that joins chains of different domains must put a
+lockup latch between them. Every chain shifts on ``scan_clk`` at 25 MHz while ``scan_mode`` and ``scan_en`` are 1 and
+every reset is held at 1. Only the functional and shift modes are constrained, and no capture mode is timed.
+
+.. csv-table::
+   :header: "Bits of ``scan_in`` and ``scan_out``", "Level and domain", "Root in shift", "Flops a chain"
+   :widths: 22, 24, 32, 22
+
+   "12g to 12g+9", "partition g, core", "top's core root, then the partition's core tree", "717 (first five), 716"
+   "12g+10, 12g+11", "partition g, grp", "partition g's grp root", "311"
+   "48 to 57", "top, core", "core root", "430 (48 to 56), 429"
+   "58, 59", "top, ctl", "ctl root", "146, 145"
+
+That is 35,738 scan flops in all, at most 717 in a chain against the limit of 800. The reset synchronizers and both
+stages of every synchronizer stay out of the chains, so a shift can never reset a domain and no chain ends on a first
+stage. The scan shift simulation (``make scan-shift``) flushes a 0 through every position of every chain on the final
+netlists, with the resets at 1 and all other inputs, the functional clocks among them, held at 0.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the block's views under ``build/handoff/``: the GDS, the netlist, the SPEF and the SDC of each
-level, the top's abstract LEF, and its Liberty at the slow, typical and fast corners, each corner written in a session
-of its own. The partition's LEF, Liberty and GDS are the ones the top was built and signed off with.
+``make handoff`` fills ``build/handoff/`` from the final results as they stand. ``dsmac_group/`` and ``dsmac/`` each
+hold the level's GDS, abstract LEF, gate netlist (written from the final database with every cell), SPEF and Liberty at
+the slow, typical and fast corners, and its constraint sets for func and shift. The SPEF of each corner is extracted on
+the same basis as sign-off (the technology LEF's via resistance, and capacitance scaled by 1.12 at slow and 0.88 at
+fast), and each Liberty corner is written in a session of its own. ``reports/`` holds the Gray-bus and synchronizer
+report at both corners, which must be newer than both databases. ``checks/`` holds the comparison of each abstract's
+pins with its database and of the partition's Liberty with its netlist and parasitics. ``MANIFEST.tsv`` lists every file
+with its size, SHA-256, the target that made it and the commit (marked when the checkout had changes). It is written
+last, so a folder without it did not pass its checks. Note that the constraint sets call ``at_mean_arrival`` from the
+sign-off command's SDC procedures to place their port delays.
+
+Status
+------
+
+Nothing is signed off. Neither level gave SIGNOFF PASS in the third pass (run ``third_pass``), which was built by the
+flow at commit e44967e with the RTL frozen at commit 047e45b. The top's functional constraints changed after that pass
+(commit f0b11ee), so that the grp chains' scan inputs keep their setup check, and no run has used them yet. The table
+holds the third pass's figures at the slow corner unless it says otherwise.
+
+.. csv-table:: Third pass
+   :header: "Check", "Limit", "Third pass", "Result"
+   :widths: 22, 24, 42, 12
+
+   "Partition sign-off, func and shift", "SIGNOFF PASS", "FAIL, 28 checks pass. Setup -0.043 ns over 2 endpoints (DES
+   result into ``result_data[64]``), hold +0.046 ns (fast)", "open"
+   "Top sign-off, func and shift", "SIGNOFF PASS", "FAIL. Worst setup +0.072 ns, worst hold +0.059 ns (fast) over both
+   modes. Misses ``electrical``, ``constrained``, ``lvs``, ``levels``. DRC with the main rules had not finished", "open"
+   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.167 to 4.715 ns, skew 0.548 ns (core 4.300 to 4.715, ctl
+   4.167 to 4.259)", "miss"
+   "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.421 to 1.565 ns, skew 0.144 ns", "met"
+   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.120 ns", "met"
+   "Gray buses, 32", "bit 6.0 ns, spread 1.0 ns, first stage 75%", "bit 6 of write pointer 0, spread 1.456 to 1.995 ns
+   in all four partitions. Fast corner met", "miss"
+   "Flat timing through the partitions", "no negative slack", "func setup -0.692 ns (183 endpoints), func fast hold
+   -0.002 ns, shift hold -1.453 ns (fast -0.481 ns)", "miss"
+   "Scan shift simulation", "every chain flushed", "60 chains, 35,738 flops", "pass"
+   "Scan inputs in func", "no state element reached", "none of 12 and 60 ``scan_in`` bits reaches the 8,126 and 37,236
+   state elements", "pass"
+   "Static IR drop", "1.5% a level", "partition 0.067% (VDD), 0.072% (VSS). Top not figured", "open"
+   "Four-state reset simulation", "no control output unknown", "none unknown", "pass"
+   "Floorplan and scan targets", "every target met", "every target met", "pass"
+
+The partition's setup miss is its third attempt, and each repair round read about 0.14 ns better than sign-off did after
+the round's reroute. The top's ``electrical`` check misses on three counts: 180 demodulator ports with no buffer of the
+top in front of the partition pins, slew up to 3.125 ns on 11 partition antenna diodes, and 481.9 fF on one repair
+buffer. ``constrained`` is the grp chains' scan inputs, which the old false path cut in func and the held grp clocks cut
+in shift. ``lvs`` and ``levels`` follow from the partition's FAIL. The top's share of IR drop waits for a finished top
+sign-off report.
+
+The clock miss matters at the AXI4-Lite port. The ctl port registers sit at 4.18 to 4.26 ns, so a neighbour at the 5.1
+ns cap is up to 0.92 ns later than they are, where the ctl budgets allow for 0.8 ns. The Gray miss comes from a port
+buffer on ``scan_out[11]`` that also took over the load of a first synchronizer stage. The flat shift hold miss is on
+the demodulator inputs into the partitions' ingest pin flops, which the partition views leave untimed in shift because
+the top holds ``grp<g>_clk`` low. The func setup gap between the flat run and the top's sign-off with the partition
+views is not traced yet.

@@ -456,8 +456,9 @@ The top places the four partitions in a row along the north edge with channels o
 one row flush with the south edge, mirrored so that their pins face north, west to east: bank 0, bank 1, reorder window, a
 gap of about 200 um, descriptor store, bank 2, bank 3. The top's logic fills the band between the partitions and the SRAM
 row, so every partition's south-edge pins and every SRAM's pins open straight into it and no signal crosses a macro. The
-``m_axis_`` and ``s_axil_`` pins sit on the south edge in the gap, under the resequencer and release logic. ``core_clk``,
-``core_rst_n`` and the scan ports sit on the west edge at the height of the band. The SRAM row needs 5 x 784.5 + 236.8 =
+``m_axis_`` and ``s_axil_`` pins sit on the south edge in the gap, under the resequencer and release logic, and so do
+``scan_in`` and ``scan_out``. ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en`` and ``scan_mode`` sit on the west
+edge at the height of the band. The SRAM row needs 5 x 784.5 + 236.8 =
 4159 um plus the gap and the channels, so the die is as wide as the larger of the partition row and the SRAM row, about
 4560 um, and about 3.5 times as wide as it is tall. Top signals use Metal1 to TopMetal1, TopMetal2 carries power, and the
 grid joins the partitions' TopMetal1 pins from TopMetal2.
@@ -492,7 +493,7 @@ Flops dominate both levels. The engine keeps a CBC chaining value, a key and a c
 channels (1,536 flops), the block queues hold two 16-byte blocks a channel, and every IHP flop has a reset pin, so scan
 replacement takes a flop from 49 to 64 um2. Nothing was added to reach a size, and nothing required by the interface was
 left out to meet one. The partition stays under the size check's bound (1.5 times the locked ceiling of 36,000), and its
-core grows to 1517 x 1266 um at 52% utilization. The top's die follows the partition row, 6216 x 1777 um (3.50:1), and
+core grows to 1517 x 1266 um at 52% utilization. The top's core follows the partition row, 6216 x 1777 um (3.50:1), and
 its logic band of 301 um holds its cells at about 20% local density, well under the 60% at which the floorplan would have
 to change.
 
