@@ -1,7 +1,5 @@
 # Top's functional ECO round ahead of its repairs (ECO_PRE_TCL of eco.tcl)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 
 proc port_location { block bterm } {
   set core [$block getCoreArea]
@@ -21,53 +19,13 @@ proc signal_loads { net } {
   return $loads
 }
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
-# Inputs into partition pins
-# A demodulator port runs straight to its partition's pin, and the partition's
-# own input buffer does not count as the top's: 180 ports failed electrical in
-# the third pass. Each gets a buffer by its pin that drives all its loads.
-set inputs 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [lsearch {POWER GROUND CLOCK} [$net getSigType]] >= 0 } {
-    continue
-  }
-  if { [lsearch -exact $clock_ports [$bterm getName]] >= 0 } {
-    continue
-  }
-  set to_partition 0
-  foreach iterm [signal_loads $net] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      set to_partition 1
-    }
-  }
-  if { !$to_partition } {
-    continue
-  }
-  lassign [port_location $block $bterm] x y
-  set name [regsub -all {[][]} [$bterm getName] _]
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name eco_port_${name} -net_name eco_port_${name}_net
-  incr inputs
-  if { ![string match demod* [$bterm getName]] } {
-    puts "eco top ports: [$bterm getName] buffered"
-  }
-}
-puts "eco top ports: $inputs partition inputs buffered at the port"
-
 # Outputs driven by logic
 # The port's buffer takes the port alone and the driver keeps its other loads.
-# insert_buffer -net moves every load behind the new buffer: in the third pass
-# the buffer on scan_out[11] at the die edge then drove the first stage of
-# bit 6 of write pointer 0, whose Gray spread reached 1.995 ns against 1.0.
-# Far loads left on the driver are isolate_sync_drivers' in eco.tcl.
+# insert_buffer -net, which eco.tcl uses, moves every load behind the new
+# buffer: at the partition's scan_out[11] in the third pass that put a
+# pointer bit's first stage behind a buffer at the die edge (Gray spread
+# 1.995 ns against 1.0). Far loads left on the driver are
+# isolate_sync_drivers' in eco.tcl.
 set outputs 0
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach bterm [$block getBTerms] {
