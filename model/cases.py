@@ -767,6 +767,21 @@ def errors(run):
     run.transmit(3, 1, hunt, fast)
     run.send(3, 1, [run.frame(110), run.frame(111)], fast)
 
+    # Channel 0 of a partition has its own continuity check and counters, so it gets a CRC-32 failure and a
+    # continuity break too
+    run.send(0, 0, [run.frame(240, bad_crc=True), run.frame(66)], fast)
+    packets = run.pack(0, 0, [run.frame(500), run.frame(81)])
+    for packet in packets[1:]:
+        packet.data[3] = (packet.data[3] & 0xF0) | ((packet.data[3] + 1) & 0xF)
+    run.packers[(0, 0)].skip_continuity()
+    run.transmit(0, 0, packets, fast)
+    run.send(0, 0, [run.frame(72), run.frame(73)], fast)
+
+    # An element of another type is skipped, also where it spans two buffer words. Four frames of 51 bytes put its
+    # type byte at each offset in a word. Its second byte has the bit that enables BPI+ in a type 4 element.
+    skipped = bytes([0x54, 0x10, 0x80, 0x12, 0x00])
+    run.send(0, 2, [run.frame(40, extra_elements=skipped) for _ in range(4)], fast)
+
 
 def keys(run):
     aes, des = bpi.MODE_AES, bpi.MODE_DES
@@ -829,6 +844,14 @@ def keys(run):
     run.at(begin)
     for _ in range(8):
         run.program_key(1, 0, 0, mode, key, iv)
+
+    # A frame with no usable key right behind a decrypted one, at one byte a cycle on an otherwise idle group. The
+    # second header is taken while the engine still works on the first frame, so the information queue of channel
+    # 0.3 holds both, and the first frame must still come out good.
+    foreign = (aes,) + run.new_key(aes)
+    begin = max(run.time_of(0, c) for c in range(4)) + 500
+    run.idle_until(begin, [(0, 3)])
+    run.send(0, 3, [run.frame(12 + 16 * 6, said=0x1234), run.frame(100, said=0x0E5, key=foreign), run.frame(64)], 1)
 
 
 def registers(run):
