@@ -11,7 +11,8 @@ Placement and pins
 ------------------
 
 Every signal pin is on the north, west or south edge. The east edge has none. Each north pin stands straight above the
-partition pin that it feeds, and those ports are wired to the partition pins with no buffer of the top in between.
+partition pin that it feeds, and those ports are wired to the partition pins with no buffer of the top in between
+(the ``electrical`` item open under Status).
 
 .. csv-table::
    :header: "Pins", "Edge", "Layer", "Place (um, from the southwest corner)"
@@ -204,44 +205,29 @@ sign-off command's SDC procedures to place their port delays.
 Status
 ------
 
-Nothing is signed off. Neither level gave SIGNOFF PASS in the third pass (run ``third_pass``), which was built by the
-flow at commit e44967e with the RTL frozen at commit 047e45b. The top's functional constraints changed after that pass
-(commit f0b11ee), so that the grp chains' scan inputs keep their setup check, and no run has used them yet. The table
-holds the third pass's figures at the slow corner unless it says otherwise.
+The partition is signed off: SIGNOFF PASS in modes func and shift at every corner in the fourth pass (run
+``fourth_pass``), built by the flow at commit 247a55f with the RTL frozen at commit 047e45b. The top is not signed off.
+Its timing is met in both modes at every corner, but its ``electrical`` check misses, and that item is open. The table
+holds the fourth pass's figures at the slow corner unless it says otherwise.
 
-.. csv-table:: Third pass
-   :header: "Check", "Limit", "Third pass", "Result"
+.. csv-table:: Fourth pass
+   :header: "Check", "Limit", "Fourth pass", "Result"
    :widths: 22, 24, 42, 12
 
-   "Partition sign-off, func and shift", "SIGNOFF PASS", "FAIL, 28 checks pass. Setup -0.043 ns over 2 endpoints (DES
-   result into ``result_data[64]``), hold +0.046 ns (fast)", "open"
-   "Top sign-off, func and shift", "SIGNOFF PASS", "FAIL. Worst setup +0.072 ns, worst hold +0.059 ns (fast) over both
-   modes. Misses ``electrical``, ``constrained``, ``lvs``, ``levels``. DRC with the main rules had not finished", "open"
-   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.167 to 4.715 ns, skew 0.548 ns (core 4.300 to 4.715, ctl
-   4.167 to 4.259)", "miss"
-   "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.421 to 1.565 ns, skew 0.144 ns", "met"
-   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.120 ns", "met"
-   "Gray buses, 32", "bit 6.0 ns, spread 1.0 ns, first stage 75%", "bit 6 of write pointer 0, spread 1.456 to 1.995 ns
-   in all four partitions. Fast corner met", "miss"
-   "Flat timing through the partitions", "no negative slack", "func setup -0.692 ns (183 endpoints), func fast hold
-   -0.002 ns, shift hold -1.453 ns (fast -0.481 ns)", "miss"
-   "Scan shift simulation", "every chain flushed", "60 chains, 35,738 flops", "pass"
-   "Scan inputs in func", "no state element reached", "none of 12 and 60 ``scan_in`` bits reaches the 8,126 and 37,236
-   state elements", "pass"
-   "Static IR drop", "1.5% a level", "partition 0.067% (VDD), 0.072% (VSS). Top not figured", "open"
-   "Four-state reset simulation", "no control output unknown", "none unknown", "pass"
-   "Floorplan and scan targets", "every target met", "every target met", "pass"
+   "Partition sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS, 29 checks. Setup +0.057 ns, hold +0.063 ns
+   (shift, fast)", "pass"
+   "Top sign-off, func and shift", "SIGNOFF PASS", "Setup +0.092 ns, hold +0.087 ns (fast) over both modes.
+   ``electrical`` misses: 180 ports with no buffer of the top's own and slew at two SRAM data inputs", "open"
+   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.305 to 4.731 ns, skew 0.426 ns", "met"
+   "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.423 to 1.567 ns, skew 0.144 ns", "met"
+   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.126 ns", "met"
+   "Gray buses, 32", "bit 6.0 ns, spread 1.0 ns, first stage 75%", "worst bit 0.471 ns, worst spread 0.148 ns. Fast
+   corner met", "met"
+   "Flat timing through the partitions", "no negative slack", "func met at both corners (setup +0.071 ns, hold
+   +0.087 ns at fast). Shift hold -0.498 ns (fast -0.237 ns)", "miss"
 
-The partition's setup miss is its third attempt, and each repair round read about 0.14 ns better than sign-off did after
-the round's reroute. The top's ``electrical`` check misses on three counts: 180 demodulator ports with no buffer of the
-top in front of the partition pins, slew up to 3.125 ns on 11 partition antenna diodes, and 481.9 fF on one repair
-buffer. ``constrained`` is the grp chains' scan inputs, which the old false path cut in func and the held grp clocks cut
-in shift. ``lvs`` and ``levels`` follow from the partition's FAIL. The top's share of IR drop waits for a finished top
-sign-off report.
-
-The clock miss matters at the AXI4-Lite port. The ctl port registers sit at 4.18 to 4.26 ns, so a neighbour at the 5.1
-ns cap is up to 0.92 ns later than they are, where the ctl budgets allow for 0.8 ns. The Gray miss comes from a port
-buffer on ``scan_out[11]`` that also took over the load of a first synchronizer stage. The flat shift hold miss is on
-the demodulator inputs into the partitions' ingest pin flops, which the partition views leave untimed in shift because
-the top holds ``grp<g>_clk`` low. The func setup gap between the flat run and the top's sign-off with the partition
-views is not traced yet.
+The 180 unbuffered ports are the demodulator inputs and the group resets on the north edge. The partitions fill that
+edge, so the top has no row between those pins and the partition pins, and the SoC should not count on a buffer of the
+block's own there. Their budgets are unchanged. The flat shift miss is on the demodulator inputs into the partitions'
+ingest pin flops, whose scan muxes deselect them while shifting, and on a few scan paths of ``u_group3``, where the top
+carries ``scan_clk`` to the partition pins as a plain net.

@@ -74,6 +74,6 @@ $(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_func.odb $(STAMPS)/eco_s
 	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=eco_setup \
 	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$(call eco_results,dsmac)/5_route.odb $(call eco_spefs,dsmac,setup) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_CORNERS=slow ECO_SETUP_BUFFERING=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
 	$(call finish_eco,dsmac)

@@ -258,3 +258,13 @@ ran beside it on a few cores, so an idle machine may be a little faster.
      - 60
    * - model self-test
      - 2
+
+Fourth pass
+-----------
+
+A clean clone of 755ef93, run the same way while the top's functional ECO
+round held 8 of the 15 cores, finished with ``ci: 13 passed, 0 failed`` and
+exit code 0 in 1,318 seconds (22 minutes). The top's mutants, the longest
+part, took 1,317 seconds against 1,105 before, which is the load of the
+machine; no part was changed between the two runs but the hand-off and
+proof targets, which CI does not run.

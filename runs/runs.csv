@@ -32,3 +32,7 @@ third_pass,dsmac_group,sign-off after ECO (slow and fast corners),-0.043,-0.080,
 third_pass,dsmac,detailed route (rebuilt from synthesis),,,,0,0,
 third_pass,dsmac,timing ECO in two rounds (sign-off parasitics),-0.717,,-0.131,,0,
 third_pass,dsmac,sign-off after ECO (slow and fast corners),0.072,0.0,0.059,,,
+fourth_pass,dsmac_group,last ECO round (sizing only; both corners),0.102,0.0,0.101,,0,
+fourth_pass,dsmac_group,sign-off after ECO (slow and fast corners),0.057,0.0,0.063,,0,1003276
+fourth_pass,dsmac,timing ECO functional round (one corner a session after it),-0.17,,0.084,,0,
+fourth_pass,dsmac,sign-off after ECO (slow and fast corners),0.092,0.0,0.087,,,

@@ -4,8 +4,15 @@
 # and sign-off then read -0.083 ns over 5 AES endpoints (third pass). This
 # round reads the finished wires, sizes cells on the failing paths and routes
 # only the nets whose pins moved, so no new long wire appears.
-define_corners slow fast
-foreach corner { slow fast } {
+# Corners
+# The top's ctl clock is generated, and with both corners loaded its latency
+# mixes them: this round read -0.604 ns setup and -0.159 ns hold at ctl
+# registers that one corner a session reads at +0.356 and +0.520 (fourth
+# pass). The top's round therefore loads the slow corner alone
+# (ECO_CORNERS), and hold is repaired only where the fast corner is loaded.
+set corners [expr { [info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "slow fast" }]
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
@@ -42,8 +49,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Parasitics
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+}
 report_parasitic_annotation
 report_worst_slack -max
 report_worst_slack -min
@@ -123,11 +131,20 @@ if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
 # then reads slack that the wires do not have. The third pass's round read
 # +0.102 ns after 12 swaps, and sign-off found -0.043 ns; a replay of its
 # repair left 28 nets partly annotated.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
-  -skip_pin_swap -skip_gate_cloning -verbose
+# At the top, partition outputs that drive long top wires need a buffer, so
+# buffering is allowed there (ECO_SETUP_BUFFERING).
+if { [info exists ::env(ECO_SETUP_BUFFERING)] && $::env(ECO_SETUP_BUFFERING) } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -verbose
+} else {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+    -skip_pin_swap -skip_gate_cloning -verbose
+}
 report_parasitic_annotation
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-report_parasitic_annotation
+if { [lsearch $corners fast] >= 0 } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+  report_parasitic_annotation
+}
 
 # Legalize only what changed
 # Unchanged cells are locked, so only resized and new cells move and fewer
