@@ -80,9 +80,11 @@ to detailed routing are the third pass's, built with the functional
 constraints before commit f0b11ee and with the views on ideal clocks. Its
 three ECO rounds ran again on the new views and read the current
 constraints. A ``make`` from a clean checkout runs the top from synthesis.
-While this pass ran, ``eco_setup.tcl`` gained the top's options (off at the
-partition) after the partition's last round had run, and the partition's
-stamp for it was taken as current.
+While this pass ran, ``eco_setup.tcl`` and ``flow/eco.mk`` gained the top's
+last-round options (corners, buffering, ``repair_design``, its antenna
+rounds) after the partition's last round and the top's shift round had run.
+None of them applies to those rounds, so their stamps were taken as current
+rather than running the rounds again.
 
 Partition
 ---------
@@ -244,6 +246,9 @@ levels.
    * - scan inputs in func, synchronizer stages in shift (proofs)
      - PASS (func only)
      - PASS at both levels
+   * - IR split (``make ir-split``)
+     - partition 0.067% / 0.072%, top not figured
+     - PASS: partition 0.067% / 0.072%, top 0.082% / 0.079%, sum 0.149% / 0.151%
    * - hand-off view checks (``make handoff``)
      - LEF PASS, Liberty FAIL on every arc
      - PASS: 230 and 511 pins; 114 arcs a corner within 0.009 ns
@@ -260,6 +265,5 @@ What was not run
 ----------------
 
 A ``make`` from a clean checkout, and so the top's stages before the ECO on
-the new views and constraints. ``make ir-split`` on these databases (see
-the README for its state). The typical corner in the project's reports.
+the new views and constraints. The typical corner in the project's reports.
 ``signoff run --release``.

@@ -13,7 +13,7 @@ The partition (`dsmac_group`) is signed off: SIGNOFF PASS in modes func and shif
 (runs/fourth_pass.rst). The top (`dsmac`) is not: its timing is met in both modes at every corner, but the `electrical`
 check misses (180 ports wired straight to partition pins with no buffer of the top's own, and the slew at two SRAM data
 inputs), and that item is open in `signoff/pending`. The figures below come from the fourth pass unless a row says
-otherwise, built by the flow at commit 247a55f. The RTL is frozen at commit 047e45b ("Page pool counts a take one cycle
+otherwise, built by the flow as committed at 3ac378f. The RTL is frozen at commit 047e45b ("Page pool counts a take one cycle
 late"): no run of this stage called for an RTL change, and a later change needs a reason from a report, a review or a
 failing test.
 
@@ -45,7 +45,7 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Four-state reset simulation | no control output unknown after reset | pass | `make xprop`, fourth pass |
 | Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.471 ns, worst spread 0.148 ns (slow), 0.194 and 0.061 ns (fast); first stages at least 7.383 ns against 6.250 ns on core | `make gray-report`, fourth pass (runs/gray_report.rst) |
 | Flat timing through the partitions | no negative slack | func met at both corners: setup +0.071 ns, hold +0.290 ns (slow), setup +2.146 ns, hold +0.087 ns (fast). shift: hold -0.498 ns over 42 endpoints (slow) and -0.237 ns over 34 (fast), demod inputs into the partitions' ingest pin flops and four scan paths of `u_group3`, which hierarchical sign-off does not time in shift | `make flat-timing`, fourth pass |
-| IR drop, split between the levels | 1.5% a level, 3% together | partition 0.067% (VDD) and 0.072% (VSS) at 25.11 mW of workload activity, equal to sign-off's ir check; the top's share not yet figured (the split waits for the top's sign-off report) | `make ir-split`, third pass |
+| IR drop, split between the levels | 1.5% a level, 3% together | partition 0.067% (VDD) and 0.072% (VSS) at 25.11 mW, top 0.082% and 0.079% at 17.77 mW of its own (118.0 mW with its partitions), 0.149% and 0.151% together, all from the sign-off runs' workload activity; the top's figures equal sign-off's ir check | `make ir-split`, fourth pass |
 | Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, mutants, IR among them). func: setup +0.057 / +0.865 / +1.265, hold +0.297 / +0.180 / +0.098 (slow / typ / fast); shift: setup +16.760 / +17.845 / +18.445, hold +0.298 / +0.180 / +0.063 | partition sign-off, fourth pass |
 | Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass (DRC with the main rules, LVS, levels, antenna, grid, IR, crossings, constrained, equivalence, mutants, coverage among them); `electrical` open. func: setup +0.092 / +1.540 / +2.321, hold +0.290 / +0.154 / +0.087; shift: setup +18.316 / +20.384 / +21.563, hold +0.290 / +0.154 / +0.087 (slow / typ / fast) | top sign-off, fourth pass |
 | CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 22 min (1,318 s), 13 parts side by side, all pass, on a clean clone of 755ef93 while a top ECO used 8 of the 15 cores (18 min 26 s on an idle machine at f0b11ee) | runs/ci_time.rst, fourth pass |
