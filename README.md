@@ -26,7 +26,7 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 |---|---|---|---|
 | Decryption, core cycles per 16-byte block | at most 44 | 42.88 | bench `workload` |
 | Release, 64-bit words per cycle in a backlog | at least 1.0 | 1.000 | bench `workload` |
-| Bench, ten runs at both levels | all pass, under 40 s | all pass, 17.5 s (top) and 17.0 s (partition) | `make bench`, runs/interface_early_byte_error.rst |
+| Bench, ten runs at both levels | all pass, under 40 s | all pass; 19.6 s of simulation at the partition with this pass's new traffic (19.2 s before it), top 18 of 18 items | `make bench`, runs/mutant_survivors.rst |
 | Mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 15 of 20 (75.0%) | partition sign-off, fourth pass |
 | Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20 (85.0%) | top sign-off, fourth pass |
 | Coverage, lines and branches | 90% each | partition 99.70% and 99.07%, top 97.83% and 96.28% | partition and top sign-off, fourth pass; `make coverage` |
