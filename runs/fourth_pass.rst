@@ -16,13 +16,14 @@ The setup round's reading (+0.102 ns, where sign-off found -0.043 ns)
    ``report_parasitic_annotation`` after the repair, found 28 nets partly
    annotated after 14 pin swaps. A swapped pin keeps no parasitic node of the
    SPEF, so the timer saw a bare wire on it. With pin swaps and buffer
-   removal left out, the same repair (23 cells sized up) left 0 nets partly
-   annotated and read +0.102 ns, and sign-off then found the partition's
-   setup met (below). Estimating the changed nets from placement or global
-   routes behind the SPEF was tried first: repair stopped with EST-0104
-   (inconsistent parasitics state) at the partition, with GRT-0703 in timing
-   repair at the top, and the top's port buffers crashed the detailed
-   placer inside ``insert_buffer`` (SIGFPE in ``Opendp::pointOffMacro``).
+   removal left out, the same repair (23 cells sized up) left no net partly
+   annotated by its moves and read +0.102 ns, and sign-off then found the
+   partition's setup met (below). Estimating the changed nets behind the
+   SPEF was tried first. With a placement estimate, repair stopped with
+   EST-0104 (inconsistent parasitics state) at the partition and with
+   GRT-0703 in the top's timing repair; with a global-route estimate, the
+   top's first ``insert_buffer`` crashed the detailed placer (SIGFPE in
+   ``Opendp::pointOffMacro``).
    New nets of a round (hold buffers, repair buffers) still have no
    parasitics in its session (EST-0027).
 
@@ -46,14 +47,14 @@ Gray bit 6 of write pointer 0 (spread up to 1.995 ns)
    ``sg13g2_buf_2`` by the flop.
 
 The top's ports and ctl sinks
-   The top's functional round now runs ``eco_top_ports.tcl`` first: a
-   buffer by each port that is wired to partition pins (181: the 176 demod
-   inputs, the four group resets and ``scan_mode``), output port buffers that
-   drive only the port (8), and ``sg13g2_buf_16`` pads after the ctl clock's
-   source until its earliest sink is 4.4 ns behind ``core_clk`` (three pads,
-   4.135 to 4.412 ns on the ECO's reading). ``insert_buffer`` refused the
-   ctl root's load (RSZ-3017), so the pads are made in the database, with the
-   trunk's dont_touch root buffer released while its input moves.
+   The top's functional round now runs ``eco_top_ports.tcl`` first: output
+   port buffers that drive only the port (8), and ``sg13g2_buf_16`` pads
+   after the ctl clock's source until its earliest sink is 4.4 ns behind
+   ``core_clk`` (three pads, 4.135 to 4.412 ns on the ECO's reading).
+   ``insert_buffer`` refused the ctl root's load (RSZ-3017), so the pads are
+   made in the database, with the trunk's dont_touch root buffer released
+   while its input moves. A buffer by each port wired to partition pins was
+   tried as well and dropped (below).
 
 Changes
 -------
@@ -61,7 +62,8 @@ Changes
 * ``flow/scripts/eco_setup.tcl`` (last round at both levels): sizing only,
   no pin swap or buffer removal; unchanged cells locked around the
   legalization (33 cells moved at the partition, 106 in the third pass); the
-  pointer bit handed back; at the top, ``repair_design`` on the finished
+  pointer bit handed back; at the top, the slow corner alone
+  (``ECO_CORNERS``), buffering allowed, ``repair_design`` on the finished
   wires (``ECO_REPAIR_DESIGN``) and the top's own antenna rounds.
 * ``flow/scripts/eco_top_ports.tcl``: the top's functional round hook.
 * ``flow/eco.mk``: the top's ECO takes three rounds like the partition's.
@@ -128,9 +130,9 @@ um2). A first sign-off run of the same database stopped on the stale pending
 row alone (``nothing fails under the pending row``) and was restarted with
 the row removed.
 
-The mutant check's survivors are listed in its notes (``ingest.sv`` lines
-175 and 183, the grp clock mux's ``clk1``, ``group_config.sv`` line 128);
-the bars are met, and no test was added for them in this pass.
+Nine mutants survived this run with the bars met. New bench traffic, added
+after the run, catches four of them; the other five are explained in record
+``mutant_survivors``. The run itself used the older case files.
 
 Top
 ---
