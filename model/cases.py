@@ -78,6 +78,15 @@ class CaseError(Exception):
     pass
 
 
+class ClearFrame(MacFrame):
+    """A frame whose BPI+ element is enabled but whose PDU goes out in the clear."""
+
+    def wire(self, keys=None):
+        sent = super().wire(keys)
+        clear = self.plain_pdu()
+        return sent[:len(sent) - len(clear)] + clear
+
+
 class Run:
     def __init__(self, name, seed):
         self.name = name
@@ -107,6 +116,7 @@ class Run:
         self.said_of = {}
         self.pending_frames = {}
         self.no_page_floor = 0
+        self.open_headers = set()
         self.event(0, TREADY, 0)
 
     # Bench events
@@ -200,7 +210,7 @@ class Run:
     # Traffic
 
     def frame(self, length, said=None, key_sequence=0, dsid=None, sequence=None, change_count=0, priority=0,
-              fc_type=0, key=None, **options):
+              fc_type=0, key=None, kind=MacFrame, **options):
         """A MAC frame with a PDU of length bytes (CRC included)."""
         self.labels += 1
         body = bytes(self.rng.randrange(256) for _ in range(length - 4))
@@ -208,8 +218,8 @@ class Run:
         if dsid is not None or priority:
             service = Service(priority, dsid, sequence, change_count)
         privacy = Privacy(said, key_sequence) if said is not None else None
-        frame = MacFrame(body, fc_type=fc_type, privacy=privacy, service=service, label="f%d" % self.labels,
-                         **options)
+        frame = kind(body, fc_type=fc_type, privacy=privacy, service=service, label="f%d" % self.labels,
+                     **options)
         frame.tags["key"] = key
         return frame
 
@@ -341,6 +351,8 @@ def receive_all(run):
         outcomes = []
         for variant in combinations:
             result = receiver.receive(g, c, stream, variant, views[g], resets)
+            if (g, c) in run.open_headers:
+                result.ambiguities = [item for item in result.ambiguities if item[0] != "header open at pointer"]
             if result.ambiguities and not windows:
                 raise CaseError("%s: channel %d.%d: %s" % (run.name, g, c, result.ambiguities[:3]))
             outcomes.append(result)
@@ -781,6 +793,37 @@ def errors(run):
     # type byte at each offset in a word. Its second byte has the bit that enables BPI+ in a type 4 element.
     skipped = bytes([0x54, 0x10, 0x80, 0x12, 0x00])
     run.send(0, 2, [run.frame(40, extra_elements=skipped) for _ in range(4)], fast)
+
+    # An element of 15 bytes, whose length needs bit 3 of the element count. Its bytes would read as elements of
+    # length 4 that overrun MAC_PARM if the count were cut short.
+    run.send(3, 0, [run.frame(60, extra_elements=bytes([0x5F] + [0x04] * 15))], fast)
+
+    # A pointer field between the two HCS bytes. A channel in step uses a pointer field only to find its first frame,
+    # so it skips the pointer byte and keeps its header state across it. The frame names a SAID whose mode is off,
+    # and its PDU goes out in the clear, so it must fail for its key and not for its CRC-32.
+    run.program_said(3, 4, 0x0F7, bpi.MODE_OFF)
+    straddle(run, 3, 1, run.frame(100, said=0x0F7, key=(aes,) + run.new_key(aes), kind=ClearFrame), 9)
+
+
+def straddle(run, group, channel, frame, index):
+    """Send frame behind a filler so that its header byte index ends a packet and the next packet has a pointer."""
+    key = frame.tags["key"]
+    wire = frame.wire(lambda said, sequence: key)
+    for length in range(64, 64 + 184):
+        probe = Packer()
+        filler = MacFrame(bytes(length - 4))
+        probe.add(filler.wire(), filler)
+        probe.add(wire, frame)
+        probe.add(MacFrame(bytes(60)).wire())
+        packets = probe.packets()
+        packet, first = frame.tags["first"]
+        position = packets.index(packet)
+        if first + index == 187 and packets[position + 1].data[1] & 0x40:
+            break
+    else:
+        raise CaseError("%s: no filler puts header byte %d at a packet end" % (run.name, index))
+    run.open_headers.add((group, channel))
+    run.send(group, channel, [run.frame(length), frame, run.frame(64)], 4)
 
 
 def keys(run):
