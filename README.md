@@ -26,7 +26,7 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 |---|---|---|---|
 | Decryption, core cycles per 16-byte block | at most 44 | 42.88 | bench `workload` |
 | Release, 64-bit words per cycle in a backlog | at least 1.0 | 1.000 | bench `workload` |
-| Bench, ten runs at both levels | all pass, under 40 s | all pass; 19.6 s of simulation at the partition with this pass's new traffic (19.2 s before it), top 18 of 18 items | `make bench`, runs/mutant_survivors.rst |
+| Bench, ten runs at both levels | all pass, under 40 s | all pass; 19.7 s of simulation at the partition and 20.7 s at the top with this pass's new traffic | `make bench`, runs/mutant_survivors.rst |
 | Mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 15 of 20 (75.0%) | partition sign-off, fourth pass |
 | Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20 (85.0%) | top sign-off, fourth pass |
 | Coverage, lines and branches | 90% each | partition 99.70% and 99.07%, top 97.83% and 96.28% | partition and top sign-off, fourth pass; `make coverage` |
@@ -82,8 +82,11 @@ Open (every sign-off miss is a row in `signoff/pending` with its figure; runs/fo
 - Stages not run again: the top's stages up to detailed routing are the third pass's, built with the views on ideal
   clocks and the functional constraints before commit f0b11ee. Only its ECO rounds ran again. A `make` from a clean
   checkout runs everything from synthesis, and that has not been done for these figures.
-- Five partition mutants survive the bench (runs/mutant_survivors.rst): two equivalent, one the interface leaves
-  undefined, one seen only with `scan_clk` running, one on a partition port the top does not read.
+- Surviving mutants (runs/mutant_survivors.rst). Of the partition's nine in the fourth pass's draw, new traffic catches
+  four; two are equivalent, one the interface leaves undefined, one is seen only with `scan_clk` running and one sits on a
+  partition port the top does not read. Of the top's seven, new traffic catches two; one needs a core reset while a key
+  write is in flight, which the testbench cannot start, and four are the survivors already listed in
+  tests/cases/README.rst. The sign-off figures above come from the runs before the new traffic.
 - An error on byte 3 of a transport packet (the continuity counter) differs between the reference model and the RTL;
   no bench run sends one (tests/cases/README.rst, "Not covered").
 - Check weaknesses found by probes: the IR split did not change when the Metal5 straps or the Metal1 rails of one net
