@@ -268,3 +268,8 @@ exit code 0 in 1,318 seconds (22 minutes). The top's mutants, the longest
 part, took 1,317 seconds against 1,105 before, which is the load of the
 machine; no part was changed between the two runs but the hand-off and
 proof targets, which CI does not run.
+
+Two more clean clones ran the same way on an idle machine: 678b817 in
+1,085 seconds and 00b7ae9 (with the new bench traffic) in 1,037 seconds
+(17 minutes 17 seconds), both ``ci: 13 passed, 0 failed``. The top's
+mutants took 1,036 seconds in the second.

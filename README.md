@@ -48,7 +48,7 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | IR drop, split between the levels | 1.5% a level, 3% together | partition 0.067% (VDD) and 0.072% (VSS) at 25.11 mW, top 0.082% and 0.079% at 17.77 mW of its own (118.0 mW with its partitions), 0.149% and 0.151% together, all from the sign-off runs' workload activity; the top's figures equal sign-off's ir check | `make ir-split`, fourth pass |
 | Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, mutants, IR among them). func: setup +0.057 / +0.865 / +1.265, hold +0.297 / +0.180 / +0.098 (slow / typ / fast); shift: setup +16.760 / +17.845 / +18.445, hold +0.298 / +0.180 / +0.063 | partition sign-off, fourth pass |
 | Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass (DRC with the main rules, LVS, levels, antenna, grid, IR, crossings, constrained, equivalence, mutants, coverage among them); `electrical` open. func: setup +0.092 / +1.540 / +2.321, hold +0.290 / +0.154 / +0.087; shift: setup +18.316 / +20.384 / +21.563, hold +0.290 / +0.154 / +0.087 (slow / typ / fast) | top sign-off, fourth pass |
-| CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 22 min (1,318 s), 13 parts side by side, all pass, on a clean clone of 755ef93 while a top ECO used 8 of the 15 cores (18 min 26 s on an idle machine at f0b11ee) | runs/ci_time.rst, fourth pass |
+| CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 17 min 17 s (1,037 s), 13 parts side by side, all pass, on a clean clone of 00b7ae9 | runs/ci_time.rst, fourth pass |
 
 ## What is closed and what is open
 
