@@ -132,6 +132,11 @@ $(GROUP_DIR)/views/dsmac_group.lef: $(GROUP_DIR)/$(GROUP_VIEW_SOURCE).odb $(STAM
 	    RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(GROUP_DIR)/views \
 	    VIEW_ODB=$(GROUP_DIR)/$(GROUP_VIEW_SOURCE).odb VIEW_SDC=$(GROUP_DIR)/placed.sdc \
 	    VIEW_SPEF=$(call view_spef,$(corner)) &&) true
+	$(foreach corner,slow typ fast,\
+	  $(GROUP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_shift_$(corner) VIEW_CORNER=$(corner) VIEW_MODE=shift VIEW_DIR=$(GROUP_DIR)/views \
+	    VIEW_ODB=$(GROUP_DIR)/$(GROUP_VIEW_SOURCE).odb VIEW_SDC=$(abspath constraints/dsmac_group_shift.sdc) \
+	    VIEW_SPEF=$(call view_spef,$(corner)) &&) true
 	if [ -f $(GROUP_DIR)/final.gds ]; then cp $(GROUP_DIR)/final.gds $(GROUP_DIR)/views/dsmac_group.gds; fi
 
 # Top
@@ -176,7 +181,8 @@ $(eval $(call stamp,top_floorplan,$(FLOORPLAN_SCRIPTS) flow/scripts/pdn_top.tcl)
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/floorplan/floorplan.mk $(STAMPS)/top_floorplan
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_DIR)/placed.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/place
+$(eval $(call stamp,top_place,flow/scripts/top_post_global_place.tcl flow/scripts/top_port_buffers.tcl))
+$(TOP_DIR)/placed.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/place $(STAMPS)/top_place
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $@

@@ -14,6 +14,8 @@ GROUP_ASPECT = (1.18, 1.22)
 TOP_ASPECT = (3.2, 3.8)
 TOP_BAND_DENSITY = 0.65
 PARTITION_CHANNEL = 30.0
+# The partitions' keep-out and four rows of port buffers above them
+NORTH_STRIP = 10.0 + 4 * 3.78
 SRAM_GAP = (150.0, 500.0)
 MAX_CHAIN_LENGTH = 800
 CAPTURE_DISTANCE = 40.0
@@ -419,7 +421,7 @@ def check_top(level, report):
     report.check(len(partitions) == 4, f"{len(partitions)} partitions")
     report.check(all(inst.getOrient() == "R0" for inst in partitions)
                  and len({round(box[1], 2) for box in boxes}) == 1
-                 and all(level.core[3] - box[3] <= 10.5 for box in boxes),
+                 and all(level.core[3] - box[3] <= NORTH_STRIP + 0.5 for box in boxes),
                  "partitions upright in one row along the north edge")
     channels = [later[0] - earlier[2] for earlier, later in zip(boxes, boxes[1:])]
     report.check(all(0 < channel <= PARTITION_CHANNEL for channel in channels),

@@ -10,10 +10,15 @@ SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
 include $(PROJECT_ROOT)/flow/common.mk
 
 # Partition views, each corner from its own session
+# The functional views serve every stage. The shift round of the ECO reads
+# the views written from the partition's shift constraints instead
+# (GROUP_VIEW_MODE=shift): only they carry the checks at the partition's
+# scan_clk pin, behind which the grp registers sit in shift.
+GROUP_VIEW_SUFFIX = $(if $(GROUP_VIEW_MODE),_$(GROUP_VIEW_MODE))
 export ADDITIONAL_LEFS += $(GROUP_VIEWS)/dsmac_group.lef
-export ADDITIONAL_SLOW_LIBS += $(GROUP_VIEWS)/dsmac_group_slow.lib
-export ADDITIONAL_FAST_LIBS += $(GROUP_VIEWS)/dsmac_group_fast.lib
-export ADDITIONAL_TYP_LIBS += $(GROUP_VIEWS)/dsmac_group_typ.lib
+export ADDITIONAL_SLOW_LIBS += $(GROUP_VIEWS)/dsmac_group$(GROUP_VIEW_SUFFIX)_slow.lib
+export ADDITIONAL_FAST_LIBS += $(GROUP_VIEWS)/dsmac_group$(GROUP_VIEW_SUFFIX)_fast.lib
+export ADDITIONAL_TYP_LIBS += $(GROUP_VIEWS)/dsmac_group$(GROUP_VIEW_SUFFIX)_typ.lib
 
 # Synthesis
 # The partition enters as a port model taken from its own netlist, so the
@@ -30,3 +35,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# Placement
+# The port buffers of the partition pins go into the north strip once global
+# placement ends (top_port_buffers.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_global_place.tcl

@@ -36,7 +36,11 @@ PARTITION_CHANNEL = 30.0
 SRAM_CHANNEL = 40.0
 SRAM_GAP = 200.0
 GAP_PIN_PITCH = 1.44
-NORTH_STRIP = 10.0
+# Between the north edge and the partitions: the keep-out and four rows, which
+# take a buffer for each port that runs to a partition pin. Sign-off wants a
+# buffer or pad at every port; with the keep-out alone (fourth pass) no row
+# stood there, and buffers placed by an ECO were legalized up to 1,327 um away.
+NORTH_STRIP = KEEPOUT + 4 * ROW_HEIGHT
 
 
 def snap_up(value, step):
