@@ -102,6 +102,11 @@ proc add_cell { name cell loads x y } {
 # asked. An inverter repeater takes about half the delay of a buffer, which
 # is what keeps the trunk inside its window.
 proc add_repeaters { name load from to { vertical_first 0 } } {
+  return [add_repeater_run $name [list $load] $from $to $vertical_first]
+}
+
+# The same run with several loads at its far end
+proc add_repeater_run { name loads from to { vertical_first 0 } } {
   lassign $from x0 y0
   lassign $to x1 y1
   set dx [expr { $x1 - $x0 }]
@@ -120,9 +125,10 @@ proc add_repeaters { name load from to { vertical_first 0 } } {
       set x [expr { $x0 + ($dx < 0 ? -1 : 1) * $leg }]
       set y [expr { $y0 + ($dy < 0 ? -1 : 1) * ($along - $leg) }]
     }
-    set load [add_cell ${name}_rep_$k $::trunk_repeater [list $load] $x $y]
+    set load [add_cell ${name}_rep_$k $::trunk_repeater $loads $x $y]
+    set loads [list $load]
   }
-  return [list $load $length $count]
+  return [list [lindex $loads 0] $length $count]
 }
 
 # Cells and wire length from the root mux to a pin
@@ -151,7 +157,7 @@ proc trunk_path { pin root } {
 # nets are left out, because the tree builder works on them.
 proc trunk_objects { kind } {
   return [lmap object [$::trunk_block $kind] {
-    if { ![regexp {^(trunk_|ctl_root|ctl_hub|.*_tap_[0-9]+_(rep|pad)_[0-9]+$)} [$object getName]] } {
+    if { ![regexp {^(trunk_|scan_line_|ctl_root|ctl_hub|.*_tap_[0-9]+_(rep|pad)_[0-9]+$)} [$object getName]] } {
       continue
     }
     set object
@@ -490,6 +496,136 @@ foreach tap $ctl_taps {
 }
 add_cell ctl_root $::trunk_cell [list $hub_load] {*}$ctl_start
 add_repeaters ctl_hub $hub_load $ctl_start [list $hub_x $hub_y]
+
+# Scan line
+# In shift, each partition's grp registers take scan_clk at its scan_clk pin,
+# on the partition's south edge, through the grp root mux and the grp tree:
+# 2.6 ns at slow behind a sharp edge. Left to placement's repair buffers,
+# scan_clk reached the pins of partitions 2 and 3 at 3.0 ns through buf_2
+# cells with slow edges, their grp registers were clocked about 1.7 ns after
+# the top register that the port budgets count from, and flat timing found
+# demodulator inputs 0.498 ns short of hold in shift (fourth pass). A run of
+# inverter pairs like the trunk's now goes from the scan_clk port under the
+# partitions, a buf_16 under each pin taps it, and delay cells in front of
+# the nearer taps bring every pin to the farthest one's latency.
+set scan_pins {}
+foreach inst [$::trunk_block getInsts] {
+  if { [[$inst getMaster] getName] == $::trunk_partition_master } {
+    lappend scan_pins [list [$inst getName]/scan_clk [lindex [pin_location [$inst getName]/scan_clk] 0]]
+  }
+}
+set scan_pins [lmap entry [lsort -real -index 1 $scan_pins] { lindex $entry 0 }]
+set scan_port [$::trunk_block findBTerm scan_clk]
+if { $scan_port == "NULL" || [llength $scan_pins] != $partition_count } {
+  error "top_trunk: no scan_clk port, or not one scan_clk pin a partition"
+}
+# The line starts behind the port buffer, where the root muxes hang too.
+set scan_source [$scan_port getNet]
+set port_loads [$scan_source getITerms]
+if { [llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]] } {
+  set scan_source [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
+# Buffers between that net and the pins go, once the pins leave them.
+set scan_buffers {}
+foreach pin $scan_pins {
+  set iterm [$::trunk_block findITerm $pin]
+  set net [$iterm getNet]
+  while { $net != $scan_source } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      error "top_trunk: $pin is not fed from scan_clk through buffers"
+    }
+    if { [lsearch -exact $scan_buffers [[$driver getInst] getName]] < 0 } {
+      lappend scan_buffers [[$driver getInst] getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  $iterm disconnect
+  $iterm connect $scan_source
+}
+set removed 0
+set dropped 1
+while { $dropped } {
+  set dropped 0
+  foreach name $scan_buffers {
+    set inst [$::trunk_block findInst $name]
+    if { $inst == "NULL" } {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if { [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set dropped 1
+    }
+  }
+}
+
+lassign [$scan_port getFirstPinLocation] - scan_x scan_y
+set scan_root_x [expr { double($scan_x) / $::trunk_dbu + 20.0 }]
+set scan_root_y [expr { double($scan_y) / $::trunk_dbu }]
+set scan_y_line [expr { $partition_floor - 28.0 }]
+set scan_drivers {}
+foreach pin $scan_pins index [lsearch -all $scan_pins *] {
+  lassign [pin_location $pin] x -
+  lappend scan_drivers [add_cell scan_line_pin_$index $::trunk_cell [list $pin] $x [expr { $partition_floor - 15.0 }]]
+}
+set loads [list [lindex $scan_drivers end]]
+set scan_length 0.0
+set scan_count 0
+for { set index [expr { [llength $scan_pins] - 1 }] } { $index > 0 } { incr index -1 } {
+  set west [lindex [pin_location [lindex $scan_pins [expr { $index - 1 }]]] 0]
+  set east [lindex [pin_location [lindex $scan_pins $index]] 0]
+  lassign [add_repeater_run scan_line_$index $loads [list $west $scan_y_line] [list $east $scan_y_line]] \
+    head length count
+  set loads [list [lindex $scan_drivers [expr { $index - 1 }]] $head]
+  set scan_length [expr { $scan_length + $length }]
+  incr scan_count $count
+}
+set first_x [lindex [pin_location [lindex $scan_pins 0]] 0]
+lassign [add_repeater_run scan_line_0 $loads [list $scan_root_x [expr { $scan_root_y + 8.0 }]] \
+  [list $first_x $scan_y_line] 1] head length count
+set scan_length [expr { $scan_length + $length }]
+incr scan_count $count
+add_cell scan_line_root $::trunk_cell [list $head] $scan_root_x [expr { $scan_root_y + 8.0 }]
+puts [format "top_trunk: scan line of %.0f um with %d repeaters, %d placement buffers removed" \
+  $scan_length $scan_count $removed]
+
+# Scan line padding
+# The functional constraints have no scan clock, so a probe clock on the
+# port times the line and is deleted again before the tree builder runs.
+create_clock -name scan_line_probe -period 40.0 [get_ports scan_clk]
+propagated_timing
+set scan_latencies [lmap pin $scan_pins { slow_latency $pin }]
+puts "top_trunk: scan_clk pins before padding at [lmap value $scan_latencies { format %.3f $value }] ns"
+set scan_target [tcl::mathfunc::max {*}$scan_latencies]
+set scan_pads [lrepeat [llength $scan_pins] 0]
+for { set round 0 } { $round < 12 } { incr round } {
+  set added 0
+  foreach pin $scan_pins driver $scan_drivers index [lsearch -all $scan_pins *] {
+    set deficit [expr { $scan_target - [slow_latency $pin] }]
+    foreach { cell delay } $::trunk_pad_cells {
+      if { $delay <= $deficit + 0.04 } {
+        set count [lindex $scan_pads $index]
+        lassign [pin_location $driver] x y
+        add_cell scan_line_pin_${index}_pad_$count $cell [list $driver] [expr { $x - 6.0 * ($count + 1) }] $y
+        lset scan_pads $index [expr { $count + 1 }]
+        incr added
+        break
+      }
+    }
+  }
+  if { $added == 0 } {
+    break
+  }
+  propagated_timing
+}
+set scan_latencies [lmap pin $scan_pins { slow_latency $pin }]
+puts "top_trunk: scan_clk pins after [lmap count $scan_pads { set count }] delay cells at\
+  [lmap value $scan_latencies { format %.3f $value }] ns"
+delete_clock [get_clocks scan_line_probe]
+sta::find_timing
 
 # Tree builder nets
 # Only the taps and the nets behind their clock gates get a tree. Without the
