@@ -54,11 +54,16 @@ $(GROUP_DIR)/final.odb: $(call eco_results,dsmac_group)/5_route_func.odb $(STAMP
 
 # The top's ECO times the partitions by their views, so a new view of the
 # partition repairs the top again.
-$(GROUP_DIR)/views/dsmac_group_slow.lib: $(GROUP_DIR)/views/dsmac_group.lef ;
+# Its shift round times them by the views written from their shift
+# constraints, where the grp registers hang on the scan_clk pin. With the
+# functional views (until the fifth pass) that pin carried no check, and
+# flat timing found demodulator inputs 0.498 ns short of hold in shift.
+$(GROUP_DIR)/views/dsmac_group_slow.lib $(GROUP_DIR)/views/dsmac_group_shift_slow.lib: $(GROUP_DIR)/views/dsmac_group.lef ;
 $(eval $(call stamp,top_eco,flow/scripts/eco_top_antennas.tcl flow/scripts/eco_top_ports.tcl))
-$(call eco_results,dsmac)/5_route_shift.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco $(GROUP_DIR)/views/dsmac_group_slow.lib
+$(call eco_results,dsmac)/5_route_shift.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco $(GROUP_DIR)/views/dsmac_group_slow.lib \
+    $(GROUP_DIR)/views/dsmac_group_shift_slow.lib
 	mkdir -p $(@D)
-	$(call eco_session,dsmac,shift,slow fast,$(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1)
+	$(call eco_session,dsmac,shift,slow fast,$(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1 GROUP_VIEW_MODE=shift)
 
 $(call eco_results,dsmac)/5_route_func.odb: $(call eco_results,dsmac)/5_route_shift.odb $(STAMPS)/top_eco
 	$(call eco_session,dsmac,func,slow fast,$(TOP_SDC),$<,$@,\

@@ -8,7 +8,8 @@
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
 GROUP_HANDOFF_INPUTS = $(addprefix $(GROUP_DIR)/,final.odb final.gds views/dsmac_group.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef views/dsmac_group_$(corner).lib views/view_$(corner).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef views/dsmac_group_$(corner).lib views/view_$(corner).sdc \
+    views/dsmac_group_shift_$(corner).lib))
 TOP_HANDOFF_INPUTS = $(addprefix $(TOP_DIR)/,final.odb final.gds final.sdc)
 GRAY_REPORTS = $(FLAT_REPORT_DIR)/gray_slow.rpt $(FLAT_REPORT_DIR)/gray_fast.rpt
 
@@ -63,12 +64,15 @@ $(HANDOFF_DIR)/dsmac/dsmac.v: $(STAMPS)/handoff_top
 	$(OPENROAD_EXE) -no_splash -threads 1 -exit <(echo "read_db $(TOP_DIR)/final.odb; write_verilog $@")
 
 # Hand-off folder
-# The partition views are the ones the top is built and judged with.
+# The partition views are the ones the top is built and judged with: the
+# functional ones everywhere, the shift ones (dsmac_group_shift_*.lib) in the
+# top's shift round, where they carry the checks at the scan_clk pin.
 # Its constraint set serves all four instances.
 handoff-files: $(STAMPS)/handoff_group top-views $(HANDOFF_DIR)/dsmac_group/dsmac_group.v $(HANDOFF_DIR)/dsmac/dsmac.v
 	rm -rf $(HANDOFF_DIR)/MANIFEST.tsv $(HANDOFF_DIR)/checks
 	mkdir -p $(HANDOFF_DIR)/dsmac_group $(HANDOFF_DIR)/dsmac $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/checks
-	cp $(GROUP_DIR)/views/dsmac_group.lef $(foreach corner,$(HANDOFF_CORNERS),$(GROUP_DIR)/views/dsmac_group_$(corner).lib) \
+	cp $(GROUP_DIR)/views/dsmac_group.lef $(foreach corner,$(HANDOFF_CORNERS),$(GROUP_DIR)/views/dsmac_group_$(corner).lib \
+	  $(GROUP_DIR)/views/dsmac_group_shift_$(corner).lib) \
 	  constraints/dsmac_group_func.sdc constraints/dsmac_group_shift.sdc $(HANDOFF_DIR)/dsmac_group/
 	cp $(GROUP_DIR)/final.gds $(HANDOFF_DIR)/dsmac_group/dsmac_group.gds
 	for corner in $(HANDOFF_CORNERS); do \
@@ -118,7 +122,7 @@ check-lib-timing: handoff-files
 # folder without one did not pass its checks.
 HANDOFF_FILES = \
   $(addprefix group-views:dsmac_group/,dsmac_group.lef $(foreach corner,$(HANDOFF_CORNERS),dsmac_group_$(corner).lib \
-    dsmac_group_$(corner).spef)) \
+    dsmac_group_shift_$(corner).lib dsmac_group_$(corner).spef)) \
   group-final:dsmac_group/dsmac_group.gds \
   $(addprefix handoff:dsmac_group/,dsmac_group.v dsmac_group_func.sdc dsmac_group_shift.sdc) \
   $(addprefix top-views:dsmac/,dsmac.lef $(foreach corner,$(HANDOFF_CORNERS),dsmac_$(corner).lib)) \

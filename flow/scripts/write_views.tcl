@@ -3,6 +3,14 @@
 # clock to output and hides hold misses at the top, so each corner is
 # written by a session of its own.
 set corner $::env(VIEW_CORNER)
+# A mode other than func names its views after it (dsmac_group_shift_slow.lib).
+# Those carry the checks of the shift constraints, where the grp registers
+# hang on the scan_clk pin, and are timing models only.
+set mode func
+if { [info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) != "" } {
+  set mode $::env(VIEW_MODE)
+}
+set view [expr { $mode == "func" ? $corner : "${mode}_$corner" }]
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
@@ -17,7 +25,7 @@ if { $routed } {
 set sdc [open $::env(VIEW_SDC)]
 set text [read $sdc]
 close $sdc
-set stripped [file join $::env(VIEW_DIR) view_$corner.sdc]
+set stripped [file join $::env(VIEW_DIR) view_$view.sdc]
 set out [open $stripped w]
 puts $out [regsub -all -line {^set_driving_cell .*$} $text ""]
 close $out
@@ -35,9 +43,9 @@ if { $routed } {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  [file join $::env(VIEW_DIR) $::env(DESIGN_NAME)_$corner.lib]
-if { $corner != "slow" } {
+write_timing_model -library_name $::env(DESIGN_NAME)_$view \
+  [file join $::env(VIEW_DIR) $::env(DESIGN_NAME)_$view.lib]
+if { $corner != "slow" || $mode != "func" } {
   exit
 }
 
