@@ -114,8 +114,50 @@ puts "eco_setup: $rejoined first stages taken back from port buffers"
 # up to 3.1 ns of slew (third pass). Here every net but this round's own
 # carries sign-off's extraction. scan_mode's case is lifted for the repair,
 # as in the functional round.
+#
+# repair_design counts an antenna diode as a load. In the fourth pass it split
+# nets of bank 1's write data for fanout and put a sg13g2_buf_1 on 840 um of
+# wire that this round cannot estimate, and sign-off read 2.0 ns of slew at
+# A_DIN[29]. Sign-off leaves diodes out of fanout, so they leave their nets
+# for the repair and come back on the net of the load that each stands
+# nearest to.
+proc eco_nearest_load { iterm } {
+  lassign [$iterm getAvgXY] - x y
+  set nearest ""
+  set best 0
+  foreach other [[$iterm getNet] getITerms] {
+    if { $other == $iterm || ![$other isInputSignal] || [[[$other getInst] getMaster] getName] == "sg13g2_antennanp" } {
+      continue
+    }
+    lassign [$other getAvgXY] found other_x other_y
+    if { !$found } {
+      continue
+    }
+    set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+    if { $nearest == "" || $distance < $best } {
+      set nearest $other
+      set best $distance
+    }
+  }
+  return $nearest
+}
+
 if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
-  report_check_types -max_slew -max_capacitance -violators
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != "sg13g2_antennanp" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in { POWER GROUND } || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      lappend diodes [list $iterm [$iterm getNet] [eco_nearest_load $iterm]]
+      $iterm disconnect
+    }
+  }
+  puts "eco_setup: [llength $diodes] antenna diodes off their nets for repair_design"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   set lifted [get_ports -quiet scan_mode]
   if { [llength $lifted] } {
     unset_case_analysis $lifted
@@ -124,6 +166,16 @@ if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
   if { [llength $lifted] } {
     set_case_analysis 0 $lifted
   }
+  set moved 0
+  foreach entry $diodes {
+    lassign $entry iterm net load
+    if { $load != "" && [$load getNet] != $net } {
+      set net [$load getNet]
+      incr moved
+    }
+    $iterm connect $net
+  }
+  puts "eco_setup: antenna diodes back, $moved of them on the net that now feeds their nearest load"
 }
 
 # Sizing only
