@@ -12,11 +12,18 @@ set reach [expr { 100 * $dbu }]
 set buffered 0
 set farthest 0
 set misses {}
-# Clock ports feed the partitions' clock pins straight, as sign-off wants.
-set clock_ports {}
+# Clock ports feed the partitions' clock pins straight, and a port held by
+# case analysis (scan_mode) does not switch, so sign-off wants no buffer at
+# either. scan_mode's slew is mended in the last ECO round.
+set exempt_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
+    lappend exempt_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports *] {
+  if { [sta::pin_sim_logic_value [sta::get_port_pin $port]] in { 0 1 } } {
+    lappend exempt_ports [get_full_name $port]
   }
 }
 # Ports above the partitions are the north ones, whose buffers belong in the
@@ -28,7 +35,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach bterm [$block getBTerms] {
-  if { [$bterm getIoType] != "INPUT" || [$bterm getNet] == "NULL" || [$bterm getName] in $clock_ports } {
+  if { [$bterm getIoType] != "INPUT" || [$bterm getNet] == "NULL" || [$bterm getName] in $exempt_ports } {
     continue
   }
   set port_box [[lindex [$bterm getBPins] 0] getBBox]
