@@ -5,11 +5,11 @@ The top's port budgets are part of the specification's limits. The partition's a
 the insertion budget above. One set serves all four partitions, since each is the same hardened block. All times are at
 the slow corner.
 
-A port delay counts from the mean clock arrival at the level's own registers, as sign-off measures it, and sign-off also
-holds every port register close to that mean. Every core sink, whether in the top or in a partition, lies between 4.3
-and 5.1 ns from the ``core_clk`` pin. So between a partition's mean and any top register there are at most 0.8 ns,
-either way. We give that 0.8 ns to the top on every core path that crosses the boundary, which is how the locked top
-budgets treat the neighbours at the 5.1 ns cap.
+A port delay counts from the mean clock arrival at the registers of its level, as sign-off measures it, and sign-off
+also holds the port registers close to that mean. A core sink, whether in the top or in a partition, lies between 4.3
+and 5.1 ns from the ``core_clk`` pin. Between a partition's mean and any top register there are therefore at most
+0.8 ns, either way. We give that 0.8 ns to the top on each core path that crosses the boundary, which is how the locked
+top budgets treat the neighbours at the 5.1 ns cap.
 
 Take ``frm_valid`` as an example. The partition launches it from a port register and has 8.333 - 6.0 = 2.333 ns, less its
 0.25 ns of setup uncertainty, to reach its pin. A register's clock to output takes about 0.3 ns (sg13g2_dfrbpq_1, light
@@ -21,15 +21,15 @@ register's clock to the partition pin. The partition has the remaining 3.0 ns to
 Hold splits the same 0.8 ns between the levels. An output stays unchanged until 0.3 ns after the partition's mean
 clock, so its minimum output delay is -0.3 ns, and the top covers the remaining 0.5 ns by its hold check against the
 partition's Liberty, which sees the real trunk delays, with buffers on its side where a path is too short. The partition
-cannot take all of it: a -0.8 ns minimum needs about 0.85 ns of path at the fast corner, which is about 2.1 ns at the
-slow corner, more than the 2.333 - 0.25 = 2.08 ns that the 6.0 ns maximum leaves. On the first routed partition the
-repair tool could not add hold delay to ``frm_data`` without breaking setup. The top has 5.2 ns of setup room on these
-paths. An input is given a minimum delay of 0, so the partition may assume that its inputs do not move before its own
-mean clock. The top meets that by its own hold check as well.
+cannot take all of it. A -0.8 ns minimum needs about 0.85 ns of path at the fast corner, which is about 2.1 ns at the
+slow corner, more than the 2.333 - 0.25 = 2.08 ns that the 6.0 ns maximum leaves. In the run Partition, first route and
+sign-off, the repair tool found no room on ``frm_data`` (-0.340 ns left) with both corners loaded. The top has 5.2 ns of
+setup room on these paths. An input is given a minimum delay of 0, so the partition may assume that its inputs do not
+move before its mean clock. The top meets that with its hold check as well.
 
 The demodulator budget counts from the clock pin, not from the registers. At the top, data arrives 8.6 to 13.1 ns after
 the edge at ``grp<g>_clk`` (3.5 to 8.0 ns after a demodulator clocked at the 5.1 ns cap). The ``demod<g>_`` and
-``grp<g>_clk`` pins stand straight above the partition's own north-edge pins, and the top keeps each of these routes under
+``grp<g>_clk`` pins stand straight above the partition's north-edge pins, and the top keeps each of these routes under
 0.4 ns. Against the partition's ``grp_clk`` pin the data can therefore arrive 0.4 ns earlier or later than at the top. The
 remaining path inside the partition has 17.98 - 0.5 - 13.5 = 3.98 ns plus its grp insertion delay, which is ample for
 a pin register.
@@ -90,13 +90,13 @@ top chains 48 to 57 are on core, partition chains 10 and 11 on grp, and top chai
      - 0.0, 20.0
      - -0.3, 20.0
 
-Every input is driven by sg13g2_buf_4 and every output carries 20 fF, at both levels.
+At both levels the inputs are driven by sg13g2_buf_4 and the outputs carry 20 fF.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-Crossings are declared by clock relation, never by register pair, and core and ctl are timed as the synchronous clocks
-that they are, with no multicycle path. Every exception below has its reason as a comment above it in the SDC.
+Crossings are declared by clock relation, not by register pair. Core and ctl are timed as the synchronous clocks that
+they are, with no multicycle path. Each exception below has its reason as a comment above it in the SDC.
 
 .. list-table::
    :header-rows: 1
@@ -145,5 +145,5 @@ that they are, with no multicycle path. Every exception below has its reason as 
        muxes deselect. Their hold between the core and grp trees is not checked in this mode, their setup still is.
 
 The Gray buses have two more limits that the SDC cannot state: at most 1.0 ns of spread between the bits of one bus,
-and a first-stage slack of at least 75% of the destination period. Both are measured on the routed partition, outside
-the SDC.
+and a first-stage slack of at least 75% of the destination period. Both are measured on the routed partition by
+``make gray-report``.

@@ -1,8 +1,12 @@
 Interface
 =========
 
-This chapter gives what is seen at the ports and registers of ``dsmac`` and of its partition ``dsmac_group``, fully enough to
-write a testbench from. Sizes and timing that follow from the floorplan and the clock plan are in the specification.
+The block takes sixteen downstream channels from the demodulators in four groups of four, one group to each
+``dsmac_group`` partition. A partition finds the MAC frames in the transport streams of its channels, decrypts them and
+checks them. The top, ``dsmac``, hands the good frames to the host on AXI4-Stream, with bonded DSIDs back in sequence
+order, and software programs the block over AXI4-Lite. Below is what is seen at the ports and registers of both levels,
+enough to write a testbench from. Sizes and timing that follow from the floorplan and the clock plan are in the
+Specification chapter.
 
 Clocks and resets
 -----------------
@@ -36,37 +40,20 @@ Resets are asserted asynchronously and released synchronously inside the block. 
 asserted. A reset pulse must last at least 16 cycles of the slowest clock (288 ns). At power-up all five resets must be
 asserted together. ``scan_mode`` and ``scan_en`` are 0 in functional operation.
 
-No port accepts a transfer while the logic behind it is in reset:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Not accepted while
-   * - ``demod<g>_*``
-     - ``grp<g>_rst_n`` or ``core_rst_n`` is in effect (bytes are ignored and no packet is written)
-   * - ``s_axil_*``
-     - ``core_rst_n`` is in effect (``awready``, ``wready``, ``arready`` low, ``bvalid``, ``rvalid`` low)
-   * - ``m_axis_*``
-     - ``core_rst_n`` is in effect (``tvalid`` low)
-
-"In effect" includes the two cycles of the receiving clock that the synchronous release takes. An access started in the
-first cycle after a reset ends is held by the ready signals until the logic is out of reset, and then completes normally.
-
 Demodulator inputs
 ------------------
 
 Each partition takes four channels. Channel ``c`` of group ``g`` uses ``demod<g>_data[8c+7:8c]``, ``demod<g>_valid[c]``,
 ``demod<g>_sync[c]`` and ``demod<g>_error[c]``, sampled on the rising edge of ``grp<g>_clk``. A byte is transferred in
-each cycle where ``valid`` is 1. At line rate a channel delivers one byte every eight cycles. The block accepts one byte a
-cycle on every channel.
+each cycle where ``valid`` is 1. At line rate a channel delivers one byte every eight cycles, and the block accepts one
+byte a cycle on all four channels.
 
 The byte stream is an MPEG-2 transport stream of 188-byte packets. ``sync`` is 1 on the first byte of a packet, which
 must be 0x47. ``error`` is 1 on bytes of a packet that the demodulator's Reed-Solomon decoder could not correct.
 
 Packet sync
-  A channel starts unlocked. It locks when two packet starts (``sync`` 1 and byte 0x47) lie exactly 188 bytes apart; the
-  first of the two packets is discarded. While locked, every 188th byte must be a packet start. A packet whose start is
+  A channel starts unlocked. It locks when two packet starts (``sync`` 1 and byte 0x47) lie 188 bytes apart, and the
+  first of the two packets is discarded. While locked, each 188th byte must be a packet start. A packet whose start is
   missing is discarded, and after three missing starts in a row the channel unlocks and hunts again. A ``sync`` on a byte
   that is not a packet start is ignored while locked.
 
@@ -112,7 +99,7 @@ stuffing and are skipped.
      - Use
    * - 0
      - FC: ``[7:6]`` FC_TYPE, ``[5:1]`` FC_PARM, ``[0]`` EHDR_ON
-     - FC_TYPE is passed on; every FC_TYPE is delivered.
+     - FC_TYPE is passed on, and frames of all four types are delivered.
    * - 1
      - MAC_PARM
      - Length of the extended header when EHDR_ON is 1.
@@ -127,13 +114,13 @@ stuffing and are skipped.
      - CRC-16 over FC to the end of the extended header.
 
 HCS is the CRC-16 of ITU-T X.25 (polynomial 0x1021, bits reflected, initial value 0xFFFF, final XOR 0xFFFF, low byte
-sent first; the check value of the ASCII string ``123456789`` is 0x906E). A frame with a bad HCS is dropped and counted,
+sent first). Its check value for the ASCII string ``123456789`` is 0x906E. A frame with a bad HCS is dropped and counted,
 and the channel looks for the next pointer field. So is a frame whose PDU length is 0, or larger than 2047 bytes, or whose
 extended header elements overrun MAC_PARM (counted with the HCS errors as header errors).
 
 The PDU is the LEN minus extended header bytes that follow the HCS. It ends in a CRC-32 (Ethernet: polynomial
 0x04C11DB7, reflected, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF, low byte sent first) over the rest of the PDU.
-The block checks that CRC on every frame after decryption, and delivers the whole PDU including the CRC.
+The block checks that CRC on each frame after decryption, and delivers the whole PDU including the CRC.
 
 .. list-table:: Extended header elements used
    :header-rows: 1
@@ -143,7 +130,8 @@ The block checks that CRC on every frame after decryption, and delivers the whol
      - Content (most significant bit first)
    * - 4 (BPI+ downstream)
      - 4
-     - key sequence ``[7:4]`` and version ``[3:0]``; enable (1), toggle (1), SAID (14); one reserved byte
+     - Byte 0 holds the key sequence ``[7:4]`` and version ``[3:0]``. The next two bytes hold enable (1), toggle (1)
+       and SAID (14). The last byte is reserved.
    * - 8 (downstream service)
      - 1
      - traffic priority (3), reserved (5)
@@ -167,9 +155,9 @@ Decryption
   is not in the table, or whose table entry has mode off, is delivered as failed.
 
 Frame status
-  Good: the CRC-32 matches. Failed: the CRC-32 does not match, data was missing inside the frame, or its key was not
-  available. Aborted: the frame was cut by a reset of its group. Only good frames reach ``m_axis_``. Failed and aborted
-  frames still consume their sequence number at the resequencer.
+  A frame is good when its CRC-32 matches. It is failed when the CRC-32 does not match, data was missing inside the
+  frame, or its key was not available. It is aborted when a reset of its group cut it. Only good frames reach
+  ``m_axis_``, but failed and aborted frames still consume their sequence number at the resequencer.
 
 AXI4-Stream output
 ------------------
@@ -199,9 +187,8 @@ AXI4-Stream output
      - 1
      - in
 
-The port follows AXI4-Stream: a beat transfers when ``tvalid`` and ``tready`` are 1, and once ``tvalid`` is 1 the beat
-does not change until it transfers. Every released frame is one header beat followed by ``ceil(L / 8)`` data beats, where
-L is the PDU length. The header beat has ``tuser[0]`` = 1, ``tkeep`` = 0xFF and the frame descriptor below. Data beats
+The port follows AXI4-Stream. A released frame is one header beat followed by ``ceil(L / 8)`` data beats, where L is
+the PDU length. The header beat has ``tuser[0]`` = 1, ``tkeep`` = 0xFF and the frame descriptor below. Data beats
 carry the PDU with its first byte in ``tdata[7:0]`` and ``tuser`` = 0. The last data beat has ``tlast`` = 1 and ``tkeep``
 with the low ``L mod 8`` bits set (all eight when L is a multiple of 8). ``tuser[3:1]`` is always 0.
 
@@ -231,18 +218,19 @@ with the low ``L mod 8`` bits set (all eight when L is a multiple of 8). ``tuser
    * - 57:56
      - channel within the group
    * - 59:58
-     - group (0 on ``frm_``; the top fills in the partition number)
+     - group (0 on ``frm_``, filled in by the top with the partition number)
    * - 63:60
      - 0
 
 Order
-  Frames of one DSID with sequence numbers leave in sequence order as the resequencer rules give (specification,
-  Resequencer). Frames without a sequence number, and frames of a DSID that no context matches when pass-unknown is set,
-  leave in the order in which their last word reached the packet buffer. The order between different DSIDs is free.
+  Frames of one DSID with sequence numbers leave in sequence order as the resequencer rules give (Specification
+  chapter, section Resequencer). Frames without a sequence number, and frames of a DSID that no context matches when
+  pass-unknown is set, leave in the order in which their last word reached the packet buffer. The order between
+  different DSIDs is free.
 
-A backlog streams at one beat per cycle while ``tready`` is 1: the next frame's header beat follows the previous frame's
-last beat with no gap. ``m_axis_tready`` is registered at the pin, so ``tvalid`` may stay 1 for up to two cycles after
-``tready`` falls before beats stop; those beats wait in the block and are not lost.
+A backlog streams at one beat per cycle while ``tready`` is 1, and the next frame's header beat follows the previous
+frame's last beat with no gap. ``m_axis_tready`` is registered at the pin, so ``tvalid`` may stay 1 for up to two
+cycles after ``tready`` falls. Those beats wait in the block and are not lost.
 
 Latency
   The ingest packs four bytes of a channel into one 32-bit word. With no other traffic, a word reaches the deframer
@@ -258,10 +246,9 @@ AXI4-Lite registers
 The port follows AXI4-Lite with a 16-bit byte address and 32-bit data on the ctl clock (``s_axil_awaddr``,
 ``awprot``, ``awvalid``, ``awready``, ``wdata``, ``wstrb``, ``wvalid``, ``wready``, ``bresp``, ``bvalid``, ``bready``,
 ``araddr``, ``arprot``, ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid``, ``rready``). The protection bits are
-ignored. One transaction is served at a
-time. A write needs its address and data together: ``awready`` and ``wready`` rise in the same cycle. When a write and a
-read are both waiting, the write goes first. Byte strobes are ignored and every write writes the whole register. Every
-response is OKAY. Reads of unmapped addresses return 0 and writes to them do nothing.
+ignored. One transaction is served at a time. A write needs its address and data together, and ``awready`` and
+``wready`` rise in the same cycle. Byte strobes are ignored, so a write always writes the whole register. All responses
+are OKAY. Reads of unmapped addresses return 0 and writes to them do nothing.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -328,7 +315,7 @@ response is OKAY. Reads of unmapped addresses return 0 and writes to them do not
      - ALL_GROUPS word a
      - WO
      -
-     - writes configuration word a of all four partitions (keys and SAIDs of bonded flows); reads return 0
+     - writes configuration word a of all four partitions (keys and SAIDs of bonded flows). Reads return 0.
 
 .. list-table:: Top counters
    :header-rows: 1
@@ -369,8 +356,9 @@ Partition configuration words
    * - 0x000 to 0x0FF
      - KEY
      - WO (reads return 0)
-     - key store word {SAID index[3:0], key sequence LSB, word[2:0]}: words 0 to 3 the key, 4 to 7 the IV. Byte k of a key
-       or IV is in word k/4, bits ``[8(k mod 4)+7 : 8(k mod 4)]``. DES uses words 0, 1 (key, parity bits ignored) and 4, 5.
+     - Key store word {SAID index[3:0], key sequence LSB, word[2:0]}. Words 0 to 3 hold the key and 4 to 7 the IV. Byte k
+       of a key or IV is in word k/4, bits ``[8(k mod 4)+7 : 8(k mod 4)]``. DES uses words 0 and 1 for the key (parity
+       bits ignored) and 4 and 5 for the IV.
    * - 0x100 + s
      - SAID s (s < 16)
      - RW
@@ -378,13 +366,33 @@ Partition configuration words
    * - 0x180 + 8c + k
      - COUNTER (channel c, k < 8)
      - RO
-     - 16-bit wrapping count: 0 packets kept, 1 uncorrectable packets discarded, 2 packets discarded for a full channel
-       buffer, 3 sync or continuity losses, 4 header errors, 5 CRC-32 failures, 6 good frames, 7 other failed or aborted
-       frames
+     - 16-bit wrapping event count (table below)
    * - 0x1A0
      - GROUP_ID
      - RO
      - 0x47525030
+
+.. list-table:: Channel counters
+   :header-rows: 1
+
+   * - k
+     - Event
+   * - 0
+     - packet kept
+   * - 1
+     - uncorrectable packet discarded
+   * - 2
+     - packet discarded for a full channel buffer
+   * - 3
+     - sync or continuity loss
+   * - 4
+     - header error
+   * - 5
+     - CRC-32 failure
+   * - 6
+     - good frame
+   * - 7
+     - other failed or aborted frame
 
 Counts 1 and 2 are accumulated from per-packet flags that saturate at 7 between two kept packets, so a longer run of
 discarded packets is counted as 7. A packet and the events in its flags are counted when the deframer reads the
@@ -403,20 +411,20 @@ Where requests meet
      - The write wins and the read is repeated next cycle. A frame already started finishes with the key and IV that it
        loaded. A frame that starts after the write uses the new words.
    * - SAID table write and a frame header being parsed
-     - The lookup uses the table as it is in the cycle of the lookup; the order of the two is free.
+     - The lookup uses the table as it is in the cycle of the lookup. The order of the two is free.
    * - frame arrival and skew timer expiry on one DSID context
      - The arrival is taken first. The expiry is taken in a later cycle if the gap is still open.
    * - release read and packet writer write at one bank
      - The release wins. The writer's word waits (``frm_ready`` low to its partition) and is written in a later cycle.
    * - hold write to a reorder window slot and the drain read of that slot
-     - Window walks run one at a time and every write of a walk lands before the next walk reads, so the drain sees
-       the held frame.
+     - Window walks run one at a time, and the writes of a walk land before the next walk reads. The drain sees the
+       held frame.
    * - a page freed and a page allocated
      - A freed page can be allocated from the next cycle.
    * - counter increment and register read
      - The read returns the value before the increment.
    * - CONTEXT_DSID write and an arrival for that DSID
-     - The arrival sees the old or the new value; the order of the two is free.
+     - The arrival sees the old or the new value. The order of the two is free.
    * - AXI4-Lite write and read waiting together
      - The write is served first.
 
@@ -424,23 +432,39 @@ Reset of one domain
 -------------------
 
 ``core_rst_n`` alone
-  Every core and ctl register of the top and of the partitions is reset: all pages are free, the contexts are out of sync,
-  disabled and cleared, the SAID tables and counters are cleared, and every register returns to its reset value. The key
-  store contents are kept but unusable until the SAID table is written again. Frames in flight are lost, not released.
-  Every channel buffer is emptied: each ingest stops writing within three group cycles of seeing the reset, drops the
-  packet in progress and starts again at the first packet start after the reset ends. ``m_axis_tvalid`` stays 0 and the
-  AXI4-Lite port accepts nothing until the reset ends.
+  All core and ctl registers of the top and of the partitions are reset. All pages are free, the contexts are out of
+  sync, disabled and cleared, the SAID tables and counters are cleared, and the registers return to their reset values.
+  The key store contents are kept but unusable until the SAID table is written again. Frames in flight are lost, not
+  released. The channel buffers are emptied. Each ingest stops writing within three group cycles of seeing the reset,
+  drops the packet in progress and starts again at the first packet start after the reset ends.
 
 ``grp<g>_rst_n`` alone
   The ingests of partition g unlock and drop their packets in progress, and its four channel buffers are emptied. The
-  core side of the partition sees the reset through a synchronizer, ends every frame of those four channels that has
+  core side of the partition sees the reset through a synchronizer, ends each frame of those four channels that has
   started on its output with a last word marked aborted, and discards their blocks in the decryption engine. The top
   discards the aborted frames and consumes their sequence numbers, so no stale bytes reach the host. Keys, SAID table,
   counters and the other partitions are not affected. After the reset the channels lock again (two packet starts).
 
-Neither side of a channel buffer ever sees the other side's pointer change asynchronously. A reset is passed to the
+Neither side of a channel buffer sees the other side's pointer change asynchronously. A reset is passed to the
 other domain through a synchronizer, and while either reset is seen the reading side sets its read pointer to the
 synchronized write pointer, which is then not moving. The pointers are cleared only while both domains are in reset.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Not accepted while
+   * - ``demod<g>_*``
+     - ``grp<g>_rst_n`` or ``core_rst_n`` is in effect (bytes are ignored and no packet is written)
+   * - ``s_axil_*``
+     - ``core_rst_n`` is in effect (``awready``, ``wready``, ``arready`` low, ``bvalid``, ``rvalid`` low)
+   * - ``m_axis_*``
+     - ``core_rst_n`` is in effect (``tvalid`` low)
+
+"In effect" includes the two cycles of the receiving clock that the synchronous release takes. An access started in the
+first cycle after a reset ends is held by the ready signals until the logic is out of reset, and then completes normally.
 
 Partition ports
 ---------------
@@ -521,11 +545,11 @@ Partition ports
      - out
      - core
 
-``frm_`` carries the frames of the four channels, word by word interleaved between channels but never within one
-channel. A word transfers when ``frm_valid`` and ``frm_ready`` are 1, and does not change until then. A frame is a
-descriptor word (``frm_first`` = 1, the layout above) and then ``ceil(L / 8)`` data words. The last one has
-``frm_last`` = 1, ``frm_bytes`` = valid bytes minus one, and ``frm_status`` (0 good, 1 failed, 2 aborted). An aborted
-frame may end early, with fewer data words than L gives.
+``frm_`` carries the frames of the four channels. Words of different channels can be interleaved, while the frames of
+one channel are sent one after the other. A word transfers when ``frm_valid`` and ``frm_ready`` are 1, and does not
+change until then. A frame is a descriptor word (``frm_first`` = 1, the layout above) and then ``ceil(L / 8)`` data
+words. The last one has ``frm_last`` = 1, ``frm_bytes`` = valid bytes minus one, and ``frm_status`` (0 good, 1 failed,
+2 aborted). An aborted frame may end early, with fewer data words than L gives.
 
 ``cfg_`` is a request port. A request transfers when ``cfg_valid`` and ``cfg_ready`` are 1. ``cfg_ready`` is 1 except
 in core reset. A read returns its data with a one-cycle ``cfg_read_valid`` pulse 2 to 4 cycles later. The top issues no
@@ -534,8 +558,9 @@ new request while a read is outstanding. Writes have no response.
 Scan
 ----
 
-``scan_in[k]`` and ``scan_out[k]`` are the ends of chain k. Each level has twelve chains. In the partition, chains 0 to 9
-run on the core clock and 10 and 11 on its group clock. At the top, bits 12g to 12g+11 belong to partition g, bits 48 to 57
-to the top's core chains and 58 and 59 to its ctl chains. With ``scan_mode`` = 1 every clock root takes ``scan_clk`` and
-every reset synchronizer passes its reset pin straight through, so a shift never resets a domain. ``scan_en`` = 1 shifts.
+``scan_in[k]`` and ``scan_out[k]`` are the ends of chain k. Each level stitches twelve chains of its own. In the
+partition, chains 0 to 9 run on the core clock and 10 and 11 on its group clock. At the top, bits 12g to 12g+11 belong
+to partition g, bits 48 to 57 to the top's core chains and 58 and 59 to its ctl chains. With ``scan_mode`` = 1 all clock
+roots take ``scan_clk`` and the reset synchronizers pass their reset pins straight through, so a shift does not reset a
+domain. ``scan_en`` = 1 shifts.
 In the RTL the outputs are 0 and the chains are added by the implementation flow.

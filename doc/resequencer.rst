@@ -1,5 +1,5 @@
 Resequencer
-===========
+~~~~~~~~~~~
 
 The resequencer puts the frames of each bonded DSID back into sequence
 order. The packet writer hands it every complete frame (an arrival) as the
@@ -14,7 +14,7 @@ The block is ``reseq`` with parameter ``CONTEXTS`` (the top's
 enable bit. All of it runs on the core clock.
 
 Context state
--------------
+^^^^^^^^^^^^^
 
 Each context keeps the following state in flops.
 
@@ -57,7 +57,7 @@ Distances are taken modulo 65536. For a frame whose count equals the
 context's, ``d = (seq - expected) mod 65536``.
 
 Decisions
----------
+^^^^^^^^^
 
 A frame goes through the DSID lookup, then the context stage, which decides
 it in one cycle.
@@ -91,15 +91,15 @@ it in one cycle.
      - discarded and counted as late
      - none
 
-A failed frame (CRC failure, no page or aborted) is decided exactly like a
-good one, so its number is consumed, but it always leaves as a discard.
+A failed frame (CRC failure, no page or aborted) is decided in the same way
+as a good one and consumes its number, but it always leaves as a discard.
 
 When a drain or flush ends with frames still held, the skew timer restarts
-with a full wait, and it stops when nothing is held. So the wait always
+with a full wait, and it stops when nothing is held. The wait therefore
 measures the current gap.
 
 Skew timer
-^^^^^^^^^^
+""""""""""
 
 A tick occurs every ``tick_divider`` core cycles (0 counts as 1), and a
 16-bit tick count runs freely. Starting a timer sets its deadline to the tick
@@ -118,7 +118,7 @@ fills the gap, its drain restarts or stops the timer, and the expiry no
 longer holds when its context comes round again.
 
 Sequence change count
-^^^^^^^^^^^^^^^^^^^^^
+"""""""""""""""""""""
 
 A frame whose count differs from the context's starts a change. The context
 enters the change phase, arms its timer for one skew wait and records a
@@ -140,17 +140,17 @@ With channel skew, count-0 frames 100 and 101 on a slow channel and count-1
 frames 0, 1 and 2 on a fast one, the release order is 100, 101, 0, 1, 2.
 
 Enable and disable
-^^^^^^^^^^^^^^^^^^
+""""""""""""""""""
 
 When a context's enable falls, its DSID stops matching for frames accepted
-from then on and a flush is queued. The flush releases the old-count frames in order, then any
-new-count frames in order, and clears the context, which leaves it out of
-sync. A context that is enabled again before its flush has run does not
-match until the flush is done. Software must change a context's DSID only
-while it is disabled.
+from then on and a flush is queued. The flush releases the old-count frames
+in order, then any new-count frames in order, and clears the context, which
+leaves it out of sync. A context that is enabled again before its flush has
+run does not match until the flush is done. Software must change a context's
+DSID only while it is disabled.
 
 Reorder window
---------------
+^^^^^^^^^^^^^^
 
 Held frames are found through one shared 512 x 16 SRAM. A frame of context
 ``c`` with number ``s`` belongs to slot ``(s + 32 c) mod 512``. A slot word
@@ -179,9 +179,9 @@ not the slot was taken.
 
 Slots of different contexts can collide. For example, context 0 holding 1033
 and context 1 holding 489 both map to slot 9. The held frames of one context
-and count always lie within 255 numbers, so within one slot the pair of
-context and count identifies exactly one frame, and the sequence number
-itself never needs to be compared. A colliding frame is pushed onto the head
+and count always lie within 255 numbers. Within one slot the pair of
+context and count therefore identifies one frame, and the sequence number
+itself need not be compared. A colliding frame is pushed onto the head
 of the chain and no valid frame is dropped for a collision.
 
 Lookups read the slot word. The head is taken as a match without a
@@ -193,7 +193,7 @@ Removing the tail behind the head clears the chained bit and points the
 head's link back to itself.
 
 Pipeline
---------
+^^^^^^^^
 
 The DSID compare runs on the arrival inputs, and the lookup register takes
 the frame together with the matching context's index. The lookup register
@@ -208,12 +208,12 @@ the table's.
 The context stage compares the number against the captured entry and writes
 the entry back in the same cycle, so a frame of the same context in the next
 cycle sees the new expected number. That loop has no window or descriptor
-access and no table read mux. The entry is written back on every decision,
+access and no table read mux. The entry is written back on each decision,
 changed or not, so that the late compare result steers only the write data
-and never the write enables of the context table.
+and not the write enables of the context table.
 
 Holds, drains, flushes, expiries and count changes run as walks on a
-separate engine. A walk owns the window port and the resequencer's
+separate engine. A walk holds the window port and the resequencer's
 descriptor requests, and the context stage stalls while it runs. The engine
 takes the frame in the context stage first. Only when both the lookup
 register and the context stage are empty does it start a queued disable
@@ -232,8 +232,8 @@ costs the cycles to the grant plus three. A drain of unchained frames
 releases one frame every six cycles, ahead of the nine beats a 64-byte frame
 takes to stream.
 
-After reset the engine writes every window slot empty (512 cycles), because
-the SRAM powers up with random contents. ``arrival_ready`` is low
+After reset the engine writes all 512 window slots empty (512 cycles),
+because the SRAM powers up with random contents. ``arrival_ready`` is low
 meanwhile.
 
 The DSID table and the enables are taken when a frame is accepted.
@@ -241,7 +241,7 @@ The DSID table and the enables are taken when a frame is accepted.
 is decided or a timer is started, two or more cycles later.
 
 Ports
------
+^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +319,7 @@ timer running, phase [1:0], 2'b00, expected [15:0]}, with phase 0 normal,
      - count change completed
 
 Model checking
---------------
+^^^^^^^^^^^^^^
 
 The ordering rules and the pipeline were checked in Murphi with rumur before
 the RTL was written (``make model``). Both models use two contexts, a
@@ -331,11 +331,14 @@ number below the first new-count frame.
 The message model takes every arrival, timer expiry and enable change as one
 atomic step, with frames of any number, count and context in any order, so
 duplicates, losses and the wrap all appear. It has three pages. It checks
-that a page is held by exactly one chain or is free, that a lookup never
-matches another number, that the held counts and timer agree with the held
-frames, that released numbers of each context and count ascend without
-repeats, that a failed frame never streams, that no state is stuck, and that
-held frames can always leave.
+the following:
+
+* A page is either free or held by one chain.
+* A lookup does not match another number.
+* The held counts and the timer agree with the held frames.
+* The released numbers of each context and count ascend without repeats.
+* A failed frame does not stream.
+* No state is stuck, and held frames can always leave.
 
 The pipeline model steps one core cycle at a time through the lookup
 register, the context stage and the walk engine, state for state as in the
@@ -346,11 +349,12 @@ disable when the engine starts it. Every pipeline release must be the
 reference's next one, and whenever the engine is idle the context table and
 the held frames must equal the reference's. No state may be stuck and held
 frames must always be able to leave. The model reads a frame's context entry
-when the frame is decided, so the RTL's early read with its refresh from the
-write port is covered by the testbench (frames of one context back to back,
-and frames waiting through walks) and not by the model.
+when the frame is decided, so it does not contain the RTL's early read with
+its refresh from the write port. That read is left to the unit testbench,
+which sends frames of one context back to back and lets frames wait through
+walks.
 
-.. list-table::
+.. list-table:: Results of ``make model``
    :header-rows: 1
 
    * - Model
@@ -367,7 +371,7 @@ and frames waiting through walks) and not by the model.
      - 174 s
 
 Both models leave out the following to finish within five minutes. Context 1
-keeps count 0 and is never disabled. A frame's failed status is a fixed
+keeps count 0 and is not disabled. A frame's failed status is a fixed
 function of its number. The release engine frees a page as soon as the frame
 is handed over, so the pool runs out only through held frames. Frames
 without a number appear only in the message model.
@@ -383,7 +387,7 @@ context with work, which is one of the orders the RTL's round robin can
 give.
 
 Counterexamples and testbench cases
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+"""""""""""""""""""""""""""""""""""
 
 The final design passed both models. The counterexamples below came from a
 fault in a model and from faults put into the models on purpose to see the
@@ -406,11 +410,11 @@ checks fail. Each one is a case of the unit testbench.
      - context 1's expiry releases 2 and 3
 
 Unit testbench
---------------
+^^^^^^^^^^^^^^
 
 The unit testbench drives ``reseq`` with 16 contexts, a skew wait of 200
 ticks at one tick a cycle, a descriptor port that grants 60% of requests at
-random and a release output that is ready 80% of the time. It checks every
+random and a release output that is ready 80% of the time. It checks each
 release in order against the rules.
 
 .. list-table::
@@ -450,7 +454,7 @@ release in order against the rules.
      - 65533, 1, 65535, 0, 65534
      - released in order, expected 2
    * - count change with skew
-     - count 0: 99, 100, 101; count 1: 0, 1, 2 interleaved
+     - 99, 100, 101 of count 0 interleaved with 0, 1, 2 of count 1
      - 99, 100, 101, 0, 1, 2
    * - straggler
      - count-0 102 after the change
@@ -475,7 +479,7 @@ release in order against the rules.
      - the other context's expiry runs
 
 Synthesis
----------
+^^^^^^^^^
 
 ``reseq`` alone was synthesized in yosys against the slow Liberty (1.08 V,
 125 C) with the window SRAM as a black box, then buffered and timed at

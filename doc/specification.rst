@@ -371,6 +371,12 @@ Trunk and taps
   leaf, and the tree builder grows trees only below the taps and the clock gates. Once those trees exist, delay cells in
   front of each tap bring its mean to the partitions' pin mean plus 1.95 ns.
 
+  In shift, each partition's grp registers take ``scan_clk`` at the partition's ``scan_clk`` pin, on its south edge,
+  and the grp root mux and tree behind it add about 2.6 ns. A second run of sg13g2_inv_8 pairs carries ``scan_clk``
+  from its port buffer under the partition row, a sg13g2_buf_16 under each pin taps it, and delay cells in front of the
+  nearer taps bring all four pins to the farthest one, about 2.8 ns at slow. The grp registers then sit near the
+  top's own registers in shift, as the port budgets assume.
+
   The ctl divider takes its clock from the root run at about 1.2 ns, ahead of every branch. Clocked at the trunk's
   end, it missed recovery from the core reset synchronizer, whose released reset arrives about 3 ns after that flop's
   own 4.7 ns clock. Clocked much earlier, the core-to-ctl hold paths need more repair.
@@ -452,7 +458,10 @@ southwest corner, mirrored so that its pins face north. The ``frm_`` and ``cfg_`
 at the same offset in every copy. Signals route on Metal1 to Metal5. The grid runs Metal5 straps over the macros and
 TopMetal1, which carries the partition's supply pins.
 
-The top places the four partitions in a row along the north edge with channels of at most 30 um. The top SRAMs stand in
+The top places the four partitions in a row along the north edge with channels of at most 30 um. Between the partitions
+and the north edge lies a strip of the 10 um keep-out and four rows (25.1 um in all), which holds the port buffer of each
+``demod`` and ``grp_rst_n`` port right under its pin. Sign-off wants a buffer at every port that switches, and with the
+keep-out alone (up to the fourth pass) no row stood there. The top SRAMs stand in
 one row flush with the south edge, mirrored so that their pins face north, west to east: bank 0, bank 1, reorder window, a
 gap of about 200 um, descriptor store, bank 2, bank 3. The top's logic fills the band between the partitions and the SRAM
 row, so every partition's south-edge pins and every SRAM's pins open straight into it and no signal crosses a macro. The
@@ -494,8 +503,8 @@ channels (1,536 flops), the block queues hold two 16-byte blocks a channel, and 
 replacement takes a flop from 49 to 64 um2. Nothing was added to reach a size, and nothing required by the interface was
 left out to meet one. The partition stays under the size check's bound (1.5 times the locked ceiling of 36,000), and its
 core grows to 1517 x 1266 um at 52% utilization. The top's core follows the partition row, 6216 x 1777 um (3.50:1), and
-its logic band of 301 um holds its cells at about 20% local density, well under the 60% at which the floorplan would have
-to change.
+its logic band of 286 um (301 um before the north strip grew in the fifth pass) holds its cells at about 20% local
+density, well under the 60% at which the floorplan would have to change.
 
 Power
 -----
