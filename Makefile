@@ -5,9 +5,27 @@ JOBS ?= 8
 export TMPDIR ?= /tmp
 
 .PHONY: all ci bench bench-group bench-top coverage coverage-group coverage-top mutants mutants-group mutants-top \
-  early early-group early-top model model-test cases signoff signoff-group signoff-top
+  early early-group early-top model model-test cases signoff signoff-group signoff-top \
+  unit unit-reseq unit-group unit-bpi-decrypt unit-top
 
 all: ci
+
+# Unit testbenches
+# Each bench prints its own verdict and exits non-zero on a failure or a build error.
+UNIT_DIR = $(CURDIR)/build/unit
+unit: unit-reseq unit-group unit-bpi-decrypt unit-top
+
+unit-reseq:
+	bash tests/unit/reseq/run.sh $(UNIT_DIR)/reseq
+
+unit-group:
+	$(PYTHON) tests/unit/group/run.py --build $(UNIT_DIR)/group --jobs $(JOBS)
+
+unit-bpi-decrypt:
+	$(PYTHON) tests/unit/bpi_decrypt/run.py --build $(UNIT_DIR)/bpi_decrypt --jobs $(JOBS)
+
+unit-top:
+	$(MAKE) --no-print-directory -C tests/unit/top BUILD_DIR=$(UNIT_DIR)/top all
 
 # Reference model self-test and case files
 model-test:
@@ -57,7 +75,7 @@ early-top: top-synth
 
 # CI
 # What CI runs on every landing: the model self-test, bench, coverage and mutants at
-# both levels, the four-state reset simulation, the partition's flow through global
+# both levels, the unit benches, the four-state reset simulation, the partition's flow through global
 # placement with its stop checks and its floorplan and scan check, and the early
 # constraint checks of both levels. The parts run side by side, each from a make of
 # its own into build/ci/PART.log, and ci fails when any part fails.
@@ -65,7 +83,7 @@ early-top: top-synth
 # the bench runs), so they take the largest share of the CI machine's 15 cores.
 CI_LOGS = build/ci
 CI_PARTS = ci-top-mutants ci-group-mutants ci-group-synth ci-flow ci-top-synth ci-early-group ci-early-top \
-  ci-model-test ci-bench-group ci-bench-top ci-coverage-group ci-coverage-top ci-xprop
+  ci-model-test ci-bench-group ci-bench-top ci-coverage-group ci-coverage-top ci-xprop ci-unit
 .PHONY: $(CI_PARTS)
 
 ci:
@@ -138,6 +156,9 @@ ci-coverage-top:
 
 ci-xprop:
 	$(call ci_run,xprop)
+
+ci-unit:
+	$(call ci_run,unit JOBS=2)
 
 # Full sign-off of both levels from a clean checkout: each level through GDS,
 # the sign-off command in both modes, and the project's own reports. The IR
