@@ -7,6 +7,8 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
+# A hung bench fails after ten minutes rather than holding CI
+BENCH_TIMEOUT = "600"
 
 
 def sources():
@@ -39,6 +41,9 @@ def main():
     if not cases:
         sys.exit("run.py: no case files in " + args.cases)
 
+    # Verilator makes only the last level of its folder
+    os.makedirs(args.build, exist_ok=True)
+
     # The macro model prints nothing and needs FUNCTIONAL to skip its timing checks.
     command = ["verilator", "--binary", "--timing", "-j", args.jobs, "--Mdir", args.build, "--top-module",
                "bpi_decrypt_tb", "-o", "bpi_decrypt_tb", "+define+FUNCTIONAL", "-Wno-fatal", "-Wno-lint",
@@ -52,7 +57,7 @@ def main():
     passed = 0
     failed = 0
     for case in cases:
-        run = subprocess.run([os.path.join(args.build, "bpi_decrypt_tb"), "+vectors=" + case],
+        run = subprocess.run(["timeout", BENCH_TIMEOUT, os.path.join(args.build, "bpi_decrypt_tb"), "+vectors=" + case],
                              capture_output=True, text=True)
         lines = [line for line in (run.stdout + run.stderr).splitlines() if line.startswith("bpi_decrypt_tb")]
         good = run.returncode == 0 and any(line.endswith("PASS") for line in lines)

@@ -6,6 +6,8 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
+# A hung bench fails after ten minutes rather than holding CI
+BENCH_TIMEOUT = "600"
 
 
 def sources():
@@ -57,7 +59,8 @@ def main():
         return built.returncode == 0
 
     def run(top, label, plusargs):
-        run = subprocess.run([os.path.join(args.build, top, top)] + plusargs, capture_output=True, text=True)
+        run = subprocess.run(["timeout", BENCH_TIMEOUT, os.path.join(args.build, top, top)] + plusargs,
+                             capture_output=True, text=True)
         lines = [line for line in (run.stdout + run.stderr).splitlines() if top in line or "Assert" in line]
         good = run.returncode == 0 and any(line.endswith(top + " PASS") for line in lines)
         shown = lines if len(lines) <= 28 else lines[:20] + ["..."] + lines[-8:]

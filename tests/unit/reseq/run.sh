@@ -13,5 +13,6 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   "$root/rtl/common/sram_1p_512x16.sv" \
   "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
-"$out/reseq_tb" | tee "$out/run.log"
+# A hung bench fails after ten minutes rather than holding CI
+timeout 600 "$out/reseq_tb" | tee "$out/run.log"
 grep -q "^[0-9]* passed, 0 failed$" "$out/run.log"

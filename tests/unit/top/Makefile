@@ -3,6 +3,8 @@
 REPO := $(abspath ../../..)
 BUILD_DIR ?= $(REPO)/build/unit/top
 SEED ?= 1
+# A hung bench fails after ten minutes rather than holding CI
+BENCH_TIMEOUT ?= 600
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 MODELS := \
@@ -54,7 +56,7 @@ $(BUILD_DIR)/registers/Vtb_registers: tb_registers.sv $(REGISTERS_RTL)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD_DIR)/registers --top-module tb_registers tb_registers.sv $(REGISTERS_RTL)
 
 buffer: $(BUILD_DIR)/buffer/Vtb_buffer
-	$< +verilator+seed+$(SEED) +verilator+rand+reset+2
+	timeout $(BENCH_TIMEOUT) $< +verilator+seed+$(SEED) +verilator+rand+reset+2
 
 registers: $(BUILD_DIR)/registers/Vtb_registers
-	$< +verilator+seed+$(SEED) +verilator+rand+reset+2
+	timeout $(BENCH_TIMEOUT) $< +verilator+seed+$(SEED) +verilator+rand+reset+2
