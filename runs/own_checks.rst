@@ -355,6 +355,52 @@ about 45 s a corner. On the third-pass results ``make handoff`` stops at
 been written again in the flow, and the top has not been repaired or signed
 off against views with propagated clocks.
 
+Unit benches and the pre-route port check (fifth pass)
+-------------------------------------------------------
+
+The four unit benches became ``make unit`` and a CI part in the fifth pass.
+Each was run once in a copy of the checkout outside the repository, with one
+planted RTL fault. The faults are one-line edits and are listed here rather
+than kept as generators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Fault
+     - Good RTL
+     - Bad RTL
+   * - ``make unit-reseq``
+     - ``lookup_page <= '0`` in the resequencer's lookup stage
+     - 68 passed, 0 failed (28 s)
+     - hung until the 600 s time-out, exit 124
+   * - ``make unit-group``
+     - pointer byte taken at byte index 1 in the deframer
+     - 9 passed, 0 failed
+     - 1 passed, 8 failed
+   * - ``make unit-bpi-decrypt``
+     - AES reduction polynomial 0x1d in ``aes_mix_column``
+     - 9 passed, 0 failed
+     - 1 passed, 8 failed
+   * - ``make unit-top``
+     - bit 0 of every register read inverted
+     - PASS (buffer and registers)
+     - ``tb_registers``: FAIL, 100 errors
+
+The resequencer bench had no time-out before this run, so its fault would
+have held CI, and the decryption bench failed to build when run alone on a
+clean tree. Both are fixed, and the bad decryption run above is the one after
+that fix.
+
+The pre-route hook ``partition_ports.tcl`` now checks that every switching
+input port has a buffer, the north ones within 100 um of port and pin. On the
+fourth pass's final database, which has none of those buffers, it stops with::
+
+   partition ports: 38 port buffers in front of partition pins, the north ones at most 0.0 um from port or pin
+   Error: pp_test.tcl, 19 partition ports: 180 ports without a buffer by port and pin: {demod0_data[0] (no buffer)} ...
+
+Those are the 180 ports of sign-off's ``port_buffers`` item in that pass.
+
 Not covered
 -----------
 
@@ -370,3 +416,4 @@ Not covered
   Liberty and the shift mode are not compared. The bad Liberty was run at the
   slow corner only.
 - The LEF check covers pins and size, not the obstructions.
+- The unit benches' faults were planted once each by hand, with no generator.
