@@ -273,3 +273,40 @@ Two more clean clones ran the same way on an idle machine: 678b817 in
 1,085 seconds and 00b7ae9 (with the new bench traffic) in 1,037 seconds
 (17 minutes 17 seconds), both ``ci: 13 passed, 0 failed``. The top's
 mutants took 1,036 seconds in the second.
+
+Fifth pass
+----------
+
+The unit benches joined CI as a fourteenth part (``ci-unit``, ``make unit``
+at JOBS=2). A clean clone of d2b736b, run the same way while the partition's
+flow ran beside it on up to 14 threads, finished with ``ci: 14 passed, 0
+failed`` and exit code 0 in 1,030 seconds (17 minutes 10 seconds, 141.5
+minutes of user time).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - seconds
+   * - top mutants
+     - 1,030
+   * - partition mutants
+     - 554
+   * - partition flow to global placement
+     - 481
+   * - partition synthesis
+     - 287
+   * - unit benches
+     - 158
+   * - early checks, partition / top
+     - 133 / 101
+   * - top synthesis
+     - 99
+   * - coverage, partition / top
+     - 74 / 79
+   * - bench, partition / top
+     - 66 / 69
+   * - four-state reset simulation
+     - 63
+   * - model self-test
+     - 4
