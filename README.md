@@ -30,7 +30,7 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 15 of 20 (75.0%) | partition sign-off, fourth pass |
 | Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20 (85.0%) | top sign-off, fourth pass |
 | Coverage, lines and branches | 90% each | partition 99.70% and 99.07%, top 97.83% and 96.28% | partition and top sign-off, fourth pass; `make coverage` |
-| Resequencer protocol, Murphi | no error, under 5 min each | 153,138 states in 27 s and 4,106,418 states in 174 s | `make model` |
+| Resequencer protocol, Murphi | no error, under 5 min each | no error; 153,138 states in 26 s and 4,106,418 states in 212 s | `make model`, runs/murphi_models.rst |
 | Partition size | synthesized logic cells at most 1.5 times the planned 36,000 | 33,027 logic cells (36,845 with buffers) at synthesis; sign-off's size check passes. The placed count is not held to the plan; the partition's cell area is 1.003 mm2 | partition sign-off, third pass |
 | Top cells of its own (estimate) | 11,000 | 14,336 without buffers at synthesis, `DSID_CONTEXTS` = 8 | runs/abc_script.rst |
 | Partition outline | 1.2:1 at 52%, die at most 1,950,000 um2 | die 1526.40 x 1273.86 um (1,944,420 um2), core 1516.8 x 1266.3 um | floorplan report, partition sign-off (goals pass) |
