@@ -36,3 +36,6 @@ fourth_pass,dsmac_group,last ECO round (sizing only; both corners),0.102,0.0,0.1
 fourth_pass,dsmac_group,sign-off after ECO (slow and fast corners),0.057,0.0,0.063,,0,1003276
 fourth_pass,dsmac,timing ECO functional round (one corner a session after it),-0.17,,0.084,,0,
 fourth_pass,dsmac,sign-off after ECO (slow and fast corners),0.092,0.0,0.087,,,
+fifth_pass,dsmac_group,detailed route (14 threads),,,,0,0,
+fifth_pass,dsmac_group,last ECO round (sizing only; both corners),0.053,0.0,0.067,,0,
+fifth_pass,dsmac_group,sign-off after ECO (slow and fast corners),0.046,0.0,0.021,,0,1002920

@@ -20,16 +20,16 @@ dsmac_group,bench_decrypt_cycles_per_block,42.88
 dsmac_group,bench_power_end_ns,629546
 dsmac_group,bench_power_start_ns,115672
 dsmac_group,bench_stream_words_per_cycle,1
-dsmac_group,cell_area_um2,1.00328e+06
+dsmac_group,cell_area_um2,1.00292e+06
 dsmac_group,core_area_um2,1.92072e+06
 dsmac_group,die_area_um2,1.94442e+06
-dsmac_group,excepted_endpoints,238
+dsmac_group,excepted_endpoints,246
 dsmac_group,exceptions,12
-dsmac_group,hold_slack_ns,0.062891
+dsmac_group,hold_slack_ns,0.020695
 dsmac_group,max_delays_ns,9
 dsmac_group,period_ns,8.333
-dsmac_group,power_mw,25.155
-dsmac_group,setup_slack_ns,0.056822
+dsmac_group,power_mw,25.1459
+dsmac_group,setup_slack_ns,0.046234
 dsmac_group,synth_cells,36845
-dsmac_group,timed_endpoints,38663
-dsmac_group,wire_length_um,2.59021e+06
+dsmac_group,timed_endpoints,38667
+dsmac_group,wire_length_um,2.59103e+06
