@@ -11,8 +11,9 @@ Placement and pins
 ------------------
 
 Every signal pin is on the north, west or south edge. The east edge has none. Each north pin stands straight above the
-partition pin that it feeds, and those ports are wired to the partition pins with no buffer of the top in between
-(the ``electrical`` item open under Status).
+partition pin that it feeds. A strip of four rows (25.12 um) runs between the north edge and the partitions, and each
+north input that feeds partition pins has a buffer of the top's own there, in the highest row under its pin (the four
+grp clock ports excepted, which go straight to their partition pins).
 
 .. csv-table::
    :header: "Pins", "Edge", "Layer", "Place (um, from the southwest corner)"
@@ -55,7 +56,9 @@ edge. An AXI4-Lite master must be synchronous to it, either on ``core_clk`` with
 Only Gray pointers and synchronized single bits cross between the group and core domains inside a partition.
 
 With ``scan_mode`` at 1 every root takes ``scan_clk`` (25 MHz) through its ``clock_mux``: the core root beside the
-``core_clk`` pin, the ctl root after the divider, and the grp root inside each partition.
+``core_clk`` pin, the ctl root after the divider, and the grp root inside each partition. The top carries ``scan_clk`` to the
+four partitions' ``scan_clk`` pins on a line of 24 repeaters along the strip (6,246 um), padded with delay cells so that
+the four pins stand within 0.08 ns of each other (2.736 to 2.811 ns at slow in the fifth pass's clock tree).
 
 Port budgets
 ------------

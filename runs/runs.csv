@@ -39,3 +39,8 @@ fourth_pass,dsmac,sign-off after ECO (slow and fast corners),0.092,0.0,0.087,,,
 fifth_pass,dsmac_group,detailed route (14 threads),,,,0,0,
 fifth_pass,dsmac_group,last ECO round (sizing only; both corners),0.053,0.0,0.067,,0,
 fifth_pass,dsmac_group,sign-off after ECO (slow and fast corners),0.046,0.0,0.021,,0,1002920
+fifth_pass,dsmac,placement (views from the partition's clock-tree database),-0.047,-0.0,,,,
+fifth_pass,dsmac,global route (views from the partition's routed database),-0.299,,-0.352,0,,
+fifth_pass,dsmac,detailed route (8 threads),,,,0,0,
+fifth_pass,dsmac,last ECO round (slow corner alone),-0.740,-108.0,,,0,
+fifth_pass,dsmac,sign-off after ECO (slow and fast corners),-0.731,-35.66,0.012,,0,610462

@@ -9,13 +9,15 @@ groups in a 16 KB pool of pages, puts every bonded DSID back into sequence order
 
 ![Routed partition: the channel buffer SRAM at the north edge, the key store at the southwest corner, the logic routed on Metal2 to Metal5 under the Metal5 and TopMetal1 grid](doc/images/dsmac_group_routed.png)
 
-The partition (`dsmac_group`) is signed off: SIGNOFF PASS in modes func and shift at every corner, in the fourth pass
-(runs/fourth_pass.rst). The top (`dsmac`) is not: its timing is met in both modes at every corner, but the `electrical`
-check misses (180 ports wired straight to partition pins with no buffer of the top's own, and the slew at two SRAM data
-inputs), and that item is open in `signoff/pending`. The figures below come from the fourth pass unless a row says
-otherwise, built by the flow as committed at 3ac378f. The RTL is frozen at commit 047e45b ("Page pool counts a take one cycle
-late"): no run of this stage called for an RTL change, and a later change needs a reason from a report, a review or a
-failing test.
+The partition (`dsmac_group`) is signed off: SIGNOFF PASS in modes func and shift at every corner, rebuilt from
+synthesis in the fifth pass (runs/fifth_pass.rst). The top (`dsmac`) is not signed off: SIGNOFF FAIL. Its setup at the
+slow corner misses by 0.731 ns on 125 endpoints, all behind the resequencer's `decide_seq` registers, which placement
+left 400 to 900 um east of the context logic that they feed; and its `electrical` check misses on one pin (620.4 fF at a
+placement buffer on `config_write_data[25]`, limit 600 fF), an item open in `signoff/pending`. The fourth pass's two
+electrical misses (180 north ports with no buffer of the top's own, and the slew at two SRAM data inputs) are fixed. The
+figures below come from the fifth pass unless a row says otherwise, built by the flow as committed at d2b736b. The RTL is
+frozen at commit 047e45b ("Page pool counts a take one cycle late"): no run of this stage called for an RTL change, and a
+later change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -27,76 +29,85 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Decryption, core cycles per 16-byte block | at most 44 | 42.88 | bench `workload` |
 | Release, 64-bit words per cycle in a backlog | at least 1.0 | 1.000 | bench `workload` |
 | Bench, ten runs at both levels | all pass, under 40 s | all pass; 19.7 s of simulation at the partition and 20.7 s at the top with this pass's new traffic | `make bench`, runs/mutant_survivors.rst |
-| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 15 of 20 (75.0%) | partition sign-off, fourth pass |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20 (85.0%) | top sign-off, fourth pass |
-| Coverage, lines and branches | 90% each | partition 99.70% and 99.07%, top 97.83% and 96.28% | partition and top sign-off, fourth pass; `make coverage` |
+| Mutants, partition | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) | partition sign-off, fifth pass |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95.0%) | top sign-off, fifth pass |
+| Coverage, lines and branches | 90% each | partition 99.70% and 99.07%, top 97.83% and 96.28% | partition and top sign-off, fifth pass; `make coverage` |
 | Resequencer protocol, Murphi | no error, under 5 min each | no error; 153,138 states in 26 s and 4,106,418 states in 212 s | `make model`, runs/murphi_models.rst |
-| Partition size | synthesized logic cells at most 1.5 times the planned 36,000 | 33,027 logic cells (36,845 with buffers) at synthesis; sign-off's size check passes. The placed count is not held to the plan; the partition's cell area is 1.003 mm2 | partition sign-off, third pass |
+| Partition size | synthesized logic cells at most 1.5 times the planned 36,000 | 32,991 logic cells, buffers and ties aside (36,845 with them), at synthesis; sign-off's size check passes. The placed count is not held to the plan; the partition's cell area is 1.003 mm2 | partition sign-off, fifth pass |
 | Top cells of its own (estimate) | 11,000 | 14,336 without buffers at synthesis, `DSID_CONTEXTS` = 8 | runs/abc_script.rst |
-| Partition outline | 1.2:1 at 52%, die at most 1,950,000 um2 | die 1526.40 x 1273.86 um (1,944,420 um2), core 1516.8 x 1266.3 um | floorplan report, partition sign-off (goals pass) |
-| Top outline | about 3.5:1, channels at most 30 um, die at most 11,140,000 um2 | die 6225.60 x 1784.16 um (11,107,466 um2), 3.49:1, channels 30 um | floorplan report, top sign-off (goals pass), fourth pass |
-| Partition core tree | 1.7 to 2.2 ns from its pin | 1.749 to 2.028 ns behind the pin after four root pads (slow, sign-off's parasitics) | runs/third_pass.rst |
-| Top trunk at the partition pins | 2.6 to 2.9 ns | 2.778 to 2.782 ns (2 delay cells at the root) | runs/third_pass.rst |
-| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | 4.305 to 4.731 ns, skew 0.426 ns; the ctl sinks, at 4.167 to 4.259 ns in the third pass, now stand behind three root pads of the top's ECO (slow, sign-off's parasitics) | `make clock-report`, fourth pass |
-| grp sinks | at most 3.0 ns, skew 0.5 ns | 1.423 to 1.567 ns, skew 0.144 ns | `make clock-report`, fourth pass |
-| Scan chains | at most 800 flops, no chain on a first stage | partition 12 chains of 311 to 717, top 12 of 145 to 430 | runs/scan_stitching.rst, `make check-floorplan` |
-| Scan shift simulation | every chain flushed, 0 in every position | pass: partition 12 chains, 7,787 flops; top 60 chains through the four partitions, 35,738 flops | `make scan-shift`, fourth pass |
-| Scan exceptions proved | no register reached by a scan input in func; no synchronizer stage read by another state element in shift | pass at both levels: 12 and 60 scan inputs against 8,126 and 37,236 state elements; 72 and 292 stages against 8,054 and 36,944 | `make scan-func-proof`, `make scan-shift-proof`, fourth pass |
-| Four-state reset simulation | no control output unknown after reset | pass | `make xprop`, fourth pass |
-| Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.471 ns, worst spread 0.148 ns (slow), 0.194 and 0.061 ns (fast); first stages at least 7.383 ns against 6.250 ns on core | `make gray-report`, fourth pass (runs/gray_report.rst) |
-| Flat timing through the partitions | no negative slack | func met at both corners: setup +0.071 ns, hold +0.290 ns (slow), setup +2.146 ns, hold +0.087 ns (fast). shift: hold -0.498 ns over 42 endpoints (slow) and -0.237 ns over 34 (fast), demod inputs into the partitions' ingest pin flops and four scan paths of `u_group3`, which hierarchical sign-off does not time in shift | `make flat-timing`, fourth pass |
-| IR drop, split between the levels | 1.5% a level, 3% together | partition 0.067% (VDD) and 0.072% (VSS) at 25.11 mW, top 0.082% and 0.079% at 17.77 mW of its own (118.0 mW with its partitions), 0.149% and 0.151% together, all from the sign-off runs' workload activity; the top's figures equal sign-off's ir check | `make ir-split`, fourth pass |
-| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, mutants, IR among them). func: setup +0.057 / +0.865 / +1.265, hold +0.297 / +0.180 / +0.098 (slow / typ / fast); shift: setup +16.760 / +17.845 / +18.445, hold +0.298 / +0.180 / +0.063 | partition sign-off, fourth pass |
-| Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass (DRC with the main rules, LVS, levels, antenna, grid, IR, crossings, constrained, equivalence, mutants, coverage among them); `electrical` open. func: setup +0.092 / +1.540 / +2.321, hold +0.290 / +0.154 / +0.087; shift: setup +18.316 / +20.384 / +21.563, hold +0.290 / +0.154 / +0.087 (slow / typ / fast) | top sign-off, fourth pass |
-| CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 17 min 17 s (1,037 s), 13 parts side by side, all pass, on a clean clone of 00b7ae9 | runs/ci_time.rst, fourth pass |
+| Partition outline | 1.2:1 at 52%, die at most 1,950,000 um2 | die 1526.40 x 1273.86 um (1,944,420 um2), core 1516.8 x 1266.3 um | floorplan report, partition sign-off (goals pass), fifth pass |
+| Top outline | about 3.5:1, channels at most 30 um, die at most 11,140,000 um2 | die 6225.60 x 1784.16 um (11,107,466 um2), 3.49:1, channels 30 um; a strip of four rows (25.12 um) above the partitions for the north port buffers, logic band 286.3 um | floorplan report, top sign-off (goals pass), fifth pass |
+| Partition core tree | 1.7 to 2.2 ns from its pin | 1.749 to 2.028 ns behind the pin after four root pads (slow, sign-off's parasitics); not measured again on the fifth pass's rebuild | runs/third_pass.rst |
+| Top trunk at the partition pins | 2.6 to 2.9 ns | 2.704 to 2.709 ns (1 delay cell at the root; the flow's reading at the clock tree, slow). The scan line reaches the four partitions' `scan_clk` pins at 2.736 to 2.811 ns | top clock tree, fifth pass (runs/fifth_pass.rst) |
+| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | MISS: 4.204 to 4.768 ns, skew 0.563 ns; the earliest sinks are inside `u_group3` and `u_group2`, behind a trunk padded to its own window alone (slow, sign-off's parasitics) | `make clock-report`, fifth pass |
+| grp sinks | at most 3.0 ns, skew 0.5 ns | 1.425 to 1.568 ns, skew 0.143 ns | `make clock-report`, fifth pass |
+| Scan chains | at most 800 flops, no chain on a first stage | partition 12 chains of 311 to 717, top 12 of 145 to 430 | runs/scan_stitching.rst, `make check-floorplan`, fifth pass |
+| Scan shift simulation | every chain flushed, 0 in every position | pass: partition 12 chains, 7,787 flops; top 60 chains through the four partitions, 145 to 717 flops, 35,738 in all | `make scan-shift`, fifth pass |
+| Scan exceptions proved | no register reached by a scan input in func; no synchronizer stage read by another state element in shift | pass at both levels: 12 and 60 scan inputs against 8,126 and 37,236 state elements; 72 and 292 stages against 8,054 and 36,944 | `make scan-func-proof`, `make scan-shift-proof`, fifth pass |
+| Four-state reset simulation | no control output unknown after reset | pass | `make xprop`, fifth pass |
+| Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.472 ns, worst spread 0.150 ns (slow), 0.195 and 0.061 ns (fast); 26 other synchronizers, no problem | `make gray-report`, fifth pass |
+| Flat timing through the partitions | no negative slack | func: setup -0.731 ns over 125 endpoints and hold +0.287 ns (slow), setup +2.248 ns and hold +0.012 ns (fast). shift: met, hold +0.246 ns (slow) and +0.065 ns (fast) | `make flat-timing`, fifth pass |
+| IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW, top 0.087% and 0.069% at 118.9 mW with its partitions, 0.154% and 0.141% together, all from the sign-off runs' workload activity | `make ir-split`, fifth pass |
+| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, gate simulation, mutants, IR among them). func: setup +0.046 / +0.928 / +1.318, hold +0.294 / +0.174 / +0.030 (slow / typ / fast); shift: setup +16.768 / +17.849 / +18.436, hold +0.141 / +0.104 / +0.021 | partition sign-off, fifth pass |
+| Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL: `slack` fails (setup -0.731 ns at slow over 125 endpoints) and `electrical` is open (620.4 fF at one pin, limit 600 fF); 28 checks pass, among them DRC with the main rules, LVS, levels, antenna, grid, IR, crossings, equivalence, gate simulation, mutants and coverage. func: setup -0.731 / +1.688 / +2.389, hold +0.287 / +0.155 / +0.012; shift: setup +18.496 / +20.561 / +21.662, hold +0.246 / +0.131 / +0.065 (slow / typ / fast) | top sign-off, fifth pass |
+| CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 17 min 10 s (1,030 s), 14 parts side by side with the unit benches, all pass, on a clean clone of d2b736b | runs/ci_time.rst, fifth pass |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the review table, the Murphi models, the reference model, the RTL of both
-levels at full size, the testbench with its mutant and coverage bars met at both levels, the constraints of both levels
-and modes, scan chains stitched by location at both levels with the shift simulation and the proofs of both scan
-exceptions (`make scan-func-proof`, `make scan-shift-proof`), the partition's clock tree and the top's designed trunk,
-routing with no overflow and no router violation, antenna repair, fill and GDS at both levels, the timing ECO on
-sign-off's parasitics at both levels, and the hand-off (`make handoff`, with its view checks). The partition is signed
-off. The top meets timing in both modes at every corner, and its Gray buses, clock windows and flat functional timing
-are within their limits. Each own check has been seen to fail on a faulty input (runs/own_checks.rst,
+levels at full size, the testbench with its mutant and coverage bars met at both levels, the unit benches, the
+constraints of both levels and modes, scan chains stitched by location at both levels with the shift simulation and the
+proofs of both scan exceptions (`make scan-func-proof`, `make scan-shift-proof`), the partition's clock tree, the top's
+designed trunk and its `scan_clk` line, the strip of rows that gives each north port a buffer of the top's own, routing
+with no overflow and no router violation, antenna repair, fill and GDS at both levels, the timing ECO on sign-off's
+parasitics at both levels, and the hand-off scripts (`make handoff`, with its view checks; not run on the fifth pass's
+databases). The partition is signed off. Each own check has been seen to fail on a faulty input (runs/own_checks.rst,
 runs/flat_constraints.rst, runs/ir_reconcile.rst, runs/scan_func_proof.rst).
 
-Open (every sign-off miss is a row in `signoff/pending` with its figure; runs/fourth_pass.rst has the fourth pass):
+Open (runs/fifth_pass.rst has the fifth pass):
 
-- Top `electrical`: 180 ports (the 176 demod inputs and the four group resets) run straight to the partition pins with
-  no buffer of the top's own. The partitions fill the north edge, so no row stands between those pins and the
-  partition pins; buffers placed by the ECO were legalized into the band, up to 1,327 um away (HPWL +15%), and that run
-  was dropped. A strip of rows along the north edge is the fix, and it needs the top's floorplan again.
-- Top `electrical`: slew of 2.002 and 1.91 ns at bank 1's `A_DIN[29]` and `A_DIN[27]` (limit 0.595 ns). The last ECO
-  round's `repair_design` counted the antenna diodes as fanout and put a `sg13g2_buf_1` on 840 um of wire, which its
-  session saw without parasitics (EST-0027).
-- Flat timing in shift: hold -0.498 ns (slow) and -0.237 ns (fast) on demod inputs into the partitions' ingest pin
-  flops and a few scan paths of `u_group3`. In shift the top carries `scan_clk` to the partitions' pins as a plain net
-  with repair buffers, so their grp roots arrive late; the partition views carry no `scan_clk` arcs and hierarchical
-  sign-off does not see these paths. Whether the demod inputs carry a hold requirement in shift at all (the scan muxes
-  deselect them) is not settled; a false path would need a proof first (runs/flat_constraints.rst).
+- Top setup at the slow corner: -0.731 ns over 125 endpoints (35.66 ns in all), every one of them behind
+  `u_reseq/decide_seq[9]` (124) or `decide_seq[7]` (1). Placement put the `decide_seq` registers at x = 2,500 to
+  3,140 um, by the lookup registers that feed them with 7.3 ns to spare, and the context logic that they feed in the same
+  cycle at x = 1,790 to 2,440 um; `decide_seq[9]` (a `sg13g2_sdfrbpq_1`) drives 0.271 pF and the cone's `o21ai_1` and
+  `nand4_1` cells, which the library has in no larger size, drive 60 to 90 fF each. The functional ECO round read
+  +0.036 ns here after its own sizing and pin swaps, on nets that its session had partly without parasitics; the last
+  round read -0.740 ns on the routed wires and could neither buffer (RSZ-0075 on every driver of the path) nor size its way
+  out. Sizing the two launching registers up, tried in a session of our own on sign-off's parasitics, reads -0.661 ns.
+  The fix that the paths point to is to move the `decide_seq` registers next to their loads, where their inputs have the
+  slack. This miss is not in `signoff/pending`: it is new in this pass and has had no attempt at a fix.
+- Top `electrical`: 620.4 fF at `place11710/X` (limit 600 fF, slow, both modes), a placement `sg13g2_buf_2` that drives
+  `config_write_data[25]` about 1.9 mm to the pins of `u_group0` and `u_group1`. The last round's `repair_design` left
+  it; its session's reading of that net was not traced. Open in `signoff/pending`.
+- The clock floor: the core sinks inside `u_group3` and `u_group2` arrive from 4.204 ns, under the 4.3 ns floor (`make
+  clock-report`). The trunk stands at 2.704 to 2.709 ns at the partition pins, inside its own window, but
+  `top_trunk.tcl` pads it to that window alone and not to the floor less the partition's earliest sink.
 - ECO sessions: a round's new nets have no parasitics in its own session (EST-0027), and with both corners loaded the
-  generated ctl clock mixes them, so the top's rounds read setup and hold at ctl registers that one corner a session
-  does not find. The top's last round now loads the slow corner alone; its earlier rounds still load both.
-- Stages not run again: the top's stages up to detailed routing are the third pass's, built with the views on ideal
-  clocks and the functional constraints before commit f0b11ee. Only its ECO rounds ran again. A `make` from a clean
-  checkout runs everything from synthesis, and that has not been done for these figures.
+  generated ctl clock mixes them, so the top's first two rounds read setup and hold at ctl registers that one corner a
+  session does not find. The functional round's repair also swaps pins, whose nets then lose their parasitics in the
+  session; its reading is the one that missed the setup paths above.
+- A `make signoff` from a clean checkout has not been run. Both levels ran from synthesis in this pass, the partition by
+  `make group-final` from an empty build folder; the top's placement and routing ran on partition views written by hand
+  from the partition's clock-tree and routed databases while the partition's ECO went on, and only its ECO read the
+  final views (the abstract was the same file each time).
 - Surviving mutants (runs/mutant_survivors.rst). Of the partition's nine in the fourth pass's draw, new traffic catches
-  four; two are equivalent, one the interface leaves undefined, one is seen only with `scan_clk` running and one sits on a
-  partition port the top does not read. Of the top's seven, new traffic catches two; one needs a core reset while a key
-  write is in flight, which the testbench cannot start, and four are the survivors already listed in
-  tests/cases/README.rst. The sign-off figures above come from the runs before the new traffic.
+  four, and the fifth pass's sign-off shows the other five; two are equivalent, one the interface leaves undefined, one
+  is seen only with `scan_clk` running and one sits on a partition port the top does not read. Of the top's seven, new
+  traffic catches two; one needs a core reset while a key write is in flight, which the testbench cannot start, and four
+  are the survivors already listed in tests/cases/README.rst.
 - An error on byte 3 of a transport packet (the continuity counter) differs between the reference model and the RTL;
   no bench run sends one (tests/cases/README.rst, "Not covered").
-- Check weaknesses found by probes: the IR split did not change when the Metal5 straps or the Metal1 rails of one net
-  were removed from the database (runs/ir_reconcile.rst); the reasons are not traced.
+- Check weaknesses: the IR split did not change when the Metal5 straps or the Metal1 rails of one net were removed from
+  the database (runs/ir_reconcile.rst); the reasons are not traced. The unit benches were each seen to fail on one fault
+  planted by hand, not on a drawn set (runs/own_checks.rst). The resequencer's synthesis table in the Resequencer
+  chapter has no make target or run record behind it.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, bench, coverage, four-state reset simulation and mutants at both levels, the partition's flow through global placement with its stop checks and its floorplan and scan check, and the early constraint checks of both levels, side by side, each part logged under `build/ci/`. `.ci/run` calls it. |
+| `make ci` | The test command: model self-test, unit benches, bench, coverage, four-state reset simulation and mutants at both levels, the partition's flow through global placement with its stop checks and its floorplan and scan check, and the early constraint checks of both levels, side by side, each part logged under `build/ci/`. `.ci/run` calls it. |
+| `make unit` | the four unit benches (resequencer, partition with the pointer crossing, BPI+ decryption, the top's buffer and registers), each run stopped after 600 s |
 | `make bench`, `make coverage`, `make mutants` | `signoff run --only lock,design,bench` (and `--only coverage`, `--only mutants`) at both levels |
 | `make group-final`, `make top-final` | each level from RTL to its routed, ECO-mended database and GDS (OpenROAD-flow-scripts with the project's hooks) |
 | `make signoff` | both levels to GDS, the full sign-off command on each, the project's own reports and the hand-off views |
