@@ -208,29 +208,30 @@ sign-off command's SDC procedures to place their port delays.
 Status
 ------
 
-The partition is signed off: SIGNOFF PASS in modes func and shift at every corner in the fourth pass (run
-``fourth_pass``), built by the flow at commit 247a55f with the RTL frozen at commit 047e45b. The top is not signed off.
-Its timing is met in both modes at every corner, but its ``electrical`` check misses, and that item is open. The table
-holds the fourth pass's figures at the slow corner unless it says otherwise.
+The partition is signed off: SIGNOFF PASS in modes func and shift at every corner in the fifth pass (run
+``fifth_pass``), rebuilt from synthesis by the flow at commit d2b736b with the RTL frozen at commit 047e45b. The top is
+not signed off: its setup at the slow corner misses, and its ``electrical`` check misses on one pin, an item open. The
+table holds the fifth pass's figures at the slow corner unless it says otherwise.
 
-.. csv-table:: Fourth pass
-   :header: "Check", "Limit", "Fourth pass", "Result"
+.. csv-table:: Fifth pass
+   :header: "Check", "Limit", "Fifth pass", "Result"
    :widths: 22, 24, 42, 12
 
-   "Partition sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS, 29 checks. Setup +0.057 ns, hold +0.063 ns
+   "Partition sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS, 29 checks. Setup +0.046 ns, hold +0.021 ns
    (shift, fast)", "pass"
-   "Top sign-off, func and shift", "SIGNOFF PASS", "Setup +0.092 ns, hold +0.087 ns (fast) over both modes.
-   ``electrical`` misses: 180 ports with no buffer of the top's own and slew at two SRAM data inputs", "open"
-   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.305 to 4.731 ns, skew 0.426 ns", "met"
-   "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.423 to 1.567 ns, skew 0.144 ns", "met"
-   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.126 ns", "met"
-   "Gray buses, 32", "bit 6.0 ns, spread 1.0 ns, first stage 75%", "worst bit 0.471 ns, worst spread 0.148 ns. Fast
+   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF FAIL. Setup -0.731 ns at slow over 125 endpoints behind
+   the resequencer's ``decide_seq`` registers; hold +0.012 ns (func, fast). ``electrical``: 620.4 fF at one placement
+   buffer on ``config_write_data[25]`` (limit 600 fF)", "miss"
+   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.204 to 4.768 ns, skew 0.563 ns; the earliest sinks
+   inside ``u_group3``", "miss"
+   "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.425 to 1.568 ns, skew 0.143 ns", "met"
+   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.178 ns", "met"
+   "Gray buses, 32", "bit 6.0 ns, spread 1.0 ns, first stage 75%", "worst bit 0.472 ns, worst spread 0.150 ns. Fast
    corner met", "met"
-   "Flat timing through the partitions", "no negative slack", "func met at both corners (setup +0.071 ns, hold
-   +0.087 ns at fast). Shift hold -0.498 ns (fast -0.237 ns)", "miss"
+   "Flat timing through the partitions", "no negative slack", "func: setup -0.731 ns at slow (the paths above), hold
+   +0.012 ns at fast. shift: hold +0.246 ns (fast +0.065 ns)", "miss"
 
-The 180 unbuffered ports are the demodulator inputs and the group resets on the north edge. The partitions fill that
-edge, so the top has no row between those pins and the partition pins, and the SoC should not count on a buffer of the
-block's own there. Their budgets are unchanged. The flat shift miss is on the demodulator inputs into the partitions'
-ingest pin flops, whose scan muxes deselect them while shifting, and on a few scan paths of ``u_group3``, where the top
-carries ``scan_clk`` to the partition pins as a plain net.
+Every north port now has a buffer of the block's own in the strip above the partitions, and the flat shift hold is met
+since ``scan_clk`` reaches the partitions on its own repeater line. The core sinks inside ``u_group3`` start 0.096 ns
+before the 4.3 ns floor. They face no port; the port registers, from which the port budgets count, stand within
+0.178 ns of their clock's mean.
