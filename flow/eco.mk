@@ -72,7 +72,8 @@ $(call eco_results,dsmac)/5_route_func.odb: $(call eco_results,dsmac)/5_route_sh
 	  ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl)
 
 # The top's last round reads the finished wires too, and mends slew and
-# capacitance there as well (ECO_REPAIR_DESIGN).
+# capacitance there as well (ECO_REPAIR_DESIGN). Registers on failing paths
+# with far loads get a driver by their output (ECO_REGISTER_DRIVERS).
 $(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_func.odb $(STAMPS)/eco_setup
 	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=eco_setup_extract ECO_IN=$< $(call eco_spefs,dsmac,setup)
@@ -80,5 +81,5 @@ $(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_func.odb $(STAMPS)/eco_s
 	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$(call eco_results,dsmac)/5_route.odb $(call eco_spefs,dsmac,setup) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_CORNERS=slow ECO_SETUP_BUFFERING=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
+	  ECO_REGISTER_DRIVERS=1 ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
 	$(call finish_eco,dsmac)

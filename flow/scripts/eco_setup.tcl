@@ -193,6 +193,66 @@ if { [info exists ::env(ECO_SETUP_BUFFERING)] && $::env(ECO_SETUP_BUFFERING) } {
     -skip_pin_swap -skip_gate_cloning -verbose
 }
 report_parasitic_annotation
+
+# Drivers for registers with far loads (ECO_REGISTER_DRIVERS)
+# At the top, placement left the resequencer's decide_seq registers 400 to
+# 900 um east of the context logic that they feed: decide_seq[9], a
+# sg13g2_sdfrbpq_1, drove 0.271 pF at 1.4 ns of slew, and sign-off read
+# -0.731 ns over the 125 endpoints behind it (fifth pass). repair_timing
+# could not buffer those nets (RSZ-0075 on every driver of the path), and the
+# cone's o21ai_1 and nand4_1 come in no larger size. A register that starts a
+# path under the setup margin and has a load more than ECO_REGISTER_REACH um
+# away gets a sg13g2_buf_8 by its output, which takes every load but the
+# scan chain's next flop. Every startpoint of a path under the margin counts,
+# up to 20 to an endpoint, since the worst launch hides the next.
+if { [info exists ::env(ECO_REGISTER_DRIVERS)] && $::env(ECO_REGISTER_DRIVERS) } {
+  set reach [expr { [info exists ::env(ECO_REGISTER_REACH)] ? $::env(ECO_REGISTER_REACH) : 300 }]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 20 -unique_paths_to_endpoint \
+      -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if { $cell != "" } {
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+  set driven 0
+  dict for {name cell} $registers {
+    # The database escapes the brackets that the timer's names leave bare.
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst == "NULL" || ![[$inst getMaster] isSequential] || [$inst isDoNotTouch] } {
+      continue
+    }
+    set q [$inst findITerm Q]
+    if { $q == "NULL" || [$q getNet] == "NULL" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set pins {}
+    set far 0
+    foreach iterm [[$q getNet] getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] == "SCD" } {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if { abs($load_x - $x) + abs($load_y - $y) > $reach * $dbu } {
+        set far 1
+      }
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if { !$far || [llength $pins] == 0 } {
+      continue
+    }
+    set tag [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_drive_$tag -net_name eco_drive_${tag}_net
+    puts "eco_setup: $name drives its [llength $pins] loads through eco_drive_$tag"
+    incr driven
+  }
+  puts "eco_setup: $driven registers given a driver for far loads"
+}
+
 if { [lsearch $corners fast] >= 0 } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
   report_parasitic_annotation
