@@ -210,8 +210,8 @@ Status
 
 The partition is signed off: SIGNOFF PASS in modes func and shift at every corner in the fifth pass (run
 ``fifth_pass``), rebuilt from synthesis by the flow at commit d2b736b with the RTL frozen at commit 047e45b. The top is
-not signed off: its setup at the slow corner misses, and its ``electrical`` check misses on one pin, an item open. The
-table holds the fifth pass's figures at the slow corner unless it says otherwise.
+not signed off: its setup at the slow corner misses. The table holds the fifth pass's figures at the slow corner unless
+it says otherwise, for the top after its last ECO round's register drivers.
 
 .. csv-table:: Fifth pass
    :header: "Check", "Limit", "Fifth pass", "Result"
@@ -219,19 +219,18 @@ table holds the fifth pass's figures at the slow corner unless it says otherwise
 
    "Partition sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS, 29 checks. Setup +0.046 ns, hold +0.021 ns
    (shift, fast)", "pass"
-   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF FAIL. Setup -0.731 ns at slow over 125 endpoints behind
-   the resequencer's ``decide_seq`` registers; hold +0.012 ns (func, fast). ``electrical``: 620.4 fF at one placement
-   buffer on ``config_write_data[25]`` (limit 600 fF)", "miss"
-   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.204 to 4.768 ns, skew 0.563 ns; the earliest sinks
+   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF FAIL. Setup -0.409 ns at slow over 41 endpoints behind
+   the resequencer's ``decide_seq`` registers; hold +0.010 ns (func, fast). Every electrical item passes", "miss"
+   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.253 to 4.815 ns, skew 0.563 ns; the earliest sinks
    inside ``u_group3``", "miss"
    "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.425 to 1.568 ns, skew 0.143 ns", "met"
    "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.178 ns", "met"
    "Gray buses, 32", "bit 6.0 ns, spread 1.0 ns, first stage 75%", "worst bit 0.472 ns, worst spread 0.150 ns. Fast
    corner met", "met"
-   "Flat timing through the partitions", "no negative slack", "func: setup -0.731 ns at slow (the paths above), hold
-   +0.012 ns at fast. shift: hold +0.246 ns (fast +0.065 ns)", "miss"
+   "Flat timing through the partitions", "no negative slack", "func: setup -0.409 ns at slow (the paths above), hold
+   +0.010 ns at fast. shift: hold +0.233 ns (fast +0.061 ns)", "miss"
 
 Every north port now has a buffer of the block's own in the strip above the partitions, and the flat shift hold is met
-since ``scan_clk`` reaches the partitions on its own repeater line. The core sinks inside ``u_group3`` start 0.096 ns
+since ``scan_clk`` reaches the partitions on its own repeater line. The core sinks inside ``u_group3`` start 0.047 ns
 before the 4.3 ns floor. They face no port; the port registers, from which the port budgets count, stand within
 0.178 ns of their clock's mean.

@@ -310,3 +310,7 @@ minutes of user time).
      - 63
    * - model self-test
      - 4
+
+A clean clone of 2320974 (the top's register drivers), run the same way
+while the top's sign-off ran beside it on 10 cores, finished with ``ci: 14
+passed, 0 failed`` in 22 minutes 50 seconds (152.4 minutes of user time).

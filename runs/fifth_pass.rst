@@ -321,3 +321,81 @@ while the rebuilt partition's earliest core sinks stand about 1.5 ns behind
 its pin. ``top_trunk.tcl`` pads to the trunk's window alone; the floor
 needs it to pad to 4.3 ns less the partition's earliest sink, which the
 views carry as the ``min_clock_tree_path`` of ``core_clk``.
+
+First attempt on the setup miss: a driver for registers with far loads
+------------------------------------------------------------------------
+
+``eco_setup.tcl`` gained a step for the top's last round
+(``ECO_REGISTER_DRIVERS``, set by ``flow/eco.mk``): after the setup repair,
+each register that starts a path under the setup margin (up to 20 paths to
+an endpoint, so that the next launch behind the worst counts too) and has a
+load more than 300 um away gets a ``sg13g2_buf_8`` by its output, which
+takes every load but the scan chain's next flop. ``insert_buffer`` places
+it, where ``repair_timing``'s own buffering had failed. A session of our own
+on the first build's final database, with sign-off's parasitics, chose
+``decide_seq[9]``, ``[5]``, ``[6]``, ``[7]`` and ``[2]``; the round itself,
+after its sizing, chose ``[9]``, ``[5]``, ``[6]`` and ``[2]``.
+
+The last round ran again from the same functional round
+(``make top-final`` with the earlier stages held, 52 minutes with finishing):
+69 cells sized as before, 4 drivers, 138 nets routed again, antenna rounds
+of 5 and 2 diodes, 0 router violations.
+
+Top sign-off of that database (``signoff run signoff/dsmac.toml -j 10
+--record``; the record in ``runs/signoff.csv`` is this run's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typ / fast (ns)
+     - hold slow / typ / fast (ns)
+   * - func
+     - -0.409 / +1.675 / +2.420
+     - +0.291 / +0.157 / +0.010
+   * - shift
+     - +18.322 / +20.441 / +21.638
+     - +0.233 / +0.124 / +0.061
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 222 s
+           fail pending/*: nothing fails under the pending row dsmac:electrical:*: remove the row
+   FAIL  slack        35 of 36 items passed, 231 s
+           fail setup/func/slow_1p08V_125C: -0.40881 ns (at least 0), u_reseq/decide_seq[8]$_DFFE_PP_/Q to
+           u_reseq/g_state[2].state_entry[19]$_DFFE_PN0P_/D; 41 of 10146 endpoints miss, by 6.676 ns in all
+
+The miss fell from -0.731 ns over 125 endpoints to -0.409 ns over 41, and
+its worst path now starts at ``decide_seq[8]``, whose own paths read
+-0.395 ns before (its loads stand within 300 um, so the step left it). Every
+electrical item passes in this run, the capacitance at ``place11710/X``
+among them (the largest capacitance against its limit is now 285.8 fF
+against 300 fF, at a flop); why that net's capacitance changed between
+the two runs of the round was not traced. The pending row was therefore stale,
+which sign-off counts as a failure of ``electrical``, and it has been taken
+out of ``signoff/pending`` after the run.
+
+The other checks of this run pass as in the first: DRC with the main rules
+(2,892 s), LVS, ``levels``, antenna, grid, IR (0.087% on VDD and 0.069% on
+VSS at 118.9 mW), crossings, equivalence, gate simulation, mutants (26 of
+30, 19 of 20) and coverage (97.83%, 96.28%).
+
+The project's reports on this database: flat timing in func misses at slow
+as sign-off does (setup -0.409 ns over 41 endpoints, hold +0.291 ns) and
+passes at fast (setup +2.277 ns, hold +0.010 ns); flat shift passes (hold
++0.233 and +0.061 ns); the Gray buses read as before (worst bit 0.472 ns,
+spread 0.150 ns at slow); the clock report still misses its floor (core
+and ctl 4.253 to 4.815 ns, the earliest sinks inside ``u_group3``); scan
+shift, the floorplan and scan targets and both scan proofs pass; the IR
+split passes with the same figures as on the first build (partition
+0.068% / 0.071%, top 0.087% / 0.069%, sum 0.154% / 0.141%).
+
+What was not run
+----------------
+
+A ``make signoff`` from a clean checkout; ``make handoff`` on these
+databases; the typical corner in the project's reports; ``signoff run
+--release``. A second attempt on the setup miss (placing the
+``decide_seq`` registers by their loads, or a driver for
+``decide_seq[8]``'s nearer loads) and padding the trunk to the clock
+floor are the next steps.

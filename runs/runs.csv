@@ -44,3 +44,5 @@ fifth_pass,dsmac,global route (views from the partition's routed database),-0.29
 fifth_pass,dsmac,detailed route (8 threads),,,,0,0,
 fifth_pass,dsmac,last ECO round (slow corner alone),-0.740,-108.0,,,0,
 fifth_pass,dsmac,sign-off after ECO (slow and fast corners),-0.731,-35.66,0.012,,0,610462
+fifth_pass,dsmac,last ECO round again with drivers for far-load registers (slow corner alone),,,,,0,
+fifth_pass,dsmac,sign-off after the register drivers (slow and fast corners),-0.409,-6.676,0.010,,0,

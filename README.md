@@ -11,13 +11,15 @@ groups in a 16 KB pool of pages, puts every bonded DSID back into sequence order
 
 The partition (`dsmac_group`) is signed off: SIGNOFF PASS in modes func and shift at every corner, rebuilt from
 synthesis in the fifth pass (runs/fifth_pass.rst). The top (`dsmac`) is not signed off: SIGNOFF FAIL. Its setup at the
-slow corner misses by 0.731 ns on 125 endpoints, all behind the resequencer's `decide_seq` registers, which placement
-left 400 to 900 um east of the context logic that they feed; and its `electrical` check misses on one pin (620.4 fF at a
-placement buffer on `config_write_data[25]`, limit 600 fF), an item open in `signoff/pending`. The fourth pass's two
-electrical misses (180 north ports with no buffer of the top's own, and the slew at two SRAM data inputs) are fixed. The
-figures below come from the fifth pass unless a row says otherwise, built by the flow as committed at d2b736b. The RTL is
-frozen at commit 047e45b ("Page pool counts a take one cycle late"): no run of this stage called for an RTL change, and a
-later change needs a reason from a report, a review or a failing test.
+slow corner misses by 0.409 ns on 41 endpoints, all behind the resequencer's `decide_seq` registers, which placement
+left 400 to 900 um east of the context logic that they feed; a first ECO attempt took the miss from -0.731 ns over 125
+endpoints to that. Its `electrical` check now passes every item, but the run still carried the pending row of an
+earlier miss, which sign-off counts as a failure; the row has been taken out since. The fourth pass's electrical misses
+(180 north ports with no buffer of the top's own, and the slew at two SRAM data inputs) are fixed, and flat timing in
+shift is met. The figures below come from the fifth pass unless a row says otherwise, built by the flow as committed at
+d2b736b, and for the top's last ECO round at the commit that adds its register drivers. The RTL is frozen at commit
+047e45b ("Page pool counts a take one cycle late"): no run of this stage called for an RTL change, and a later change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -39,17 +41,17 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Top outline | about 3.5:1, channels at most 30 um, die at most 11,140,000 um2 | die 6225.60 x 1784.16 um (11,107,466 um2), 3.49:1, channels 30 um; a strip of four rows (25.12 um) above the partitions for the north port buffers, logic band 286.3 um | floorplan report, top sign-off (goals pass), fifth pass |
 | Partition core tree | 1.7 to 2.2 ns from its pin | 1.749 to 2.028 ns behind the pin after four root pads (slow, sign-off's parasitics); not measured again on the fifth pass's rebuild | runs/third_pass.rst |
 | Top trunk at the partition pins | 2.6 to 2.9 ns | 2.704 to 2.709 ns (1 delay cell at the root; the flow's reading at the clock tree, slow). The scan line reaches the four partitions' `scan_clk` pins at 2.736 to 2.811 ns | top clock tree, fifth pass (runs/fifth_pass.rst) |
-| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | MISS: 4.204 to 4.768 ns, skew 0.563 ns; the earliest sinks are inside `u_group3` and `u_group2`, behind a trunk padded to its own window alone (slow, sign-off's parasitics) | `make clock-report`, fifth pass |
+| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | MISS: 4.253 to 4.815 ns, skew 0.563 ns; the earliest sinks are inside `u_group3` and `u_group2`, behind a trunk padded to its own window alone (slow, sign-off's parasitics) | `make clock-report`, fifth pass |
 | grp sinks | at most 3.0 ns, skew 0.5 ns | 1.425 to 1.568 ns, skew 0.143 ns | `make clock-report`, fifth pass |
 | Scan chains | at most 800 flops, no chain on a first stage | partition 12 chains of 311 to 717, top 12 of 145 to 430 | runs/scan_stitching.rst, `make check-floorplan`, fifth pass |
 | Scan shift simulation | every chain flushed, 0 in every position | pass: partition 12 chains, 7,787 flops; top 60 chains through the four partitions, 145 to 717 flops, 35,738 in all | `make scan-shift`, fifth pass |
 | Scan exceptions proved | no register reached by a scan input in func; no synchronizer stage read by another state element in shift | pass at both levels: 12 and 60 scan inputs against 8,126 and 37,236 state elements; 72 and 292 stages against 8,054 and 36,944 | `make scan-func-proof`, `make scan-shift-proof`, fifth pass |
 | Four-state reset simulation | no control output unknown after reset | pass | `make xprop`, fifth pass |
 | Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.472 ns, worst spread 0.150 ns (slow), 0.195 and 0.061 ns (fast); 26 other synchronizers, no problem | `make gray-report`, fifth pass |
-| Flat timing through the partitions | no negative slack | func: setup -0.731 ns over 125 endpoints and hold +0.287 ns (slow), setup +2.248 ns and hold +0.012 ns (fast). shift: met, hold +0.246 ns (slow) and +0.065 ns (fast) | `make flat-timing`, fifth pass |
+| Flat timing through the partitions | no negative slack | func: setup -0.409 ns over 41 endpoints and hold +0.291 ns (slow), setup +2.277 ns and hold +0.010 ns (fast). shift: met, hold +0.233 ns (slow) and +0.061 ns (fast) | `make flat-timing`, fifth pass |
 | IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW, top 0.087% and 0.069% at 118.9 mW with its partitions, 0.154% and 0.141% together, all from the sign-off runs' workload activity | `make ir-split`, fifth pass |
 | Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, gate simulation, mutants, IR among them). func: setup +0.046 / +0.928 / +1.318, hold +0.294 / +0.174 / +0.030 (slow / typ / fast); shift: setup +16.768 / +17.849 / +18.436, hold +0.141 / +0.104 / +0.021 | partition sign-off, fifth pass |
-| Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL: `slack` fails (setup -0.731 ns at slow over 125 endpoints) and `electrical` is open (620.4 fF at one pin, limit 600 fF); 28 checks pass, among them DRC with the main rules, LVS, levels, antenna, grid, IR, crossings, equivalence, gate simulation, mutants and coverage. func: setup -0.731 / +1.688 / +2.389, hold +0.287 / +0.155 / +0.012; shift: setup +18.496 / +20.561 / +21.662, hold +0.246 / +0.131 / +0.065 (slow / typ / fast) | top sign-off, fifth pass |
+| Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL: `slack` fails (setup -0.409 ns at slow over 41 endpoints) and `electrical` fails only on the stale pending row (its 19 other items pass). func: setup -0.409 / +1.675 / +2.420, hold +0.291 / +0.157 / +0.010; shift: setup +18.322 / +20.441 / +21.638, hold +0.233 / +0.124 / +0.061 (slow / typ / fast). 28 checks pass, among them DRC with the main rules, LVS, levels, antenna, grid, IR, crossings, equivalence, gate simulation, mutants (26 of 30, 19 of 20) and coverage | top sign-off, fifth pass, after the register drivers |
 | CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 17 min 10 s (1,030 s), 14 parts side by side with the unit benches, all pass, on a clean clone of d2b736b | runs/ci_time.rst, fifth pass |
 
 ## What is closed and what is open
@@ -66,20 +68,15 @@ runs/flat_constraints.rst, runs/ir_reconcile.rst, runs/scan_func_proof.rst).
 
 Open (runs/fifth_pass.rst has the fifth pass):
 
-- Top setup at the slow corner: -0.731 ns over 125 endpoints (35.66 ns in all), every one of them behind
-  `u_reseq/decide_seq[9]` (124) or `decide_seq[7]` (1). Placement put the `decide_seq` registers at x = 2,500 to
-  3,140 um, by the lookup registers that feed them with 7.3 ns to spare, and the context logic that they feed in the same
-  cycle at x = 1,790 to 2,440 um; `decide_seq[9]` (a `sg13g2_sdfrbpq_1`) drives 0.271 pF and the cone's `o21ai_1` and
-  `nand4_1` cells, which the library has in no larger size, drive 60 to 90 fF each. The functional ECO round read
-  +0.036 ns here after its own sizing and pin swaps, on nets that its session had partly without parasitics; the last
-  round read -0.740 ns on the routed wires and could neither buffer (RSZ-0075 on every driver of the path) nor size its way
-  out. Sizing the two launching registers up, tried in a session of our own on sign-off's parasitics, reads -0.661 ns.
-  The fix that the paths point to is to move the `decide_seq` registers next to their loads, where their inputs have the
-  slack. This miss is not in `signoff/pending`: it is new in this pass and has had no attempt at a fix.
-- Top `electrical`: 620.4 fF at `place11710/X` (limit 600 fF, slow, both modes), a placement `sg13g2_buf_2` that drives
-  `config_write_data[25]` about 1.9 mm to the pins of `u_group0` and `u_group1`. The last round's `repair_design` left
-  it; its session's reading of that net was not traced. Open in `signoff/pending`.
-- The clock floor: the core sinks inside `u_group3` and `u_group2` arrive from 4.204 ns, under the 4.3 ns floor (`make
+- Top setup at the slow corner: -0.409 ns over 41 endpoints (6.68 ns in all), behind `u_reseq/decide_seq[8]` and the
+  other `decide_seq` bits. Placement put the `decide_seq` registers at x = 2,500 to 3,140 um, by the lookup registers
+  that feed them with 7.3 ns to spare, and the context logic that they feed in the same cycle at x = 1,790 to 2,440 um.
+  The cone's `o21ai_1` and `nand4_1` cells come in no larger size, the functional ECO round read +0.036 ns here on nets
+  that its session held partly without parasitics, and the last round's own buffering failed (RSZ-0075). A first
+  attempt, a `sg13g2_buf_8` by each register on a failing path whose loads stand more than 300 um away (four
+  `decide_seq` bits), took the miss from -0.731 ns over 125 endpoints; `decide_seq[8]`, whose loads stand nearer, is left.
+  The paths point to placing the `decide_seq` registers by their loads. Not in `signoff/pending`: one attempt so far.
+- The clock floor: the core sinks inside `u_group3` and `u_group2` arrive from 4.253 ns, under the 4.3 ns floor (`make
   clock-report`). The trunk stands at 2.704 to 2.709 ns at the partition pins, inside its own window, but
   `top_trunk.tcl` pads it to that window alone and not to the floor less the partition's earliest sink.
 - ECO sessions: a round's new nets have no parasitics in its own session (EST-0027), and with both corners loaded the
