@@ -80,7 +80,9 @@ Error inside a packet
 Continuity
   The continuity counter (byte 3, bits 3:0) of consecutive kept packets of a channel must step by one. A step of any
   other size, a missing packet start or a discarded packet tells the deframer that data is missing, and the MAC frame in
-  progress on that channel ends as failed (see Frame status).
+  progress on that channel ends as failed (see Frame status). A counter that arrives with ``error`` set has no usable
+  value. It is not checked, and the counter of the next kept packet is not checked either but becomes the reference for
+  the packet after it. An error on byte 3 therefore never counts as a continuity loss on its own.
 
 MAC frames
 ----------

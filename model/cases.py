@@ -804,6 +804,17 @@ def errors(run):
     run.program_said(3, 4, 0x0F7, bpi.MODE_OFF)
     straddle(run, 3, 1, run.frame(100, said=0x0F7, key=(aes,) + run.new_key(aes), kind=ClearFrame), 9)
 
+    # Errors on the continuity counter, alone and running on to the end of the packet. The lone one also carries a
+    # wrong counter, so that a check against it, or taking it as the next packet's reference, would show as a loss.
+    packets = run.pack(0, 0, [run.frame(600), run.frame(82)])
+    packets[1].data[3] ^= 0x05
+    packets[1].error[3] = True
+    run.transmit(0, 0, packets, fast)
+    packets = run.pack(0, 0, [run.frame(600), run.frame(83)])
+    mark_error(packets[1], 3)
+    run.transmit(0, 0, packets, fast)
+    run.send(0, 0, [run.frame(74), run.frame(75)], fast)
+
 
 def straddle(run, group, channel, frame, index):
     """Send frame behind a filler so that its header byte index ends a packet and the next packet has a pointer."""

@@ -99,7 +99,7 @@ class Ingest:
         self.packet = None
 
     def _begin(self, time, value, error):
-        self.packet = {"bytes": [value], "times": [time], "error": error, "cut": False,
+        self.packet = {"bytes": [value], "times": [time], "error": error, "cut": False, "counter_error": False,
                        "room": not self.full(time), "index": self.count - 1}
         if self.write_from is not None:
             if time < self.write_from:
@@ -124,17 +124,22 @@ class Ingest:
             if not self.variant["cc_after_discard"]:
                 self.previous_continuity = None
             return
-        flags = self._flags(data)
+        flags = self._flags(data, packet["counter_error"])
         if packet["cut"]:
             self.flag_cut = 1
         self.packets.append(KeptPacket(flags, bytes(data[1:4]), bytes(data[4:]), packet["times"][4:],
                                        packet["index"]))
 
-    def _flags(self, data):
-        continuity = data[3] & 0xF
-        if self.previous_continuity is not None and continuity != (self.previous_continuity + 1) & 0xF:
-            self.flag_missing = 1
-        self.previous_continuity = continuity
+    def _flags(self, data, counter_error):
+        # A counter received with an error has no value, so it is not checked and the next counter is not
+        # checked against it either.
+        if counter_error:
+            self.previous_continuity = None
+        else:
+            continuity = data[3] & 0xF
+            if self.previous_continuity is not None and continuity != (self.previous_continuity + 1) & 0xF:
+                self.flag_missing = 1
+            self.previous_continuity = continuity
         flags = self.flag_full | (self.flag_uncorrectable << 3) | (self.flag_cut << 6) | (self.flag_missing << 7)
         self.flag_full = self.flag_uncorrectable = self.flag_cut = self.flag_missing = 0
         return flags
@@ -160,7 +165,7 @@ class Ingest:
                 sure = word + 1
             if grp_to_core(time + 2) + 4 < seen_late:
                 possible = word + 1
-        flags = self._flags(data)
+        flags = self._flags(data, packet["counter_error"])
 
         def part(words):
             if words == 0:
@@ -208,6 +213,8 @@ class Ingest:
                 self.packet["error"] = True
             elif error and not self.packet["error"]:
                 self.packet["cut"] = True
+            if self.offset == 3:
+                self.packet["counter_error"] = error
             self.packet["bytes"].append(0xFF if self.packet["cut"] else value)
             self.packet["times"].append(time)
         self.offset = (self.offset + 1) % PACKET

@@ -237,6 +237,30 @@ def header_errors(ingest_class):
     return None
 
 
+# Error on the continuity counter
+
+class CounterErrorChecked(receiver.Ingest):
+    """Checks the counter byte that an error replaced, as if it had arrived clean."""
+
+    def _flags(self, data, counter_error):
+        return super()._flags(data, False)
+
+
+def counter_error(ingest_class):
+    ingest = ingest_class(receiver.default_variant())
+    packer = transport.Packer()
+    damaged = packer.stuffing_packet()
+    damaged.data[3] ^= 0x05
+    damaged.error[3] = True
+    packets = [packer.stuffing_packet() for _ in range(3)] + [damaged] + [packer.stuffing_packet() for _ in range(2)]
+    for packet in packets:
+        for index in range(transport.PACKET):
+            ingest.byte(0, packet.data[index], packet.sync[index], packet.error[index])
+
+    # No loss on the damaged packet or the next, and the cut flag on the next
+    return expect([packet.flags for packet in ingest.packets], [0, 0, 0, 1 << 6, 0], "flags")
+
+
 # Resequencer rules
 
 class Item:
@@ -339,6 +363,7 @@ def main():
     check("CRC-16 and CRC-32 check values", crc_values, (crc.crc16_x25, crc.crc32), (crc16_no_final, crc.crc32))
     check("round trip through packets and the receiver", round_trip, False, True)
     check("errors on the packet header", header_errors, receiver.Ingest, HeaderErrorsIgnored)
+    check("error on the continuity counter", counter_error, receiver.Ingest, CounterErrorChecked)
     check("resequencer rules", resequencer_rules, resequencer.Resequencer, HoldsLate)
     passed = sum(results)
     print("%d passed, %d failed" % (passed, len(results) - passed))

@@ -92,8 +92,6 @@ Open (runs/fifth_pass.rst has the fifth pass):
   is seen only with `scan_clk` running and one sits on a partition port the top does not read. Of the top's seven, new
   traffic catches two; one needs a core reset while a key write is in flight, which the testbench cannot start, and four
   are the survivors already listed in tests/cases/README.rst.
-- An error on byte 3 of a transport packet (the continuity counter) differs between the reference model and the RTL;
-  no bench run sends one (tests/cases/README.rst, "Not covered").
 - Check weaknesses: the IR split did not change when the Metal5 straps or the Metal1 rails of one net were removed from
   the database (runs/ir_reconcile.rst); the reasons are not traced. The unit benches were each seen to fail on one fault
   planted by hand, not on a drawn set (runs/own_checks.rst). The resequencer's synthesis table in the Resequencer
