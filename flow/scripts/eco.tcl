@@ -277,6 +277,72 @@ if { !$hold_only } {
 }
 
 
+# Weak drivers on failing paths (ECO_WEAK_DRIVERS)
+# At the top, the resequencer's decide cone crosses 200 to 300 um of the
+# logic band between single-strength gates: on sign-off's parasitics
+# u_reseq/_4400_, a sg13g2_o21ai_1, drove 89 fF at 1.43 ns of slew and took
+# 1.61 ns, and two more stages of the same path took 1.07 and 1.22 ns, while
+# the path missed by 0.409 ns (fifth pass). Those cells come in no larger
+# size, and repair_timing's buffering failed on each of them (RSZ-0075). An
+# output pin on a path under the setup margin whose slew exceeds
+# ECO_WEAK_SLEW (0.6 ns) at the slow corner gets a sg13g2_buf_8 by the pin,
+# which takes every load but a scan chain's next flop, so the wire is driven
+# by the buffer. Every path to an endpoint counts, up to 20, since the worst
+# launch hides the next. Hold at the fast corner is repaired below, after
+# the faster nets exist.
+proc weak_drivers { block margin slew_limit } {
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 20 \
+      -unique_paths_to_endpoint -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" || [sta::is_clock $pin] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew > $slew_limit } {
+        dict set pins [get_full_name $pin] [list $pin $slew]
+      }
+    }
+  }
+  set count 0
+  dict for {name entry} $pins {
+    lassign $entry pin slew
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      continue
+    }
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if { ![$other isInputSignal] || [[$other getMTerm] getName] == "SCD" } {
+        continue
+      }
+      lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set tag [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_weak_$tag -net_name eco_weak_${tag}_net
+    puts [format "eco: %s (%s), slew %.3f ns, drives its %d loads through eco_weak_%s" $name \
+      [[[$iterm getInst] getMaster] getName] $slew [llength $loads] $tag]
+    incr count
+  }
+  return $count
+}
+
+if { !$hold_only && [info exists ::env(ECO_WEAK_DRIVERS)] && $::env(ECO_WEAK_DRIVERS) } {
+  set slew_limit [expr { [info exists ::env(ECO_WEAK_SLEW)] ? $::env(ECO_WEAK_SLEW) : 0.6 }]
+  puts "eco: [weak_drivers $block $::env(ECO_SETUP_MARGIN) $slew_limit] weak drivers given a buffer"
+}
+
 # Setup, slew and clock fanout at the slow corner
 # The tree builder leaves some roots of gated trees with up to 32 loads against
 # the kit's fanout limit of 8, so their loads are split among new buffers of

@@ -59,6 +59,151 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco top ports: $outputs outputs split from their driver's other loads"
 
+# Core root padding
+# The trunk is padded at the tree stage against placement estimates, which
+# read slower than the routed wires: on sign-off's parasitics the partitions'
+# core_clk pins stood at 2.526 to 2.656 ns and the earliest core sinks inside
+# u_group3 at 4.253 ns, under the window's 4.3 ns floor (fifth pass clock
+# report). Here the routed wires' parasitics are loaded. The earliest core
+# sink is the earliest top sink or, for a partition, the arrival at its
+# core_clk pin plus the min_clock_tree_path of that pin in the partition's
+# slow view. Pads go between core_clk and the root mux until that sink is
+# CORE_PAD_FLOOR (4.35 ns, 0.05 ns above the floor for rerouting) behind the
+# port. They sit in front of the mux, so the shift clock keeps its timing,
+# and every core and ctl sink moves by the same amount: the port budgets
+# count from the clock's mean arrival (at_mean_arrival), so no path changes.
+# Arrivals are the late arrival divided by 1.05, as for ctl below.
+set core_floor [expr { [info exists ::env(CORE_PAD_FLOOR)] ? $::env(CORE_PAD_FLOOR) : 4.35 }]
+set core_ceiling 5.05
+set_propagated_clock [all_clocks]
+
+proc view_clock_tree_path { pin kind } {
+  set view ""
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if { [string match *dsmac_group*_slow.lib [file tail $lib]] } {
+      set view $lib
+    }
+  }
+  if { $view == "" } {
+    error "eco top ports: no slow partition view among SLOW_LIB_FILES"
+  }
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  if { $start < 0 } {
+    error "eco top ports: no pin $pin in $view"
+  }
+  set rest [string range $text $start end]
+  set next [string first "pin(\"" $rest 5]
+  if { $next > 0 } {
+    set rest [string range $rest 0 $next]
+  }
+  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
+  if { ![regexp $pattern $rest -> value] } {
+    error "eco top ports: no $kind of $pin in $view"
+  }
+  return $value
+}
+
+proc core_window { tree_min tree_max } {
+  set low 1e9
+  set high -1e9
+  # Sinks whose only clock is core: the write side of a two-port SRAM is on
+  # a grp clock and lists core too, through the test clock mux. Clock gates
+  # and the ctl divider start trees of their own and are no sinks, as in the
+  # project's clock report. The partitions' pins are counted below.
+  set sources {}
+  foreach clock [all_clocks] {
+    if { [get_property $clock is_generated] } {
+      foreach pin [get_fanin -to [get_property $clock sources] -flat -startpoints_only] {
+        if { ![get_property $pin is_port] } {
+          lappend sources [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+    }
+  }
+  foreach pin [all_registers -clock core -clock_pins] {
+    if { [get_name [get_property $pin clocks]] != "core" } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if { [lsearch -exact $sources [get_full_name $cell]] >= 0 || [get_property $cell ref_name] == "dsmac_group" } {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if { [sta::is_clock $output] } {
+        set gate 1
+      }
+    }
+    if { $gate } {
+      continue
+    }
+    set arrival [expr { [get_property $pin arrival_max_rise] / 1.05 }]
+    set low [expr { min($low, $arrival) }]
+    set high [expr { max($high, $arrival) }]
+  }
+  set partitions 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] != "dsmac_group" } {
+      continue
+    }
+    set arrival [expr { [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise] / 1.05 }]
+    set low [expr { min($low, $arrival + $tree_min) }]
+    set high [expr { max($high, $arrival + $tree_max) }]
+    incr partitions
+  }
+  if { $partitions == 0 || $low > 1e8 } {
+    error "eco top ports: no core sink or partition pin has an arrival"
+  }
+  return [list $low $high]
+}
+
+set tree_min [view_clock_tree_path core_clk min_clock_tree_path]
+set tree_max [view_clock_tree_path core_clk max_clock_tree_path]
+lassign [core_window $tree_min $tree_max] low high
+puts [format "eco top ports: core sinks %.3f to %.3f ns (partition tree %.3f to %.3f ns behind core_clk)" \
+  $low $high $tree_min $tree_max]
+set core_pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+set core_port [$block findBTerm [get_full_name [get_property [get_clocks core] sources]]]
+set core_mux [[lindex [[$core_port getNet] getITerms] 0] getInst]
+if { [llength [[$core_port getNet] getITerms]] != 1 } {
+  error "eco top ports: core_clk must drive the root mux alone"
+}
+lassign [$core_mux getLocation] mux_x mux_y
+set core_pads 0
+while { $low < $core_floor } {
+  if { $core_pads == 4 } {
+    error [format "eco top ports: earliest core sink %.3f ns after 4 pads" $low]
+  }
+  set port_net [$core_port getNet]
+  set load [lindex [$port_net getITerms] 0]
+  set pad [odb::dbInst_create $block $core_pad_master eco_core_pad_$core_pads]
+  $pad setLocation [expr { $mux_x + 2880 * ($core_pads + 1) }] [expr { $mux_y + 3780 }]
+  $pad setPlacementStatus PLACED
+  set pad_net [odb::dbNet_create $block core_eco_pad_$core_pads]
+  $pad_net setSigType [$port_net getSigType]
+  set held [[$load getInst] isDoNotTouch]
+  [$load getInst] setDoNotTouch 0
+  $load disconnect
+  $load connect $pad_net
+  [$load getInst] setDoNotTouch $held
+  [$pad findITerm A] connect $port_net
+  [$pad findITerm X] connect $pad_net
+  incr core_pads
+  set previous $low
+  lassign [core_window $tree_min $tree_max] low high
+  puts [format "eco top ports: core pad %d, core sinks %.3f to %.3f ns" $core_pads $low $high]
+  if { $low - $previous < 0.03 } {
+    error [format "eco top ports: core pad %d moved the earliest core sink by %.3f ns" $core_pads [expr { $low - $previous }]]
+  }
+}
+if { $high > $core_ceiling } {
+  error [format "eco top ports: latest core sink %.3f ns after %d pads, over %.2f ns" $high $core_pads $core_ceiling]
+}
+puts "eco top ports: $core_pads pads between core_clk and the root mux"
+
 # ctl root padding
 # The ctl tree was built against placement estimates, and on the routed wires
 # all 293 ctl sinks sat 4.167 to 4.259 ns behind core_clk at slow (third pass
