@@ -67,7 +67,7 @@ $(call eco_results,dsmac)/5_route_shift.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS
 
 $(call eco_results,dsmac)/5_route_func.odb: $(call eco_results,dsmac)/5_route_shift.odb $(STAMPS)/top_eco
 	$(call eco_session,dsmac,func,slow fast,$(TOP_SDC),$<,$@,\
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_WEAK_DRIVERS=1 \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_WEAK_DRIVERS=1 ECO_WEAK_MARGIN=0.5 \
 	  ECO_PRE_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_ports.tcl \
 	  ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl)
 

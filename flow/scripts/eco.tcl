@@ -288,8 +288,12 @@ if { !$hold_only } {
 # ECO_WEAK_SLEW (0.6 ns) at the slow corner gets a sg13g2_buf_8 by the pin,
 # which takes every load but a scan chain's next flop, so the wire is driven
 # by the buffer. Every path to an endpoint counts, up to 20, since the worst
-# launch hides the next. Hold at the fast corner is repaired below, after
-# the faster nets exist.
+# launch hides the next. Paths count up to ECO_WEAK_MARGIN (the setup margin
+# by default), since the rerouting of this round moves slack on the paths
+# just above the margin: u_group3/cfg_read_valid, at +0.046 ns before this
+# rule, came to -0.019 ns after it through four sg13g2_buf_2 on 160 to 330 fF
+# (sixth pass). Hold at the fast corner is repaired below, after the faster
+# nets exist.
 proc weak_drivers { block margin slew_limit } {
   set dbu [$block getDbUnitsPerMicron]
   set pins [dict create]
@@ -340,7 +344,8 @@ proc weak_drivers { block margin slew_limit } {
 
 if { !$hold_only && [info exists ::env(ECO_WEAK_DRIVERS)] && $::env(ECO_WEAK_DRIVERS) } {
   set slew_limit [expr { [info exists ::env(ECO_WEAK_SLEW)] ? $::env(ECO_WEAK_SLEW) : 0.6 }]
-  puts "eco: [weak_drivers $block $::env(ECO_SETUP_MARGIN) $slew_limit] weak drivers given a buffer"
+  set weak_margin [expr { [info exists ::env(ECO_WEAK_MARGIN)] ? $::env(ECO_WEAK_MARGIN) : $::env(ECO_SETUP_MARGIN) }]
+  puts "eco: [weak_drivers $block $weak_margin $slew_limit] weak drivers given a buffer"
 }
 
 # Setup, slew and clock fanout at the slow corner

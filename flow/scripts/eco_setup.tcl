@@ -176,6 +176,49 @@ if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
     $iterm connect $net
   }
   puts "eco_setup: antenna diodes back, $moved of them on the net that now feeds their nearest load"
+
+  # Capacitance with the diodes back
+  # Sign-off counts a diode as capacitance, and the functional round's antenna
+  # rounds add diodes after its own repair: a sg13g2_buf_2 on config write
+  # data across two partitions drove 622.7 fF against 600 fF (sixth pass). A
+  # buffer or inverter still over its limit is replaced by the next size.
+  set sizes {1 2 4 8 16}
+  set resized 0
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set over {}
+    foreach line [split $text "\n"] {
+      if { [regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name pin] } {
+        lappend over $name
+      }
+    }
+    if { [llength $over] == 0 } {
+      break
+    }
+    foreach name [lsort -unique $over] {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" || [$inst isDoNotTouch] } {
+        puts "eco_setup: $name over its capacitance limit, not resized"
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] || [lsearch $sizes $size] < 0 } {
+        puts "eco_setup: $name ($master) over its capacitance limit, not resized"
+        continue
+      }
+      set next [lindex $sizes [expr { [lsearch $sizes $size] + 1 }]]
+      if { $next == "" } {
+        puts "eco_setup: $name ($master) over its capacitance limit at the largest size"
+        continue
+      }
+      replace_cell $name ${family}_$next
+      puts "eco_setup: $name over its capacitance limit with its diodes, $master to ${family}_$next"
+      incr resized
+    }
+  }
+  puts "eco_setup: $resized drivers resized for capacitance with their diodes"
 }
 
 # Sizing only

@@ -59,6 +59,69 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco top ports: $outputs outputs split from their driver's other loads"
 
+# ctl root padding
+# The ctl tree was built against placement estimates, and on the routed wires
+# all 293 ctl sinks sat 4.167 to 4.259 ns behind core_clk at slow (third pass
+# clock report), under the window's 4.3 ns floor. Clock buffers go after the
+# ctl clock's source until the earliest sink is 4.4 ns behind the port, which
+# leaves 0.1 ns for rerouting. A sink's arrival is the mean of its early and
+# late arrival, the late one divided by 1.05 under the constraints' derates.
+set ctl_floor 4.4
+set_propagated_clock [all_clocks]
+
+proc ctl_earliest { } {
+  set arrivals {}
+  foreach pin [all_registers -clock ctl -clock_pins] {
+    lappend arrivals [expr { [get_property $pin arrival_max_rise] / 1.05 }]
+  }
+  if { [llength $arrivals] == 0 } {
+    error "eco top ports: no ctl sink has an arrival"
+  }
+  return [tcl::mathfunc::min {*}$arrivals]
+}
+
+# A pad is made in the database, since insert_buffer refuses the root's
+# loads (RSZ-3017). The trunk's root buffer is dont_touch and is released
+# while its input moves.
+set pad_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ctl_source [[$block findInst u_ctl_root/u_cell] findITerm X]
+
+set low [ctl_earliest]
+puts [format "eco top ports: earliest ctl sink %.3f ns" $low]
+lassign [[$block findInst u_ctl_root/u_cell] getLocation] root_x root_y
+set pads 0
+while { $low < $ctl_floor } {
+  if { $pads == 6 } {
+    error [format "eco top ports: earliest ctl sink %.3f ns after 6 pads" $low]
+  }
+  set root_net [$ctl_source getNet]
+  set pad [odb::dbInst_create $block $pad_master eco_ctl_pad_$pads]
+  $pad setLocation [expr { $root_x + 2880 * ($pads + 1) }] $root_y
+  $pad setPlacementStatus PLACED
+  set pad_net [odb::dbNet_create $block ctl_eco_pad_$pads]
+  $pad_net setSigType [$root_net getSigType]
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $pad_net
+      $load setDoNotTouch $held
+    }
+  }
+  [$pad findITerm A] connect $root_net
+  [$pad findITerm X] connect $pad_net
+  incr pads
+  set previous $low
+  set low [ctl_earliest]
+  puts [format "eco top ports: pad %d, earliest ctl sink %.3f ns" $pads $low]
+  if { $low - $previous < 0.03 } {
+    error [format "eco top ports: pad %d moved the earliest ctl sink by %.3f ns" $pads [expr { $low - $previous }]]
+  }
+}
+puts "eco top ports: $pads pads after the ctl clock's source"
+
 # Core root padding
 # The trunk is padded at the tree stage against placement estimates, which
 # read slower than the routed wires: on sign-off's parasitics the partitions'
@@ -72,7 +135,11 @@ puts "eco top ports: $outputs outputs split from their driver's other loads"
 # port. They sit in front of the mux, so the shift clock keeps its timing,
 # and every core and ctl sink moves by the same amount: the port budgets
 # count from the clock's mean arrival (at_mean_arrival), so no path changes.
-# Arrivals are the late arrival divided by 1.05, as for ctl below.
+# Arrivals are the late arrival divided by 1.05, as for ctl above. The ctl
+# pads come first, because they also carry the ctl sinks in shift, where the
+# ctl root takes scan_clk behind the divider: with the core pads ahead of
+# them the ctl tree needed none, and in shift the ctl port registers stood
+# 1.290 ns ahead of the scan clock's mean against 1.2 (sign-off, sixth pass).
 set core_floor [expr { [info exists ::env(CORE_PAD_FLOOR)] ? $::env(CORE_PAD_FLOOR) : 4.35 }]
 set core_ceiling 5.05
 set_propagated_clock [all_clocks]
@@ -203,66 +270,3 @@ if { $high > $core_ceiling } {
   error [format "eco top ports: latest core sink %.3f ns after %d pads, over %.2f ns" $high $core_pads $core_ceiling]
 }
 puts "eco top ports: $core_pads pads between core_clk and the root mux"
-
-# ctl root padding
-# The ctl tree was built against placement estimates, and on the routed wires
-# all 293 ctl sinks sat 4.167 to 4.259 ns behind core_clk at slow (third pass
-# clock report), under the window's 4.3 ns floor. Clock buffers go after the
-# ctl clock's source until the earliest sink is 4.4 ns behind the port, which
-# leaves 0.1 ns for rerouting. A sink's arrival is the mean of its early and
-# late arrival, the late one divided by 1.05 under the constraints' derates.
-set ctl_floor 4.4
-set_propagated_clock [all_clocks]
-
-proc ctl_earliest { } {
-  set arrivals {}
-  foreach pin [all_registers -clock ctl -clock_pins] {
-    lappend arrivals [expr { [get_property $pin arrival_max_rise] / 1.05 }]
-  }
-  if { [llength $arrivals] == 0 } {
-    error "eco top ports: no ctl sink has an arrival"
-  }
-  return [tcl::mathfunc::min {*}$arrivals]
-}
-
-# A pad is made in the database, since insert_buffer refuses the root's
-# loads (RSZ-3017). The trunk's root buffer is dont_touch and is released
-# while its input moves.
-set pad_master [[ord::get_db] findMaster sg13g2_buf_16]
-set ctl_source [[$block findInst u_ctl_root/u_cell] findITerm X]
-
-set low [ctl_earliest]
-puts [format "eco top ports: earliest ctl sink %.3f ns" $low]
-lassign [[$block findInst u_ctl_root/u_cell] getLocation] root_x root_y
-set pads 0
-while { $low < $ctl_floor } {
-  if { $pads == 6 } {
-    error [format "eco top ports: earliest ctl sink %.3f ns after 6 pads" $low]
-  }
-  set root_net [$ctl_source getNet]
-  set pad [odb::dbInst_create $block $pad_master eco_ctl_pad_$pads]
-  $pad setLocation [expr { $root_x + 2880 * ($pads + 1) }] $root_y
-  $pad setPlacementStatus PLACED
-  set pad_net [odb::dbNet_create $block ctl_eco_pad_$pads]
-  $pad_net setSigType [$root_net getSigType]
-  foreach iterm [$root_net getITerms] {
-    if { [$iterm isInputSignal] } {
-      set load [$iterm getInst]
-      set held [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $pad_net
-      $load setDoNotTouch $held
-    }
-  }
-  [$pad findITerm A] connect $root_net
-  [$pad findITerm X] connect $pad_net
-  incr pads
-  set previous $low
-  set low [ctl_earliest]
-  puts [format "eco top ports: pad %d, earliest ctl sink %.3f ns" $pads $low]
-  if { $low - $previous < 0.03 } {
-    error [format "eco top ports: pad %d moved the earliest ctl sink by %.3f ns" $pads [expr { $low - $previous }]]
-  }
-}
-puts "eco top ports: $pads pads after the ctl clock's source"
