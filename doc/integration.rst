@@ -37,8 +37,8 @@ Clocks
 ``core_clk`` (120 MHz) enters on the west edge 207 um above the southwest corner, beside the SoC clock generator. The
 block builds its core tree from that pin. An H-tree trunk along the logic band reaches the four partitions' ``core_clk``
 pins in 2.6 to 2.9 ns, and each partition's tree adds 1.7 to 2.2 ns, so that every core and ctl register and SRAM sees
-the clock 4.3 to 5.1 ns after the pin at the slow corner, with at most 0.8 ns of skew. The measured window is under
-Status. The 5.1 ns cap and the skew limit come from the requirements. The 4.3 ns floor is ours, and the port budgets
+the clock 4.3 to 5.1 ns after the pin at the slow corner, with at most 0.8 ns of skew. The measured window is given
+under Status. The 5.1 ns cap and the skew limit come from the requirements. The 4.3 ns floor is ours, and the port budgets
 rest on it. The SoC is expected to clock its registers that face our core and ctl ports at the 5.1 ns cap, counted from
 the edge at our ``core_clk`` pin, and such a register is then at most 0.8 ns later than our port registers.
 
@@ -210,27 +210,27 @@ Status
 
 The partition is signed off: SIGNOFF PASS in modes func and shift at every corner in the fifth pass (run
 ``fifth_pass``), rebuilt from synthesis by the flow at commit d2b736b with the RTL frozen at commit 047e45b. The top is
-not signed off: its setup at the slow corner misses. The table holds the fifth pass's figures at the slow corner unless
-it says otherwise, for the top after its last ECO round's register drivers.
+not signed off: SIGNOFF FAIL on ``electrical`` alone in the sixth pass (run ``sixth_pass``, second run 6b), whose ECO
+rounds ran at commit 4331840 on the fifth pass's routed top. The table holds the slow corner unless it says otherwise.
 
-.. csv-table:: Fifth pass
-   :header: "Check", "Limit", "Fifth pass", "Result"
+.. csv-table:: Sixth pass
+   :header: "Check", "Limit", "Sixth pass", "Result"
    :widths: 22, 24, 42, 12
 
-   "Partition sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS, 29 checks. Setup +0.046 ns, hold +0.021 ns
-   (shift, fast)", "pass"
-   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF FAIL. Setup -0.409 ns at slow over 41 endpoints behind
-   the resequencer's ``decide_seq`` registers; hold +0.010 ns (func, fast). Every electrical item passes", "miss"
-   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.253 to 4.815 ns, skew 0.563 ns; the earliest sinks
-   inside ``u_group3``", "miss"
-   "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.425 to 1.568 ns, skew 0.143 ns", "met"
-   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.178 ns", "met"
+   "Partition sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS, 29 checks (fifth pass). Setup +0.046 ns, hold
+   +0.021 ns (shift, fast)", "pass"
+   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF FAIL on ``electrical``. Slew up to 4.353 ns against
+   2.507 ns at 14 pins of the config bridge and the buffer's writer, 356.9 fF against 300 fF at one repair buffer.
+   Setup +0.070 ns, hold +0.015 ns (func, fast)", "miss"
+   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.460 to 5.049 ns, skew 0.588 ns", "met"
+   "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.425 to 1.569 ns, skew 0.143 ns", "met"
+   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.196 ns", "met"
    "Gray buses, 32", "bit 6.0 ns, spread 1.0 ns, first stage 75%", "worst bit 0.472 ns, worst spread 0.150 ns. Fast
    corner met", "met"
-   "Flat timing through the partitions", "no negative slack", "func: setup -0.409 ns at slow (the paths above), hold
-   +0.010 ns at fast. shift: hold +0.233 ns (fast +0.061 ns)", "miss"
+   "Flat timing through the partitions", "no negative slack", "func: setup +0.046 ns, hold +0.015 ns at fast. shift:
+   hold +0.219 ns (fast +0.059 ns)", "met"
 
-Every north port now has a buffer of the block's own in the strip above the partitions, and the flat shift hold is met
-since ``scan_clk`` reaches the partitions on its own repeater line. The core sinks inside ``u_group3`` start 0.047 ns
-before the 4.3 ns floor. They face no port; the port registers, from which the port budgets count, stand within
-0.178 ns of their clock's mean.
+The top's functional ECO round pads ``core_clk`` twice ahead of the root mux, so every core and ctl sink moved by
+about 0.2 ns against the fifth pass. The earliest sinks, inside ``u_group3``, now stand 0.160 ns above the 4.3 ns floor
+and the latest, in the resequencer, 0.051 ns under the 5.1 ns cap. The port budgets count from the clock's mean
+arrival, so no port budget changed. The slew and capacitance misses are on nets inside the block and face no port.

@@ -314,3 +314,13 @@ minutes of user time).
 A clean clone of 2320974 (the top's register drivers), run the same way
 while the top's sign-off ran beside it on 10 cores, finished with ``ci: 14
 passed, 0 failed`` in 22 minutes 50 seconds (152.4 minutes of user time).
+
+Sixth pass
+----------
+
+A clean clone of 4331840 (the errors run's new case and the top's ECO
+changes), run the same way under ``nice`` while the top's functional ECO
+round ran beside it on 10 threads, finished with ``ci: 14 passed, 0 failed``
+and exit code 0 in 20 minutes 29 seconds (139.7 minutes of user time). The
+top's mutants took 1,227 seconds, the partition's 557, the partition's flow
+to global placement 514, and the two bench parts 82 and 83.

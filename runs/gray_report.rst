@@ -1,9 +1,9 @@
-Gray-bus and synchronizer report, fourth pass
-==============================================
+Gray-bus and synchronizer report, sixth pass
+============================================
 
 This is the hand-off's Gray-bus and synchronizer report, from ``make
-gray-report`` on the fourth pass's final databases (partition signed off,
-top from the same pass). The full reports are ``build/reports/gray_slow.rpt``
+gray-report`` on the sixth pass's final databases (the partition of the
+fifth pass, signed off, and the top of the sixth pass's second run, 6b). The full reports are ``build/reports/gray_slow.rpt``
 and ``gray_fast.rpt``, and ``make handoff`` copies them into the hand-off
 folder. Every one of the 32 buses and 26 other synchronizers passes at both
 corners.
@@ -54,68 +54,68 @@ stands for the bus in all four. Delay, spread and slack in ns.
      - fast slack (limit)
    * - read 0
      - core > grp
-     - 0.322 to 0.471
-     - 0.148
+     - 0.322 to 0.472
+     - 0.150
      - 16.825 (13.485)
-     - 0.134 to 0.194
-     - 0.060
-     - 17.217 (13.485)
+     - 0.134 to 0.195
+     - 0.061
+     - 17.218 (13.485)
    * - read 1
      - core > grp
-     - 0.326 to 0.424
+     - 0.326 to 0.425
      - 0.098
-     - 16.232 (13.485)
+     - 16.233 (13.485)
      - 0.136 to 0.179
      - 0.043
-     - 16.981 (13.485)
+     - 16.982 (13.485)
    * - read 2
      - core > grp
-     - 0.332 to 0.431
-     - 0.099
+     - 0.334 to 0.434
+     - 0.100
      - 16.197 (13.485)
-     - 0.138 to 0.181
+     - 0.139 to 0.182
      - 0.043
-     - 16.975 (13.485)
+     - 16.974 (13.485)
    * - read 3
      - core > grp
      - 0.330 to 0.419
      - 0.089
-     - 16.796 (13.485)
+     - 16.793 (13.485)
      - 0.137 to 0.177
-     - 0.040
-     - 17.207 (13.485)
+     - 0.039
+     - 17.206 (13.485)
    * - write 0
      - grp > core
      - 0.332 to 0.410
-     - 0.077
-     - 7.383 (6.250)
+     - 0.078
+     - 7.387 (6.250)
      - 0.139 to 0.171
      - 0.032
-     - 7.806 (6.250)
+     - 7.808 (6.250)
    * - write 1
      - grp > core
      - 0.338 to 0.425
      - 0.087
-     - 7.404 (6.250)
+     - 7.399 (6.250)
      - 0.140 to 0.178
      - 0.038
-     - 7.802 (6.250)
+     - 7.798 (6.250)
    * - write 2
      - grp > core
-     - 0.338 to 0.412
-     - 0.073
-     - 7.419 (6.250)
-     - 0.140 to 0.171
-     - 0.031
-     - 7.818 (6.250)
+     - 0.338 to 0.410
+     - 0.072
+     - 7.418 (6.250)
+     - 0.140 to 0.170
+     - 0.030
+     - 7.816 (6.250)
    * - write 3
      - grp > core
-     - 0.325 to 0.415
-     - 0.090
+     - 0.325 to 0.421
+     - 0.096
      - 7.383 (6.250)
-     - 0.136 to 0.175
-     - 0.039
-     - 7.805 (6.250)
+     - 0.136 to 0.178
+     - 0.042
+     - 7.804 (6.250)
 
 The slack column is the worst bit of the bus. In the third pass, bit 6 of
 write pointer 0 reached 1.791 to 2.331 ns (spread up to 1.995 ns), because
@@ -135,20 +135,22 @@ The reset synchronizers and the single-bit ``sync_2ff`` of each partition
 .. code-block:: text
 
    clock       slack    limit  result first_stage
-   core        7.014    6.250  met    u_core_reset/first_stage$_DFF_PN0_
-   ctl        15.089   12.500  met    u_ctl_reset/first_stage$_DFF_PN0_
-   core        7.098    6.250  met    u_group0/u_core_reset_sync/first_stage$_DFF_PN0_
+   core        6.976    6.250  met    u_core_reset/first_stage$_DFF_PN0_
+   ctl        15.096   12.500  met    u_ctl_reset/first_stage$_DFF_PN0_
+   core        7.099    6.250  met    u_group0/u_core_reset_sync/first_stage$_DFF_PN0_
    core        7.470    6.250  met    u_group0/u_core_seen_core/first_stage$_DFF_PN0_
    grp0       16.865   13.485  met    u_group0/u_core_seen_grp/first_stage$_DFF_PN0_
    grp0       16.414   13.485  met    u_group0/u_grp_reset_sync/first_stage$_DFF_PN0_
+   core        7.471    6.250  met    u_group0/u_grp_seen_core/first_stage$_DFF_PN0_
+   grp0       16.864   13.485  met    u_group0/u_grp_seen_grp/first_stage$_DFF_PN0_
 
 The other three partitions repeat u_group0's lines with their own group
 clock.
 
 .. code-block:: text
 
-   gray slow: 32 buses, worst bit 0.471 ns, worst spread 0.148 ns, 26 other synchronizers, 0 problems  PASS
-   gray fast: 32 buses, worst bit 0.194 ns, worst spread 0.061 ns, 26 other synchronizers, 0 problems  PASS
+   gray slow: 32 buses, worst bit 0.472 ns, worst spread 0.150 ns, 26 other synchronizers, 0 problems  PASS
+   gray fast: 32 buses, worst bit 0.195 ns, worst spread 0.061 ns, 26 other synchronizers, 0 problems  PASS
 
 Not covered: the typical corner, and the shift mode, in which the
 synchronizers carry no data.

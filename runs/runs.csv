@@ -46,3 +46,8 @@ fifth_pass,dsmac,last ECO round (slow corner alone),-0.740,-108.0,,,0,
 fifth_pass,dsmac,sign-off after ECO (slow and fast corners),-0.731,-35.66,0.012,,0,610462
 fifth_pass,dsmac,last ECO round again with drivers for far-load registers (slow corner alone),,,,,0,
 fifth_pass,dsmac,sign-off after the register drivers (slow and fast corners),-0.409,-6.676,0.010,,0,
+sixth_pass,dsmac,functional ECO round with weak drivers and core pads (6a; slow and fast corners),0.049,,-0.089,,0,
+sixth_pass,dsmac,last ECO round (6a; slow corner alone),0.033,,,,0,
+sixth_pass,dsmac,sign-off (6a; slow and fast corners),-0.019,-0.019,0.008,,0,611213
+sixth_pass,dsmac,functional ECO round with ctl pads first and weak drivers to 0.5 ns (6b; slow and fast corners),,,-0.272,,0,
+sixth_pass,dsmac,last ECO round with the capacitance resize (6b; slow corner alone),0.015,,,,0,

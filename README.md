@@ -10,16 +10,18 @@ groups in a 16 KB pool of pages, puts every bonded DSID back into sequence order
 ![Routed partition: the channel buffer SRAM at the north edge, the key store at the southwest corner, the logic routed on Metal2 to Metal5 under the Metal5 and TopMetal1 grid](doc/images/dsmac_group_routed.png)
 
 The partition (`dsmac_group`) is signed off: SIGNOFF PASS in modes func and shift at every corner, rebuilt from
-synthesis in the fifth pass (runs/fifth_pass.rst). The top (`dsmac`) is not signed off: SIGNOFF FAIL. Its setup at the
-slow corner misses by 0.409 ns on 41 endpoints, all behind the resequencer's `decide_seq` registers, which placement
-left 400 to 900 um east of the context logic that they feed; a first ECO attempt took the miss from -0.731 ns over 125
-endpoints to that. Its `electrical` check now passes every item, but the run still carried the pending row of an
-earlier miss, which sign-off counts as a failure; the row has been taken out since. The fourth pass's electrical misses
-(180 north ports with no buffer of the top's own, and the slew at two SRAM data inputs) are fixed, and flat timing in
-shift is met. The figures below come from the fifth pass unless a row says otherwise, built by the flow as committed at
-d2b736b, and for the top's last ECO round at the commit that adds its register drivers. The RTL is frozen at commit
-047e45b ("Page pool counts a take one cycle late"): no run of this stage called for an RTL change, and a later change
-needs a reason from a report, a review or a failing test.
+synthesis in the fifth pass (runs/fifth_pass.rst). The top (`dsmac`) is not signed off: SIGNOFF FAIL on one check,
+`electrical`. In the sixth pass (runs/sixth_pass.rst) its functional and last ECO rounds ran again on the fifth pass's
+routed top, with a buffer behind every weak driver on a path near failing and pads at the core clock root. Setup now
+passes at every corner (+0.070 ns at slow, where the fifth pass missed by 0.409 ns) and every core and ctl sink lies in
+its 4.3 to 5.1 ns window. The rerouting of those rounds left slew over the 2.507 ns limit at 14 pins (worst 4.353 ns) on
+nets of the config bridge and of the buffer's writer, and one repair buffer over its capacitance limit (356.9 fF against
+300 fF). The project's own reports pass on the same databases, flat timing among them. The partition's figures below come
+from the fifth pass, built by the flow as committed at d2b736b, and the top's from the sixth pass's second run (6b), whose
+ECO rounds ran at commit 4331840. The RTL is frozen at commit 047e45b ("Page pool counts a take one cycle late"): no
+run of this stage called for an RTL change, and a later change needs a reason from a report, a review or a failing test.
+No release has been made. The results have not been rebuilt by one `make signoff` from a clean checkout, because the
+top's placement and routing ran on partition views written by hand from the partition's earlier databases.
 
 ## Targets and results
 
@@ -41,18 +43,18 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Top outline | about 3.5:1, channels at most 30 um, die at most 11,140,000 um2 | die 6225.60 x 1784.16 um (11,107,466 um2), 3.49:1, channels 30 um; a strip of four rows (25.12 um) above the partitions for the north port buffers, logic band 286.3 um | floorplan report, top sign-off (goals pass), fifth pass |
 | Partition core tree | 1.7 to 2.2 ns from its pin | 1.749 to 2.028 ns behind the pin after four root pads (slow, sign-off's parasitics); not measured again on the fifth pass's rebuild | runs/third_pass.rst |
 | Top trunk at the partition pins | 2.6 to 2.9 ns | 2.704 to 2.709 ns (1 delay cell at the root; the flow's reading at the clock tree, slow). The scan line reaches the four partitions' `scan_clk` pins at 2.736 to 2.811 ns | top clock tree, fifth pass (runs/fifth_pass.rst) |
-| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | MISS: 4.253 to 4.815 ns, skew 0.563 ns; the earliest sinks are inside `u_group3` and `u_group2`, behind a trunk padded to its own window alone (slow, sign-off's parasitics) | `make clock-report`, fifth pass |
+| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | 4.460 to 5.049 ns, skew 0.588 ns; the ECO pads `core_clk` twice ahead of the root mux (4.253 ns in the fifth pass) | `make clock-report`, sixth pass (6b) |
 | grp sinks | at most 3.0 ns, skew 0.5 ns | 1.425 to 1.568 ns, skew 0.143 ns | `make clock-report`, fifth pass |
 | Scan chains | at most 800 flops, no chain on a first stage | partition 12 chains of 311 to 717, top 12 of 145 to 430 | runs/scan_stitching.rst, `make check-floorplan`, fifth pass |
 | Scan shift simulation | every chain flushed, 0 in every position | pass: partition 12 chains, 7,787 flops; top 60 chains through the four partitions, 145 to 717 flops, 35,738 in all | `make scan-shift`, fifth pass |
 | Scan exceptions proved | no register reached by a scan input in func; no synchronizer stage read by another state element in shift | pass at both levels: 12 and 60 scan inputs against 8,126 and 37,236 state elements; 72 and 292 stages against 8,054 and 36,944 | `make scan-func-proof`, `make scan-shift-proof`, fifth pass |
 | Four-state reset simulation | no control output unknown after reset | pass | `make xprop`, fifth pass |
-| Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.472 ns, worst spread 0.150 ns (slow), 0.195 and 0.061 ns (fast); 26 other synchronizers, no problem | `make gray-report`, fifth pass |
-| Flat timing through the partitions | no negative slack | func: setup -0.409 ns over 41 endpoints and hold +0.291 ns (slow), setup +2.277 ns and hold +0.010 ns (fast). shift: met, hold +0.233 ns (slow) and +0.061 ns (fast) | `make flat-timing`, fifth pass |
+| Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.472 ns, worst spread 0.150 ns (slow), 0.195 and 0.061 ns (fast); 26 other synchronizers, no problem | `make gray-report`, sixth pass (6b); runs/gray_report.rst |
+| Flat timing through the partitions | no negative slack | func: setup +0.046 ns and hold +0.285 ns (slow), setup +2.307 ns and hold +0.015 ns (fast). shift: setup +18.439 ns, hold +0.219 ns (slow) and +0.059 ns (fast) | `make flat-timing`, sixth pass (6b) |
 | IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW, top 0.087% and 0.069% at 118.9 mW with its partitions, 0.154% and 0.141% together, all from the sign-off runs' workload activity | `make ir-split`, fifth pass |
 | Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, gate simulation, mutants, IR among them). func: setup +0.046 / +0.928 / +1.318, hold +0.294 / +0.174 / +0.030 (slow / typ / fast); shift: setup +16.768 / +17.849 / +18.436, hold +0.141 / +0.104 / +0.021 | partition sign-off, fifth pass |
-| Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL: `slack` fails (setup -0.409 ns at slow over 41 endpoints) and `electrical` fails only on the stale pending row (its 19 other items pass). func: setup -0.409 / +1.675 / +2.420, hold +0.291 / +0.157 / +0.010; shift: setup +18.322 / +20.441 / +21.638, hold +0.233 / +0.124 / +0.061 (slow / typ / fast). 28 checks pass, among them DRC with the main rules, LVS, levels, antenna, grid, IR, crossings, equivalence, gate simulation, mutants (26 of 30, 19 of 20) and coverage | top sign-off, fifth pass, after the register drivers |
-| CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 17 min 10 s (1,030 s), 14 parts side by side with the unit benches, all pass, on a clean clone of d2b736b | runs/ci_time.rst, fifth pass |
+| Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL: `electrical` fails (slew 4.353 ns against 2.507 at `partition_antenna_70/A`, 14 pins at slow; 356.9 fF against 300 at `wire17072/X`). func: setup +0.070 / +1.653 / +2.425, hold +0.285 / +0.155 / +0.015; shift: setup +18.809 / +20.635 / +21.639, hold +0.219 / +0.116 / +0.056 (slow / typ / fast). `slack` and `clocks` pass | top sign-off, sixth pass (6b) |
+| CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 20 min 29 s, 14 parts side by side, all pass, on a clean clone of 4331840 beside the top's ECO on 10 threads (17 min 10 s on d2b736b in the fifth pass) | runs/ci_time.rst, sixth pass |
 
 ## What is closed and what is open
 
@@ -63,30 +65,33 @@ proofs of both scan exceptions (`make scan-func-proof`, `make scan-shift-proof`)
 designed trunk and its `scan_clk` line, the strip of rows that gives each north port a buffer of the top's own, routing
 with no overflow and no router violation, antenna repair, fill and GDS at both levels, the timing ECO on sign-off's
 parasitics at both levels, and the hand-off scripts (`make handoff`, with its view checks; not run on the fifth pass's
-databases). The partition is signed off. Each own check has been seen to fail on a faulty input (runs/own_checks.rst,
+databases). The partition is signed off, and the top meets setup, hold and its clock window. Each own check has been seen to fail on a faulty input (runs/own_checks.rst,
 runs/flat_constraints.rst, runs/ir_reconcile.rst, runs/scan_func_proof.rst).
 
-Open (runs/fifth_pass.rst has the fifth pass):
+Open (runs/sixth_pass.rst has the sixth pass, runs/fifth_pass.rst the fifth):
 
-- Top setup at the slow corner: -0.409 ns over 41 endpoints (6.68 ns in all), behind `u_reseq/decide_seq[8]` and the
-  other `decide_seq` bits. Placement put the `decide_seq` registers at x = 2,500 to 3,140 um, by the lookup registers
-  that feed them with 7.3 ns to spare, and the context logic that they feed in the same cycle at x = 1,790 to 2,440 um.
-  The cone's `o21ai_1` and `nand4_1` cells come in no larger size, the functional ECO round read +0.036 ns here on nets
-  that its session held partly without parasitics, and the last round's own buffering failed (RSZ-0075). A first
-  attempt, a `sg13g2_buf_8` by each register on a failing path whose loads stand more than 300 um away (four
-  `decide_seq` bits), took the miss from -0.731 ns over 125 endpoints; `decide_seq[8]`, whose loads stand nearer, is left.
-  The paths point to placing the `decide_seq` registers by their loads. Not in `signoff/pending`: one attempt so far.
-- The clock floor: the core sinks inside `u_group3` and `u_group2` arrive from 4.253 ns, under the 4.3 ns floor (`make
-  clock-report`). The trunk stands at 2.704 to 2.709 ns at the partition pins, inside its own window, but
-  `top_trunk.tcl` pads it to that window alone and not to the floor less the partition's earliest sink.
+- Top `electrical`: slew over 2.507 ns at 14 pins at the slow corner (worst `partition_antenna_70/A` 4.353 ns and
+  `u_config_bridge/_144_/B2` 3.983 ns), on nets of the config bridge and of the buffer's writer, and 356.9 fF on
+  `wire17072/X`, a `sg13g2_buf_1` that the last ECO round added, against 300 fF. The functional round of the sixth
+  pass routed some of these nets long (one of them 1.507 pF with fanout 1), and the last round's own new nets have no
+  parasitics in its session. No attempt has been made on this miss yet, so it is not in `signoff/pending`.
+- Top setup is met (+0.070 ns at slow) after three attempts, each recorded: drivers by far-load registers (fifth pass,
+  -0.409 ns), a `sg13g2_buf_8` behind every driver over 0.6 ns of slew on paths within 0.1 ns of failing (6a,
+  -0.019 ns at `u_group3/cfg_read_valid`), and within 0.5 ns (6b). The clock window is met with two pads ahead of the
+  core root mux, and the shift port skew with the ctl pads placed ahead of them.
 - ECO sessions: a round's new nets have no parasitics in its own session (EST-0027), and with both corners loaded the
   generated ctl clock mixes them, so the top's first two rounds read setup and hold at ctl registers that one corner a
   session does not find. The functional round's repair also swaps pins, whose nets then lose their parasitics in the
-  session; its reading is the one that missed the setup paths above.
-- A `make signoff` from a clean checkout has not been run. Both levels ran from synthesis in this pass, the partition by
-  `make group-final` from an empty build folder; the top's placement and routing ran on partition views written by hand
-  from the partition's clock-tree and routed databases while the partition's ECO went on, and only its ECO read the
-  final views (the abstract was the same file each time).
+  session; its reading is the one that missed the fifth pass's setup paths.
+- A `make signoff` from a clean checkout has not been run, and no release. Both levels ran from synthesis in the fifth
+  pass, the partition by `make group-final` from an empty build folder; the top's placement and routing ran on
+  partition views written by hand from the partition's clock-tree and routed databases while the partition's ECO went
+  on, and only its ECO read the final views (the abstract was the same file each time). One `make signoff` takes about
+  nine hours on this machine one stage after another, and `make release` about two more.
+- Arrangement: a few settings sit outside their stage's section (the partition's GDS in the top's clock-tree settings,
+  the clock-tree settings after routing in `flow/backend.mk`, the case analysis that holds the `grp*_clk` pins in shift
+  under the resets in `constraints/dsmac_shift.sdc`). They were left in place in this pass because the build stamps hash those
+  files.
 - Surviving mutants (runs/mutant_survivors.rst). Of the partition's nine in the fourth pass's draw, new traffic catches
   four, and the fifth pass's sign-off shows the other five; two are equivalent, one the interface leaves undefined, one
   is seen only with `scan_clk` running and one sits on a partition port the top does not read. Of the top's seven, new
@@ -106,6 +111,7 @@ Open (runs/fifth_pass.rst has the fifth pass):
 | `make bench`, `make coverage`, `make mutants` | `signoff run --only lock,design,bench` (and `--only coverage`, `--only mutants`) at both levels |
 | `make group-final`, `make top-final` | each level from RTL to its routed, ECO-mended database and GDS (OpenROAD-flow-scripts with the project's hooks) |
 | `make signoff` | both levels to GDS, the full sign-off command on each, the project's own reports and the hand-off views |
+| `make release` | `signoff run --release --record` at both levels on what `make signoff` built, each into its own folder |
 | `make scan-shift`, `make scan-func-proof`, `make scan-shift-proof`, `make flat-timing`, `make gray-report`, `make clock-report`, `make ir-split`, `make xprop`, `make check-floorplan` | the project's own checks of the finished levels (the IR split reads the activity that the sign-off runs write) |
 | `make handoff` | GDS, netlist with every cell, SPEF per corner, SDC by mode, LEF and Liberty (slow, typical, fast) of both levels and the Gray-bus report under `build/handoff/`, listed in `MANIFEST.tsv` with size, sha256, making target and commit; it first holds each abstract's pins to its database (`make check-lef-pins`) and the partition's Liberty to its netlist and SPEF (`make check-lib-timing`) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
