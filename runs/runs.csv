@@ -51,3 +51,4 @@ sixth_pass,dsmac,last ECO round (6a; slow corner alone),0.033,,,,0,
 sixth_pass,dsmac,sign-off (6a; slow and fast corners),-0.019,-0.019,0.008,,0,611213
 sixth_pass,dsmac,functional ECO round with ctl pads first and weak drivers to 0.5 ns (6b; slow and fast corners),,,-0.272,,0,
 sixth_pass,dsmac,last ECO round with the capacitance resize (6b; slow corner alone),0.015,,,,0,
+sixth_pass,dsmac,sign-off (6b; slow and fast corners),0.070,0,0.015,,0,613675

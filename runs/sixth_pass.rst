@@ -114,15 +114,19 @@ for capacitance with their diodes (one, the register
 ``u_buffer/gen_input[1].u_input/entries[35]``, is no buffer and was left),
 sized 73 cells on the failing paths and read +0.015 ns, and rerouted 161 nets.
 
-Sign-off read setup and clocks met and a new ``electrical`` miss. Slew
+Sign-off read 29 checks passed, setup and clocks among them, and a new
+``electrical`` miss. Slew
 exceeds the 2.507 ns limit at 14 pins at the slow corner (8 at typical, 5 at
 fast), worst ``partition_antenna_70/A`` at 4.353 ns and
 ``u_config_bridge/_144_/B2`` at 3.983 ns, all on nets of the config bridge
 and of the buffer's writer, the region of the 1.507 pF net above. One repair
 buffer of the last round, ``wire17072`` (a ``sg13g2_buf_1``), drives
 356.9 fF against 300 fF. Its net is new in that round, so the round's own
-session read it without parasitics. The cause of the long wires in the
-functional round's routing has not been traced.
+session read it without parasitics. The nets behind these pins join points
+1.6 to 2.6 mm apart along the band: config read and write data between
+``u_group0`` and ``u_group1`` and the config bridge, and the writer's data
+buffers towards the banks. Why the functional round routed some of them so
+long (1.507 pF on a net of fanout 1) has not been traced.
 
 Results
 -------
@@ -176,7 +180,11 @@ gray-report`` on the same databases. Slack in ns, slow / typical / fast.
      - SIGNOFF FAIL
 
 The Gray-bus report reads as in the fifth pass (worst bit 0.472 ns, spread
-0.150 ns at slow), since every pointer bus stays inside a partition.
+0.150 ns at slow), since every pointer bus stays inside a partition. In 6b
+the IR split reads 0.154% (VDD) and 0.141% (VSS) together, the top's
+mutants 26 of 30 and 19 of 20, and its coverage 97.83% of lines and 96.28%
+of branches, as in the fifth pass. The scan shift simulation, the floorplan
+check and both scan proofs pass on the 6b databases.
 
 Left open
 ---------

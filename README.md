@@ -34,8 +34,8 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Release, 64-bit words per cycle in a backlog | at least 1.0 | 1.000 | bench `workload` |
 | Bench, ten runs at both levels | all pass, under 40 s | all pass; 19.7 s of simulation at the partition and 20.7 s at the top with this pass's new traffic | `make bench`, runs/mutant_survivors.rst |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) | partition sign-off, fifth pass |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95.0%) | top sign-off, fifth pass |
-| Coverage, lines and branches | 90% each | partition 99.70% and 99.07%, top 97.83% and 96.28% | partition and top sign-off, fifth pass; `make coverage` |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95.0%) | top sign-off, sixth pass (6b) |
+| Coverage, lines and branches | 90% each | partition 99.70% and 99.07%, top 97.83% and 96.28% | partition sign-off, fifth pass; top sign-off, sixth pass (6b); `make coverage` |
 | Resequencer protocol, Murphi | no error, under 5 min each | no error; 153,138 states in 26 s and 4,106,418 states in 212 s | `make model`, runs/murphi_models.rst |
 | Partition size | synthesized logic cells at most 1.5 times the planned 36,000 | 32,991 logic cells, buffers and ties aside (36,845 with them), at synthesis; sign-off's size check passes. The placed count is not held to the plan; the partition's cell area is 1.003 mm2 | partition sign-off, fifth pass |
 | Top cells of its own (estimate) | 11,000 | 14,336 without buffers at synthesis, `DSID_CONTEXTS` = 8 | runs/abc_script.rst |
@@ -51,9 +51,9 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Four-state reset simulation | no control output unknown after reset | pass | `make xprop`, fifth pass |
 | Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.472 ns, worst spread 0.150 ns (slow), 0.195 and 0.061 ns (fast); 26 other synchronizers, no problem | `make gray-report`, sixth pass (6b); runs/gray_report.rst |
 | Flat timing through the partitions | no negative slack | func: setup +0.046 ns and hold +0.285 ns (slow), setup +2.307 ns and hold +0.015 ns (fast). shift: setup +18.439 ns, hold +0.219 ns (slow) and +0.059 ns (fast) | `make flat-timing`, sixth pass (6b) |
-| IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW, top 0.087% and 0.069% at 118.9 mW with its partitions, 0.154% and 0.141% together, all from the sign-off runs' workload activity | `make ir-split`, fifth pass |
+| IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW (fifth pass), top 0.086% and 0.070% at 118.9 mW with its partitions (sixth pass, 6b), 0.154% and 0.141% together, all from the sign-off runs' workload activity | `make ir-split`, sixth pass (6b) |
 | Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, gate simulation, mutants, IR among them). func: setup +0.046 / +0.928 / +1.318, hold +0.294 / +0.174 / +0.030 (slow / typ / fast); shift: setup +16.768 / +17.849 / +18.436, hold +0.141 / +0.104 / +0.021 | partition sign-off, fifth pass |
-| Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL: `electrical` fails (slew 4.353 ns against 2.507 at `partition_antenna_70/A`, 14 pins at slow; 356.9 fF against 300 at `wire17072/X`). func: setup +0.070 / +1.653 / +2.425, hold +0.285 / +0.155 / +0.015; shift: setup +18.809 / +20.635 / +21.639, hold +0.219 / +0.116 / +0.056 (slow / typ / fast). `slack` and `clocks` pass | top sign-off, sixth pass (6b) |
+| Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL: `electrical` fails (slew 4.353 ns against 2.507 at `partition_antenna_70/A`, 14 pins at slow; 356.9 fF against 300 at `wire17072/X`). func: setup +0.070 / +1.653 / +2.425, hold +0.285 / +0.155 / +0.015; shift: setup +18.809 / +20.635 / +21.639, hold +0.219 / +0.116 / +0.056 (slow / typ / fast). 29 checks pass, among them `slack`, `clocks`, DRC with the main rules, LVS, levels, antenna, grid, IR, crossings, equivalence, gate simulation, mutants and coverage | top sign-off, sixth pass (6b) |
 | CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 20 min 29 s, 14 parts side by side, all pass, on a clean clone of 4331840 beside the top's ECO on 10 threads (17 min 10 s on d2b736b in the fifth pass) | runs/ci_time.rst, sixth pass |
 
 ## What is closed and what is open
