@@ -107,6 +107,7 @@ set partition_chains [lsearch -all -inline -not -regexp $core_chains {^(4[89]|5[
 # scan inputs across the die for a budget that applies only in shift mode.
 set_false_path -setup -from [scan_ports in $partition_chains]
 
+# scan_en while free
 # While scan_en is free in the flow it is a quasi-static test input, not data of any clock: a delay on core, ctl and the
 # grp clocks would put it under the 6.0 ns crossing bounds with its own external delay, which fails by construction.
 # It gets only a bound from the pin to every scan mux, clock gate and partition pin, 6.0 ns, and no hold check.

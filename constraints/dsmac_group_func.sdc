@@ -67,6 +67,7 @@ set_input_delay {*}$grp_outside -max 8.99 $grp_scan_in
 set_input_delay {*}$grp_outside -min 0.0 $grp_scan_in
 set_output_delay {*}$grp_outside -max 8.99 $grp_scan_out
 set_output_delay {*}$grp_outside -min 0.0 $grp_scan_out
+# scan_en while free
 # While scan_en is free in the flow it is a quasi-static test input, not data of either clock: a delay on core and grp
 # would put it under the 6.0 ns crossing bound below with its own external delay, which fails by construction. It gets
 # only a bound from the pin to every scan mux and clock gate, the crossing bound's 6.0 ns, and no hold check.

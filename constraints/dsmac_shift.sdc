@@ -12,6 +12,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 0.5 [get_clocks scan]
 set_clock_uncertainty -hold 0.05 [get_clocks scan]
 
+# Each partition's grp root selects scan_clk here, so the group clock pins drive nothing that is timed. They are held
+# still rather than given a delay, because the partition views treat grp_clk as a clock pin.
+set_case_analysis 0 [get_ports grp*_clk]
+
 # Test controls
 # scan_mode selects scan_clk at every root and passes the raw resets, scan_en selects every scan input.
 set_case_analysis 1 [get_ports scan_mode]
@@ -19,10 +23,6 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Resets stay released while the chains shift.
 set_case_analysis 1 [get_ports {core_rst_n grp*_rst_n}]
-
-# Each partition's grp root selects scan_clk here, so the group clock pins drive nothing that is timed. They are held
-# still rather than given a delay, because the partition views treat grp_clk as a clock pin.
-set_case_analysis 0 [get_ports grp*_clk]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

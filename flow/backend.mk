@@ -13,14 +13,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export LEVEL_SDC = $(DESIGN_SDC)
 export HOLD_SLACK_MARGIN = 0.05
 
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
-
-# Finishing
-# Decap cells break rule M1.b next to some cells, so the rows are filled with
-# plain fill cells only.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-
 # Partition core tree
 # The core tree is padded at its root to the 1.7 to 2.2 ns that the top's
 # trunk is matched to.
@@ -32,3 +24,11 @@ endif
 ifeq ($(DESIGN_NAME),dsmac)
 -include $(PROJECT_ROOT)/flow/top_cts.mk
 endif
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+
+# Finishing
+# Decap cells break rule M1.b next to some cells, so the rows are filled with
+# plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -40,3 +40,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 # The port buffers of the partition pins go into the north strip once global
 # placement ends (top_port_buffers.tcl).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_global_place.tcl
+
+# Finishing
+# The partition's own GDS is merged into the top's stream beside the SRAMs.
+export ADDITIONAL_GDS += $(GROUP_VIEWS)/dsmac_group.gds

@@ -88,10 +88,6 @@ Open (runs/sixth_pass.rst has the sixth pass, runs/fifth_pass.rst the fifth):
   partition views written by hand from the partition's clock-tree and routed databases while the partition's ECO went
   on, and only its ECO read the final views (the abstract was the same file each time). One `make signoff` takes about
   nine hours on this machine one stage after another, and `make release` about two more.
-- Arrangement: a few settings sit outside their stage's section (the partition's GDS in the top's clock-tree settings,
-  the clock-tree settings after routing in `flow/backend.mk`, the case analysis that holds the `grp*_clk` pins in shift
-  under the resets in `constraints/dsmac_shift.sdc`). They were left in place in this pass because the build stamps hash those
-  files.
 - Surviving mutants (runs/mutant_survivors.rst). Of the partition's nine in the fourth pass's draw, new traffic catches
   four, and the fifth pass's sign-off shows the other five; two are equivalent, one the interface leaves undefined, one
   is seen only with `scan_clk` running and one sits on a partition port the top does not read. Of the top's seven, new
