@@ -74,12 +74,25 @@ $(call eco_results,dsmac)/5_route_func.odb: $(call eco_results,dsmac)/5_route_sh
 # The top's last round reads the finished wires too, and mends slew and
 # capacitance there as well (ECO_REPAIR_DESIGN). Registers on failing paths
 # with far loads get a driver by their output (ECO_REGISTER_DRIVERS).
-$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_func.odb $(STAMPS)/eco_setup
+$(call eco_results,dsmac)/5_route_setup.odb: $(call eco_results,dsmac)/5_route_func.odb $(STAMPS)/eco_setup
 	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=eco_setup_extract ECO_IN=$< $(call eco_spefs,dsmac,setup)
 	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=eco_setup \
-	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$(call eco_results,dsmac)/5_route.odb $(call eco_spefs,dsmac,setup) \
+	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$@ $(call eco_spefs,dsmac,setup) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_CORNERS=slow ECO_SETUP_BUFFERING=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  ECO_REGISTER_DRIVERS=1 ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
+
+# An electrical round follows on sign-off's extraction of that result, where
+# every net carries its wires: repeaters along nets routed around the
+# partitions, and the next size for drivers still over their slew or
+# capacitance limit (eco_electrical.tcl).
+TOP_ECO_REPEATER_SPAN ?= 1000
+$(eval $(call stamp,top_eco_electrical,flow/scripts/eco_electrical.tcl))
+$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_setup.odb $(STAMPS)/top_eco_electrical
+	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_electrical_extract ECO_IN=$< $(call eco_spefs,dsmac,electrical)
+	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_electrical.tcl RUN_LOG_NAME_STEM=eco_electrical \
+	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$(call eco_results,dsmac)/5_route.odb $(call eco_spefs,dsmac,electrical) \
+	  ECO_REPEATER_SPAN=$(TOP_ECO_REPEATER_SPAN) ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
 	$(call finish_eco,dsmac)
