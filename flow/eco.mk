@@ -87,7 +87,7 @@ $(call eco_results,dsmac)/5_route_setup.odb: $(call eco_results,dsmac)/5_route_f
 # every net carries its wires: repeaters along nets routed around the
 # partitions, and the next size for drivers still over their slew or
 # capacitance limit (eco_electrical.tcl).
-TOP_ECO_REPEATER_SPAN ?= 1000
+TOP_ECO_REPEATER_SPAN ?= 2500
 $(eval $(call stamp,top_eco_electrical,flow/scripts/eco_electrical.tcl))
 $(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_setup.odb $(STAMPS)/top_eco_electrical
 	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \

@@ -14,10 +14,11 @@
 #
 # This round reads sign-off's extraction of the last round's result, so every
 # net carries its wires, and mends what is over:
-# - a net routed far around its pins, or over its slew or capacitance limit
-#   on more than ECO_REPEATER_SPAN of wire, gets a sg13g2_buf_8 repeater at
-#   most every ECO_REPEATER_SPAN um along its own route, each on a row, so
-#   that the new pieces follow the old path and none crosses the full band;
+# - a net with more than ECO_REPEATER_SPAN um of wire and a load's slew near
+#   the limit, or its driver over its capacitance limit, gets a
+#   sg13g2_buf_16 repeater at most every ECO_REPEATER_SPAN um along its own
+#   route, each on a row, so that the new pieces follow the old path and
+#   none crosses the full band;
 # - a driver still over its limits on a shorter net takes the next size of
 #   buffer or inverter, or a sg13g2_buf_8 by its pin if it is a logic cell.
 # Unchanged cells stay in place, and only the nets whose pins changed are
@@ -36,8 +37,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set span [expr { [info exists ::env(ECO_REPEATER_SPAN)] ? $::env(ECO_REPEATER_SPAN) : 1000 }]
-set repeater_cell sg13g2_buf_8
+set span [expr { [info exists ::env(ECO_REPEATER_SPAN)] ? $::env(ECO_REPEATER_SPAN) : 2500 }]
+set repeater_cell sg13g2_buf_16
 
 proc pin_places { block } {
   set places [dict create]
@@ -255,6 +256,7 @@ proc eco_route_repeaters { block net rows span_dbu cell } {
     return 0
   }
   set pieces [eco_wire_pieces $net]
+  set pin_span [eco_pin_span $net]
   lassign [eco_wire_graph $pieces] nodes adjacent
   # The wire's largest connected part, by nodes; pin stubs that join only
   # through a pin's own shape stay outside it.
@@ -394,7 +396,7 @@ proc eco_route_repeaters { block net rows span_dbu cell } {
     lappend places [format "%.0f um at (%.0f, %.0f)" [expr { $s / double($dbu) }] [expr { $px / double($dbu) }] [expr { $py / double($dbu) }]]
   }
   puts [format "eco_electrical: %s, %.0f um of wire for %.0f um between its pins, %.0f um to its farthest load, %d repeaters: %s" \
-    [$net getName] [expr { [eco_wire_length $pieces] / double($dbu) }] [expr { [eco_pin_span $net] / double($dbu) }] \
+    [$net getName] [expr { [eco_wire_length $pieces] / double($dbu) }] [expr { $pin_span / double($dbu) }] \
     [expr { $far_d / double($dbu) }] [llength $repeaters] [join $places ", "]]
   return [llength $repeaters]
 }
@@ -426,8 +428,24 @@ report_check_types -max_slew -max_capacitance -violators
 set over [eco_violating_nets $block]
 puts "eco_electrical: [dict size $over] nets over their slew or capacitance limit"
 
-# Detoured and long nets over their limits get repeaters along their route.
+# Long nets near their limits get repeaters along their route. A net routed
+# far around its pins but under its limits is left alone: in a first trial
+# of this round, every net with more than 1000 um of detour got a
+# sg13g2_buf_8 every 1000 um, and u_buffer/u_writer/net12366 (4,724 um of
+# wire, within its limits) then took 1.6 ns through four repeaters, so that
+# sign-off read setup -0.237 ns at u_buffer/u_writer/channel_discard[15]. A
+# repeater at the slow corner takes 0.3 to 0.4 ns, about what 1 mm of the
+# band's wire costs behind a strong driver, so repeaters stand further
+# apart (ECO_REPEATER_SPAN) and only where a load's slew exceeds
+# ECO_REPEATER_SLEW or the driver is over its capacitance limit. At 2.0 ns
+# (80% of the kit's 2.507 ns) a second trial left
+# u_buffer/u_writer/net12382 alone at 1.98 ns; its wire stayed as it was,
+# but the new pieces routed beside it took its capacitance from 0.653 to
+# 0.942 pF, and sign-off read 2.804 ns at u_buffer/u_writer/place12383/A.
+# The bound is therefore 1.5 ns (60%), which leaves room for that much
+# coupling.
 set span_dbu [expr { $span * $dbu }]
+set slew_bound [expr { [info exists ::env(ECO_REPEATER_SLEW)] ? $::env(ECO_REPEATER_SLEW) : 1.5 }]
 set repeated [dict create]
 set added 0
 foreach net [$block getNets] {
@@ -436,10 +454,19 @@ foreach net [$block getNets] {
   }
   set pieces [eco_wire_pieces $net]
   set length [eco_wire_length $pieces]
-  set pins [eco_pin_span $net]
-  set detoured [expr { $length > 2 * $pins && $length - $pins > $span_dbu }]
-  set long_over [expr { [dict exists $over [$net getName]] && $length > $span_dbu }]
-  if { !$detoured && !$long_over } {
+  if { $length <= $span_dbu } {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin [get_pins -quiet [eco_pin_name $iterm]]
+      if { $pin != "" } {
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+    }
+  }
+  if { $worst <= $slew_bound && ![dict exists $over [$net getName]] } {
     continue
   }
   set first [get_pins -quiet [eco_pin_name [lindex [$net getITerms] 0]]]
