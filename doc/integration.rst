@@ -210,27 +210,28 @@ Status
 
 The partition is signed off: SIGNOFF PASS in modes func and shift at every corner in the fifth pass (run
 ``fifth_pass``), rebuilt from synthesis by the flow at commit d2b736b with the RTL frozen at commit 047e45b. The top is
-not signed off: SIGNOFF FAIL on ``electrical`` alone in the sixth pass (run ``sixth_pass``, second run 6b), whose ECO
-rounds ran at commit 4331840 on the fifth pass's routed top. The table holds the slow corner unless it says otherwise.
+signed off: SIGNOFF PASS in modes func and shift at every corner in the seventh pass (run ``seventh_pass``, third run
+7c), whose last ECO round ran at commit 96fd4c6 on the sixth pass's routed top. Neither level has yet been rebuilt by
+one ``make signoff`` from a clean checkout, and no release has been made. The table holds the slow corner unless it
+says otherwise.
 
-.. csv-table:: Sixth pass
-   :header: "Check", "Limit", "Sixth pass", "Result"
+.. csv-table:: Seventh pass
+   :header: "Check", "Limit", "Seventh pass", "Result"
    :widths: 22, 24, 42, 12
 
    "Partition sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS, 29 checks (fifth pass). Setup +0.046 ns, hold
    +0.021 ns (shift, fast)", "pass"
-   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF FAIL on ``electrical``. Slew up to 4.353 ns against
-   2.507 ns at 14 pins of the config bridge and the buffer's writer, 356.9 fF against 300 fF at one repair buffer.
-   Setup +0.070 ns, hold +0.015 ns (func, fast)", "miss"
-   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.460 to 5.049 ns, skew 0.588 ns", "met"
-   "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.425 to 1.569 ns, skew 0.143 ns", "met"
-   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.196 ns", "met"
+   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS, 30 checks. Setup +0.132 ns, hold +0.014 ns (func,
+   fast). Worst slew 0.480 of 0.595 ns at an SRAM pin, worst capacitance 278.4 of 300 fF", "pass"
+   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.461 to 5.048 ns, skew 0.587 ns", "met"
+   "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.425 to 1.568 ns, skew 0.143 ns", "met"
+   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.192 ns", "met"
    "Gray buses, 32", "bit 6.0 ns, spread 1.0 ns, first stage 75%", "worst bit 0.472 ns, worst spread 0.150 ns. Fast
    corner met", "met"
-   "Flat timing through the partitions", "no negative slack", "func: setup +0.046 ns, hold +0.015 ns at fast. shift:
-   hold +0.219 ns (fast +0.059 ns)", "met"
+   "Flat timing through the partitions", "no negative slack", "func: setup +0.046 ns, hold +0.014 ns at fast. shift:
+   hold +0.223 ns (fast +0.059 ns)", "met"
 
 The top's functional ECO round pads ``core_clk`` twice ahead of the root mux, so every core and ctl sink moved by
 about 0.2 ns against the fifth pass. The earliest sinks, inside ``u_group3``, now stand 0.160 ns above the 4.3 ns floor
 and the latest, in the resequencer, 0.051 ns under the 5.1 ns cap. The port budgets count from the clock's mean
-arrival, so no port budget changed. The slew and capacitance misses are on nets inside the block and face no port.
+arrival, so no port budget changed. The top's last ECO round puts repeaters on 20 nets that its functional round routed around the partitions, along the north strip above them and in the band by the channels; they are inside the block and face no port.

@@ -1,9 +1,9 @@
-Gray-bus and synchronizer report, sixth pass
-============================================
+Gray-bus and synchronizer report, seventh pass
+==============================================
 
 This is the hand-off's Gray-bus and synchronizer report, from ``make
-gray-report`` on the sixth pass's final databases (the partition of the
-fifth pass, signed off, and the top of the sixth pass's second run, 6b). The full reports are ``build/reports/gray_slow.rpt``
+gray-report`` on the seventh pass's final databases (the partition of the
+fifth pass and the top of the seventh pass's third run, 7c, both signed off). The full reports are ``build/reports/gray_slow.rpt``
 and ``gray_fast.rpt``, and ``make handoff`` copies them into the hand-off
 folder. Every one of the 32 buses and 26 other synchronizers passes at both
 corners.

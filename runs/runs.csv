@@ -52,3 +52,9 @@ sixth_pass,dsmac,sign-off (6a; slow and fast corners),-0.019,-0.019,0.008,,0,611
 sixth_pass,dsmac,functional ECO round with ctl pads first and weak drivers to 0.5 ns (6b; slow and fast corners),,,-0.272,,0,
 sixth_pass,dsmac,last ECO round with the capacitance resize (6b; slow corner alone),0.015,,,,0,
 sixth_pass,dsmac,sign-off (6b; slow and fast corners),0.070,0,0.015,,0,613675
+seventh_pass,dsmac,electrical ECO round with a repeater every 1000 um on every detoured net (7a; slow corner alone),,,,,0,
+seventh_pass,dsmac,sign-off (7a; slow and fast corners),-0.237,-5.733,0.014,,0,616419
+seventh_pass,dsmac,electrical ECO round with repeaters every 2500 um where slew exceeds 2.0 ns (7b; slow corner alone),,,,,0,
+seventh_pass,dsmac,sign-off stopped after slack and electrical (7b; slow and fast corners),0.132,0,0.014,,,
+seventh_pass,dsmac,electrical ECO round with repeaters every 2500 um where slew exceeds 1.5 ns (7c; slow corner alone),,,,,0,
+seventh_pass,dsmac,sign-off (7c; slow and fast corners),0.132,0,0.014,,0,615116

@@ -10,18 +10,21 @@ groups in a 16 KB pool of pages, puts every bonded DSID back into sequence order
 ![Routed partition: the channel buffer SRAM at the north edge, the key store at the southwest corner, the logic routed on Metal2 to Metal5 under the Metal5 and TopMetal1 grid](doc/images/dsmac_group_routed.png)
 
 The partition (`dsmac_group`) is signed off: SIGNOFF PASS in modes func and shift at every corner, rebuilt from
-synthesis in the fifth pass (runs/fifth_pass.rst). The top (`dsmac`) is not signed off: SIGNOFF FAIL on one check,
-`electrical`. In the sixth pass (runs/sixth_pass.rst) its functional and last ECO rounds ran again on the fifth pass's
-routed top, with a buffer behind every weak driver on a path near failing and pads at the core clock root. Setup now
-passes at every corner (+0.070 ns at slow, where the fifth pass missed by 0.409 ns) and every core and ctl sink lies in
-its 4.3 to 5.1 ns window. The rerouting of those rounds left slew over the 2.507 ns limit at 14 pins (worst 4.353 ns) on
-nets of the config bridge and of the buffer's writer, and one repair buffer over its capacitance limit (356.9 fF against
-300 fF). The project's own reports pass on the same databases, flat timing among them. The partition's figures below come
-from the fifth pass, built by the flow as committed at d2b736b, and the top's from the sixth pass's second run (6b), whose
-ECO rounds ran at commit 4331840. The RTL is frozen at commit 047e45b ("Page pool counts a take one cycle late"): no
-run of this stage called for an RTL change, and a later change needs a reason from a report, a review or a failing test.
-No release has been made. The results have not been rebuilt by one `make signoff` from a clean checkout, because the
-top's placement and routing ran on partition views written by hand from the partition's earlier databases.
+synthesis in the fifth pass (runs/fifth_pass.rst). The top (`dsmac`) is signed off too: SIGNOFF PASS in modes func and
+shift at every corner in the seventh pass (runs/seventh_pass.rst, run 7c). Its functional and last ECO rounds of the
+sixth pass (runs/sixth_pass.rst) met setup and the clock window but left slew over the 2.507 ns limit at 14 pins: the
+functional round had routed 21 nets around the partitions, since Metal3 is full across the logic band above the reorder
+window's SRAM. A new last ECO round reads sign-off's extraction and puts repeaters along the routes of the nets near their
+slew limit. The project's own reports pass on the same databases, flat timing among them. The partition's figures below
+come from the fifth pass, built by the flow as committed at d2b736b, and the top's from run 7c, whose last ECO round ran
+at commit 96fd4c6 on the sixth pass's database (its earlier rounds at commit 4331840). The RTL is frozen at commit
+047e45b ("Page pool counts a take one cycle late"): no run of this stage called for an RTL change, and a later change
+needs a reason from a report, a review or a failing test.
+
+These results are not yet those of one `make signoff` from a clean checkout: the top's placement and routing ran on
+partition views written by hand from the partition's earlier databases, and its ECO rounds ran one by one at three
+commits. That build has started from its own empty build folder; its partition stages so far repeat the fifth pass's
+logs line for line. No release has been made.
 
 ## Targets and results
 
@@ -34,8 +37,8 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Release, 64-bit words per cycle in a backlog | at least 1.0 | 1.000 | bench `workload` |
 | Bench, ten runs at both levels | all pass, under 40 s | all pass; 19.7 s of simulation at the partition and 20.7 s at the top with this pass's new traffic | `make bench`, runs/mutant_survivors.rst |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) | partition sign-off, fifth pass |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95.0%) | top sign-off, sixth pass (6b) |
-| Coverage, lines and branches | 90% each | partition 99.70% and 99.07%, top 97.83% and 96.28% | partition sign-off, fifth pass; top sign-off, sixth pass (6b); `make coverage` |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95.0%), one of each draw proved equivalent | top sign-off, seventh pass (7c) |
+| Coverage, lines and branches | 90% each | partition 99.70% and 99.07%, top 97.83% and 96.28% | partition sign-off, fifth pass; top sign-off, seventh pass (7c); `make coverage` |
 | Resequencer protocol, Murphi | no error, under 5 min each | no error; 153,138 states in 26 s and 4,106,418 states in 212 s | `make model`, runs/murphi_models.rst |
 | Partition size | synthesized logic cells at most 1.5 times the planned 36,000 | 32,991 logic cells, buffers and ties aside (36,845 with them), at synthesis; sign-off's size check passes. The placed count is not held to the plan; the partition's cell area is 1.003 mm2 | partition sign-off, fifth pass |
 | Top cells of its own (estimate) | 11,000 | 14,336 without buffers at synthesis, `DSID_CONTEXTS` = 8 | runs/abc_script.rst |
@@ -43,17 +46,17 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Top outline | about 3.5:1, channels at most 30 um, die at most 11,140,000 um2 | die 6225.60 x 1784.16 um (11,107,466 um2), 3.49:1, channels 30 um; a strip of four rows (25.12 um) above the partitions for the north port buffers, logic band 286.3 um | floorplan report, top sign-off (goals pass), fifth pass |
 | Partition core tree | 1.7 to 2.2 ns from its pin | 1.749 to 2.028 ns behind the pin after four root pads (slow, sign-off's parasitics); not measured again on the fifth pass's rebuild | runs/third_pass.rst |
 | Top trunk at the partition pins | 2.6 to 2.9 ns | 2.704 to 2.709 ns (1 delay cell at the root; the flow's reading at the clock tree, slow). The scan line reaches the four partitions' `scan_clk` pins at 2.736 to 2.811 ns | top clock tree, fifth pass (runs/fifth_pass.rst) |
-| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | 4.460 to 5.049 ns, skew 0.588 ns; the ECO pads `core_clk` twice ahead of the root mux (4.253 ns in the fifth pass) | `make clock-report`, sixth pass (6b) |
+| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | 4.461 to 5.048 ns, skew 0.587 ns; the ECO pads `core_clk` twice ahead of the root mux (4.253 ns in the fifth pass) | `make clock-report`, seventh pass (7c) |
 | grp sinks | at most 3.0 ns, skew 0.5 ns | 1.425 to 1.568 ns, skew 0.143 ns | `make clock-report`, fifth pass |
 | Scan chains | at most 800 flops, no chain on a first stage | partition 12 chains of 311 to 717, top 12 of 145 to 430 | runs/scan_stitching.rst, `make check-floorplan`, fifth pass |
 | Scan shift simulation | every chain flushed, 0 in every position | pass: partition 12 chains, 7,787 flops; top 60 chains through the four partitions, 145 to 717 flops, 35,738 in all | `make scan-shift`, fifth pass |
 | Scan exceptions proved | no register reached by a scan input in func; no synchronizer stage read by another state element in shift | pass at both levels: 12 and 60 scan inputs against 8,126 and 37,236 state elements; 72 and 292 stages against 8,054 and 36,944 | `make scan-func-proof`, `make scan-shift-proof`, fifth pass |
 | Four-state reset simulation | no control output unknown after reset | pass | `make xprop`, fifth pass |
-| Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.472 ns, worst spread 0.150 ns (slow), 0.195 and 0.061 ns (fast); 26 other synchronizers, no problem | `make gray-report`, sixth pass (6b); runs/gray_report.rst |
-| Flat timing through the partitions | no negative slack | func: setup +0.046 ns and hold +0.285 ns (slow), setup +2.307 ns and hold +0.015 ns (fast). shift: setup +18.439 ns, hold +0.219 ns (slow) and +0.059 ns (fast) | `make flat-timing`, sixth pass (6b) |
-| IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW (fifth pass), top 0.086% and 0.070% at 118.9 mW with its partitions (sixth pass, 6b), 0.154% and 0.141% together, all from the sign-off runs' workload activity | `make ir-split`, sixth pass (6b) |
+| Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.472 ns, worst spread 0.150 ns (slow), 0.195 and 0.061 ns (fast); 26 other synchronizers, no problem | `make gray-report`, seventh pass (7c); runs/gray_report.rst |
+| Flat timing through the partitions | no negative slack | func: setup +0.046 ns and hold +0.285 ns (slow), setup +2.307 ns and hold +0.014 ns (fast). shift: setup +18.441 ns, hold +0.223 ns (slow) and +0.059 ns (fast) | `make flat-timing`, seventh pass (7c) |
+| IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW (fifth pass), top 0.086% and 0.069% at 118.9 mW with its partitions (seventh pass, 7c), 0.154% and 0.141% together, all from the sign-off runs' workload activity | `make ir-split`, seventh pass (7c) |
 | Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, gate simulation, mutants, IR among them). func: setup +0.046 / +0.928 / +1.318, hold +0.294 / +0.174 / +0.030 (slow / typ / fast); shift: setup +16.768 / +17.849 / +18.436, hold +0.141 / +0.104 / +0.021 | partition sign-off, fifth pass |
-| Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL: `electrical` fails (slew 4.353 ns against 2.507 at `partition_antenna_70/A`, 14 pins at slow; 356.9 fF against 300 at `wire17072/X`). func: setup +0.070 / +1.653 / +2.425, hold +0.285 / +0.155 / +0.015; shift: setup +18.809 / +20.635 / +21.639, hold +0.219 / +0.116 / +0.056 (slow / typ / fast). 29 checks pass, among them `slack`, `clocks`, DRC with the main rules, LVS, levels, antenna, grid, IR, crossings, equivalence, gate simulation, mutants and coverage | top sign-off, sixth pass (6b) |
+| Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC with the main rules, LVS, levels, antenna, electrical, grid, IR, crossings, equivalence, gate simulation, mutants, coverage, clocks among them). func: setup +0.132 / +1.657 / +2.426, hold +0.285 / +0.151 / +0.014; shift: setup +18.814 / +20.635 / +21.639, hold +0.223 / +0.119 / +0.059 (slow / typ / fast). Worst slew 0.480 of 0.595 ns at an SRAM pin, worst capacitance 278.4 of 300 fF | top sign-off, seventh pass (7c) |
 | CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 20 min 29 s, 14 parts side by side, all pass, on a clean clone of 4331840 beside the top's ECO on 10 threads (17 min 10 s on d2b736b in the fifth pass) | runs/ci_time.rst, sixth pass |
 
 ## What is closed and what is open
@@ -64,30 +67,29 @@ constraints of both levels and modes, scan chains stitched by location at both l
 proofs of both scan exceptions (`make scan-func-proof`, `make scan-shift-proof`), the partition's clock tree, the top's
 designed trunk and its `scan_clk` line, the strip of rows that gives each north port a buffer of the top's own, routing
 with no overflow and no router violation, antenna repair, fill and GDS at both levels, the timing ECO on sign-off's
-parasitics at both levels, and the hand-off scripts (`make handoff`, with its view checks; not run on the fifth pass's
-databases). The partition is signed off, and the top meets setup, hold and its clock window. Each own check has been seen to fail on a faulty input (runs/own_checks.rst,
+parasitics at both levels, the top's electrical round on the finished wires, and the hand-off scripts (`make handoff`,
+with its view checks). Both levels are signed off on the databases named above. Each own check has been seen to fail on a faulty input (runs/own_checks.rst,
 runs/flat_constraints.rst, runs/ir_reconcile.rst, runs/scan_func_proof.rst).
 
-Open (runs/sixth_pass.rst has the sixth pass, runs/fifth_pass.rst the fifth):
+Open (runs/seventh_pass.rst has the seventh pass, runs/sixth_pass.rst the sixth):
 
-- Top `electrical`: slew over 2.507 ns at 14 pins at the slow corner (worst `partition_antenna_70/A` 4.353 ns and
-  `u_config_bridge/_144_/B2` 3.983 ns), on nets of the config bridge and of the buffer's writer, and 356.9 fF on
-  `wire17072/X`, a `sg13g2_buf_1` that the last ECO round added, against 300 fF. The functional round of the sixth
-  pass routed some of these nets long (one of them 1.507 pF with fanout 1), and the last round's own new nets have no
-  parasitics in its session. No attempt has been made on this miss yet, so it is not in `signoff/pending`.
-- Top setup is met (+0.070 ns at slow) after three attempts, each recorded: drivers by far-load registers (fifth pass,
-  -0.409 ns), a `sg13g2_buf_8` behind every driver over 0.6 ns of slew on paths within 0.1 ns of failing (6a,
-  -0.019 ns at `u_group3/cfg_read_valid`), and within 0.5 ns (6b). The clock window is met with two pads ahead of the
-  core root mux, and the shift port skew with the ctl pads placed ahead of them.
+- The clean-checkout build: `make signoff` from an empty build folder has not finished, and no release has been made.
+  It started in the seventh pass on 14 threads; one `make signoff` takes about nine hours on this machine one stage
+  after another, and `make release` about two more, so it runs across sessions on its content stamps. Until it ends,
+  the top's figures come from a database whose placement and routing read partition views written by hand from the
+  partition's clock-tree and routed databases (fifth pass), and whose ECO rounds ran one by one.
+- The band's full column: Metal3 is full across the logic band from x 2360 to 2630 um (above the reorder window's SRAM
+  and the gap in the SRAM row), and the functional ECO round's incremental global route sent 21 nets around the
+  partitions (4.7 to 7.7 mm of wire for 1.0 to 1.9 mm between their pins). The electrical round puts repeaters on the 20
+  that come near their slew limit; it does not shorten them. A floorplan with more horizontal room there was not tried.
+- Top setup is met (+0.132 ns at slow) after the three recorded attempts of the fifth and sixth passes (drivers by
+  far-load registers, and a `sg13g2_buf_8` behind every weak driver on paths within 0.1 and 0.5 ns of failing), with
+  the repeaters of 7c. The clock window is met with two pads ahead of the core root mux, and the shift port skew with
+  the ctl pads placed ahead of them.
 - ECO sessions: a round's new nets have no parasitics in its own session (EST-0027), and with both corners loaded the
   generated ctl clock mixes them, so the top's first two rounds read setup and hold at ctl registers that one corner a
   session does not find. The functional round's repair also swaps pins, whose nets then lose their parasitics in the
   session; its reading is the one that missed the fifth pass's setup paths.
-- A `make signoff` from a clean checkout has not been run, and no release. Both levels ran from synthesis in the fifth
-  pass, the partition by `make group-final` from an empty build folder; the top's placement and routing ran on
-  partition views written by hand from the partition's clock-tree and routed databases while the partition's ECO went
-  on, and only its ECO read the final views (the abstract was the same file each time). One `make signoff` takes about
-  nine hours on this machine one stage after another, and `make release` about two more.
 - Surviving mutants (runs/mutant_survivors.rst). Of the partition's nine in the fourth pass's draw, new traffic catches
   four, and the fifth pass's sign-off shows the other five; two are equivalent, one the interface leaves undefined, one
   is seen only with `scan_clk` running and one sits on a partition port the top does not read. Of the top's seven, new
