@@ -324,3 +324,21 @@ round ran beside it on 10 threads, finished with ``ci: 14 passed, 0 failed``
 and exit code 0 in 20 minutes 29 seconds (139.7 minutes of user time). The
 top's mutants took 1,227 seconds, the partition's 557, the partition's flow
 to global placement 514, and the two bench parts 82 and 83.
+
+Seventh pass
+------------
+
+A clean clone of cd4b218 (the flow settings rearranged, the top's electrical
+round added), run the same way under ``nice`` while the top's electrical
+ECO round ran on 10 threads and the clean-checkout build ran the
+partition's ECO on 14, took 28 minutes 48 seconds and ended with 13 parts
+passed and one failed. The top's mutants read 25 of 30 caught (83.3%,
+against 85%): sign-off's Yosys proof, which had shown a survivor
+(``u_reseq.sweep_timer`` never reset) equivalent in the top's sign-off of
+the same design, had not finished after 15 minutes on that machine, so the
+survivor counted. That part, run again alone in the same clone beside the
+clean-checkout build, passed in 886 seconds with the proof finished. The
+other parts took 1,231 seconds (partition mutants), 842 (partition flow to
+global placement), 622 (partition synthesis) and under 330 each. No CI
+input changed between cd4b218 and the commits after it but flow scripts
+and records that CI does not run.
