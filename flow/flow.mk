@@ -56,7 +56,7 @@ $(eval $(call stamp,top_route,$(ROUTE_SCRIPTS) flow/scripts/partition_antennas.t
 $(eval $(call stamp,views,flow/scripts/write_views.tcl))
 $(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_clock_pad.tcl \
   flow/scripts/macro_rows.tcl flow/scripts/unique_names.tcl \
-  constraints/dsmac_group_shift.sdc constraints/dsmac_shift.sdc flow/eco.mk))
+  constraints/dsmac_group_shift.sdc flow/eco.mk))
 
 # Partition
 GROUP_DIR = $(BUILD_DIR)/dsmac_group
@@ -230,6 +230,7 @@ check-floorplan:
 
 # Timing ECO of both levels
 include $(PROJECT_ROOT)/flow/eco.mk
+include $(PROJECT_ROOT)/flow/eco_top.mk
 
 # Project checks beside the sign-off command
 include $(PROJECT_ROOT)/flow/checks.mk

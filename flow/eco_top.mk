@@ -1,0 +1,53 @@
+# Timing ECO of the top, in the rounds of the partition's (eco.mk) and an
+# electrical round of its own
+TOP_ECO_SETUP_MARGIN ?= 0.1
+TOP_SHIFT_SDC ?= $(abspath constraints/dsmac_shift.sdc)
+# The top's antenna rounds are its own (eco_top_antennas.tcl).
+TOP_ECO_ANTENNA_ROUNDS ?= 3
+
+# The top's ECO times the partitions by their views, so a new view of the
+# partition repairs the top again.
+# Its shift round times them by the views written from their shift
+# constraints, where the grp registers hang on the scan_clk pin. With the
+# functional views (until the fifth pass) that pin carried no check, and
+# flat timing found demodulator inputs 0.498 ns short of hold in shift.
+$(GROUP_DIR)/views/dsmac_group_slow.lib $(GROUP_DIR)/views/dsmac_group_shift_slow.lib: $(GROUP_DIR)/views/dsmac_group.lef ;
+$(eval $(call stamp,top_eco,flow/scripts/eco_top_antennas.tcl flow/scripts/eco_top_ports.tcl flow/eco_top.mk \
+  constraints/dsmac_shift.sdc))
+$(call eco_results,dsmac)/5_route_shift.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco $(STAMPS)/top_eco \
+    $(GROUP_DIR)/views/dsmac_group_slow.lib \
+    $(GROUP_DIR)/views/dsmac_group_shift_slow.lib
+	mkdir -p $(@D)
+	$(call eco_session,dsmac,shift,slow fast,$(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1 GROUP_VIEW_MODE=shift)
+
+$(call eco_results,dsmac)/5_route_func.odb: $(call eco_results,dsmac)/5_route_shift.odb $(STAMPS)/top_eco
+	$(call eco_session,dsmac,func,slow fast,$(TOP_SDC),$<,$@,\
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_WEAK_DRIVERS=1 ECO_WEAK_MARGIN=0.5 \
+	  ECO_PRE_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_ports.tcl \
+	  ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl)
+
+# The top's last round reads the finished wires too, and mends slew and
+# capacitance there as well (ECO_REPAIR_DESIGN). Registers on failing paths
+# with far loads get a driver by their output (ECO_REGISTER_DRIVERS).
+$(call eco_results,dsmac)/5_route_setup.odb: $(call eco_results,dsmac)/5_route_func.odb $(STAMPS)/eco_setup
+	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_setup_extract ECO_IN=$< $(call eco_spefs,dsmac,setup)
+	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=eco_setup \
+	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$@ $(call eco_spefs,dsmac,setup) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_CORNERS=slow ECO_SETUP_BUFFERING=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_REGISTER_DRIVERS=1 ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
+
+# An electrical round follows on sign-off's extraction of that result, where
+# every net carries its wires: repeaters along nets routed around the
+# partitions, and the next size for drivers still over their slew or
+# capacitance limit (eco_electrical.tcl).
+TOP_ECO_REPEATER_SPAN ?= 2500
+$(eval $(call stamp,top_eco_electrical,flow/scripts/eco_electrical.tcl))
+$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_setup.odb $(STAMPS)/top_eco_electrical
+	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_electrical_extract ECO_IN=$< $(call eco_spefs,dsmac,electrical)
+	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_electrical.tcl RUN_LOG_NAME_STEM=eco_electrical \
+	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$(call eco_results,dsmac)/5_route.odb $(call eco_spefs,dsmac,electrical) \
+	  ECO_REPEATER_SPAN=$(TOP_ECO_REPEATER_SPAN) ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
+	$(call finish_eco,dsmac)
