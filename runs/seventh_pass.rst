@@ -167,9 +167,14 @@ partition views written by hand (fifth pass), and whose ECO rounds ran
 stage by stage from the fifth pass's shift round at three commits
 (4331840 for the functional and last rounds, 96fd4c6 for the electrical
 round). It is not yet the result of one ``make signoff`` from a clean
-checkout; that build started in this pass from its own empty build folder
-(the partition's stages so far reproduce the fifth pass's logs line for
-line at 14 threads) and has not reached the top.
+checkout. That build started in this pass from its own empty build folder,
+with ``FLOW_THREADS=14`` as in the fifth pass: the partition's placement,
+tree, routing and shift round repeat the fifth pass's logs line for line,
+and its abstract and Liberty views came out identical to the fifth pass's.
+A change to the top's ECO rules in ``flow/eco.mk`` then changed the stamp of
+the partition's ECO, which hashed that file, so the partition's ECO rounds
+ran again; the top's rules now sit in ``flow/eco_top.mk`` under the top's
+own stamp. The build had not reached the top when this pass ended.
 
 The cause, a column of the band where Metal3 is full, is still there: the
 electrical round mends the nets that the router sends around it, it does
