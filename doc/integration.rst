@@ -234,4 +234,10 @@ says otherwise.
 The top's functional ECO round pads ``core_clk`` twice ahead of the root mux, so every core and ctl sink moved by
 about 0.2 ns against the fifth pass. The earliest sinks, inside ``u_group3``, now stand 0.160 ns above the 4.3 ns floor
 and the latest, in the resequencer, 0.051 ns under the 5.1 ns cap. The port budgets count from the clock's mean
-arrival, so no port budget changed. The top's last ECO round puts repeaters on 20 nets that its functional round routed around the partitions, along the north strip above them and in the band by the channels; they are inside the block and face no port.
+arrival, so no port budget changed. The top's last ECO round puts repeaters on 20 nets that its functional round
+routed around the partitions, along the north strip above them and in the band by the channels. They are inside the
+block and face no port, but note that the north strip and the channels carry signal wires on Metal2 to Metal5.
+
+Open: the views above come from databases that were built stage by stage. The same views will be rebuilt by one ``make
+signoff`` from a clean checkout, and release 1.0 follows that build; until then the hand-off folder's manifest names the
+commit of each file and marks a checkout with changes.
