@@ -342,3 +342,14 @@ other parts took 1,231 seconds (partition mutants), 842 (partition flow to
 global placement), 622 (partition synthesis) and under 330 each. No CI
 input changed between cd4b218 and the commits after it but flow scripts
 and records that CI does not run.
+
+Eighth pass
+-----------
+
+A clean clone of 59f33be, on a new machine of the same kind, run the same
+way (without ``nice``) while the clean-checkout build ran the partition's
+synthesis, floorplan and placement on up to 14 threads, finished with ``ci:
+14 passed, 0 failed`` and exit code 0 in 19 minutes 8 seconds (145.0 minutes
+of user time). The top's mutants took 1,147 seconds, the partition's 666,
+the partition's flow to global placement 565, its synthesis 316, the unit
+benches 198 and every other part under 140.
