@@ -23,8 +23,9 @@ needs a reason from a report, a review or a failing test.
 
 These results are not yet those of one `make signoff` from a clean checkout: the top's placement and routing ran on
 partition views written by hand from the partition's earlier databases, and its ECO rounds ran one by one at three
-commits. That build has started from its own empty build folder; its partition stages so far repeat the fifth pass's
-logs line for line. No release has been made.
+commits. That build started again on a new machine in the eighth pass (runs/eighth_pass.rst): from a clean clone of
+59f33be the partition repeated the fifth pass's counts stage by stage and its sign-off gave SIGNOFF PASS with the same
+slack at every corner; the top had reached its ECO rounds when the pass ended. No release has been made.
 
 ## Targets and results
 
