@@ -184,5 +184,11 @@ release:
 .PHONY: project-reports
 project-reports: xprop scan-shift flat-timing gray-report clock-report ir-split check-floorplan scan-func-proof
 
+# Size and timing of reseq alone for each number of DSID contexts, before placement
+RESEQ_CONTEXTS ?= 8 16 24
+.PHONY: reseq-synth
+reseq-synth:
+	bash scripts/reseq_synth.sh $(CURDIR)/build/reseq_synth $(RESEQ_CONTEXTS)
+
 -include flow/flow.mk
 -include flow/handoff.mk

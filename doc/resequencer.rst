@@ -481,10 +481,13 @@ release in order against the rules.
 Synthesis
 ^^^^^^^^^
 
-``reseq`` alone was synthesized in yosys against the slow Liberty (1.08 V,
-125 C) with the window SRAM as a black box, then buffered and timed at
-8.333 ns with 250 ps setup uncertainty, without placement. The figures are
-estimates.
+We synthesize ``reseq`` alone with ``make reseq-synth``, in the flow's
+synthesis steps and against the kit's slow Liberty (1.08 V, 125 C), with the
+window SRAM as a black box taken from its own slow Liberty. OpenROAD then
+buffers the netlist for slew, capacitance and fanout without placement and
+times it at 8.333 ns with 250 ps setup uncertainty. Clocks are ideal and
+wires carry no load, so the figures are estimates. They come from the run in
+runs/reseq_synthesis.rst.
 
 .. list-table::
    :header-rows: 1
@@ -493,28 +496,40 @@ estimates.
      - Cells
      - Flops
      - Worst slack (ns)
+     - Worst slack without the SRAM (ns)
      - Context loop (ns)
    * - 8
-     - 5,829
+     - 4,511
      - 1,016
-     - 0.63
-     - 5.3
+     - 1.63
+     - 4.34
+     - 3.46
    * - 16
-     - 9,213
+     - 5,855
      - 1,591
-     - 0.98
-     - 6.3
+     - 1.63
+     - 4.27
+     - 3.50
    * - 24
-     - 12,504
+     - 7,535
      - 2,166
-     - 0.05
-     - 6.4
+     - 1.63
+     - 4.04
+     - 3.82
 
-Cells are counted before buffering. The context table takes 69 flops a
-context and its write and read multiplexers, so each context adds about 420
-cells. The context loop column is the longest path through the captured
-entry of the context stage. The worst paths at every size lie elsewhere, in
-the read of a frame's entry between the lookup register and the context
-stage (about 7.7 ns at 24 contexts) and in the walk engine's control, and
-neither is a loop, so either can take another register if placement makes it
-longer.
+Cells are counted as the floorplan script counts them, without the
+synthesis buffers and the SRAM, and with tie cells and clock gates. The
+buffers added by the repair (649, 887 and 1,145) are not in the count. Each
+context adds about 72 flops, 69 of them for its table entry, and 170 to 210
+cells. The worst path at every size is the window SRAM's read into its
+output register, where the kit's model gives 6.25 ns from clock to data out.
+
+The context loop starts at the context stage's captured entry
+(``decide_entry_q``) and runs through the sequence compare and the increment
+to the D pin of a context table flop (``table_q``) or of ``decide_entry_q``
+itself. The column gives the data arrival time at that pin, clock to output
+included. At 8 and 24 contexts the loop is also the worst register path
+without the SRAM. At 16 contexts a path from ``decide_seq`` into the table is
+0.1 ns longer. Since the worst register path lies in the context stage at
+every size, the read of a frame's entry between the lookup register and the
+context stage has at least as much slack.

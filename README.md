@@ -99,7 +99,8 @@ Open (runs/seventh_pass.rst has the seventh pass, runs/sixth_pass.rst the sixth)
 - Check weaknesses: the IR split did not change when the Metal5 straps or the Metal1 rails of one net were removed from
   the database (runs/ir_reconcile.rst); the reasons are not traced. The unit benches were each seen to fail on one fault
   planted by hand, not on a drawn set (runs/own_checks.rst). The resequencer's synthesis table in the Resequencer
-  chapter has no make target or run record behind it.
+  chapter now comes from `make reseq-synth` (runs/reseq_synthesis.rst); its figures are estimates without placement or
+  wire load.
 
 ## Using the repository
 
