@@ -168,18 +168,6 @@ signoff: signoff-group signoff-top
 	$(MAKE) project-reports
 	$(MAKE) handoff
 
-signoff-group: group-final group-views
-	signoff run signoff/dsmac_group.toml -j $(JOBS) --out build/signoff/dsmac_group
-
-signoff-top: signoff-group top-final
-	signoff run signoff/dsmac.toml -j $(JOBS) --out build/signoff/dsmac
-
-# Release bars at both levels, on the databases that make signoff built
-.PHONY: release
-release:
-	signoff run signoff/dsmac_group.toml --release --record -j $(JOBS) --out build/signoff/release_dsmac_group
-	signoff run signoff/dsmac.toml --release --record -j $(JOBS) --out build/signoff/release_dsmac
-
 # The project's own checks of the finished levels
 .PHONY: project-reports
 project-reports: xprop scan-shift flat-timing gray-report clock-report ir-split check-floorplan scan-func-proof
@@ -192,3 +180,4 @@ reseq-synth:
 
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/signoff.mk

@@ -5,8 +5,9 @@ TOP_SHIFT_SDC ?= $(abspath constraints/dsmac_shift.sdc)
 # The top's antenna rounds are its own (eco_top_antennas.tcl).
 TOP_ECO_ANTENNA_ROUNDS ?= 3
 
-# The top's ECO times the partitions by their views, so a new view of the
-# partition repairs the top again.
+# The top's ECO times the partitions by their final views, so a new view of
+# the partition repairs the top again. The top was placed and routed on the
+# abstract of the routed partition (flow.mk), which must equal the final one.
 # Its shift round times them by the views written from their shift
 # constraints, where the grp registers hang on the scan_clk pin. With the
 # functional views (until the fifth pass) that pin carried no check, and
@@ -18,6 +19,9 @@ $(call eco_results,dsmac)/5_route_shift.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS
     $(GROUP_DIR)/views/dsmac_group_slow.lib \
     $(GROUP_DIR)/views/dsmac_group_shift_slow.lib
 	mkdir -p $(@D)
+	@cmp -s $(GROUP_ABSTRACT_DIR)/dsmac_group.lef $(GROUP_DIR)/views/dsmac_group.lef || { \
+	  echo "eco: the final abstract of the partition differs from the one the top was placed on; make top-final GROUP_ABSTRACT_DIR=$(GROUP_DIR)/views places it again on the final views"; \
+	  exit 1; }
 	$(call eco_session,dsmac,shift,slow fast,$(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1 GROUP_VIEW_MODE=shift)
 
 $(call eco_results,dsmac)/5_route_func.odb: $(call eco_results,dsmac)/5_route_shift.odb $(STAMPS)/top_eco

@@ -23,7 +23,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   PROJECT_ROOT=$(PROJECT_ROOT) \
   WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
   FLOORPLAN_DIR=$(BUILD_DIR)/$(1)/floorplan \
-  GROUP_VIEWS=$(BUILD_DIR)/dsmac_group/views \
+  GROUP_VIEWS=$(or $(5),$(BUILD_DIR)/dsmac_group/views) \
   NUM_CORES=$(FLOW_THREADS) \
   DESIGN_FILES="$(2)" DESIGN_SDC=$(3) $(4)
 results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
@@ -139,6 +139,29 @@ $(GROUP_DIR)/views/dsmac_group.lef: $(GROUP_DIR)/$(GROUP_VIEW_SOURCE).odb $(STAM
 	    VIEW_SPEF=$(call view_spef,$(corner)) &&) true
 	if [ -f $(GROUP_DIR)/final.gds ]; then cp $(GROUP_DIR)/final.gds $(GROUP_DIR)/views/dsmac_group.gds; fi
 
+# Abstract of the routed partition for the top's placement and routing
+# The top places and routes against views written from the partition's
+# routed database (5_route.odb) with sign-off's extraction of it, so that it
+# starts while the partition's ECO rounds run: the clean-checkout build of
+# the eighth pass spent 85 minutes in those rounds before the top could
+# start. The ECO rounds add buffers and resize cells inside the outline and
+# leave the pins, the outline and the routing layers as they are, so the
+# abstract (LEF) is the final one; the first ECO round of the top checks
+# that it is, byte for byte, and stops if not. The timing models of the
+# abstract steer only the top's placement, tree and routing repair; the
+# top's ECO rounds and its sign-off read the final views.
+GROUP_ABSTRACT_DIR = $(GROUP_DIR)/abstract
+$(GROUP_ABSTRACT_DIR)/dsmac_group.lef: $(GROUP_RESULTS)/5_route.odb $(STAMPS)/views $(STAMPS)/eco
+	mkdir -p $(@D)
+	$(GROUP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=abstract_extract \
+	  ECO_IN=$< ECO_SPEF=$(@D)/routed_typ.spef ECO_SPEF_SLOW=$(@D)/routed_slow.spef ECO_SPEF_FAST=$(@D)/routed_fast.spef
+	$(foreach corner,fast typ slow,\
+	  $(GROUP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(@D) \
+	    VIEW_ODB=$< VIEW_SDC=$(GROUP_DIR)/placed.sdc VIEW_SPEF=$(@D)/routed_$(corner).spef &&) true
+group-abstract: $(GROUP_ABSTRACT_DIR)/dsmac_group.lef
+.PHONY: group-abstract
+
 # Top
 TOP_DIR = $(BUILD_DIR)/dsmac
 TOP_RESULTS = $(call results,dsmac)
@@ -146,7 +169,9 @@ TOP_RESULTS = $(call results,dsmac)
 # top's synthesis, which reads a port model from the partition's netlist.
 GROUP_STUB = $(GROUP_DIR)/dsmac_group_stub.v
 TOP_SYNTH_FILES = $(filter-out $(PROJECT_ROOT)/rtl/group/%,$(TOP_FILES)) $(GROUP_STUB)
-TOP_ORFS = $(call orfs,dsmac,$(TOP_SYNTH_FILES),$(TOP_SDC))
+# The top's stages up to detailed routing read the partition's abstract
+# (below); its ECO rounds, finishing and views read the final views.
+TOP_ORFS = $(call orfs,dsmac,$(TOP_SYNTH_FILES),$(TOP_SDC),,$(GROUP_ABSTRACT_DIR))
 TOP_INPUTS = $(TOP_FILES) $(TOP_SDC) flow/dsmac/config.mk $(SYNTH_SCRIPTS) $(GROUP_STUB)
 
 .PHONY: top-synth top-floorplan top-place
@@ -167,10 +192,10 @@ $(TOP_DIR)/synth.v: $(STAMPS)/top_synth $(GROUP_STUB)
 
 # The database of the netlist needs the partition's abstract, so it is read
 # here rather than at synthesis.
-# The abstract's content, not its date, decides: a timing ECO of the
+# The abstract's content, not its date, decides: a new route of the
 # partition writes the same pins and obstructions again.
-$(STAMPS)/group_lef: $(GROUP_DIR)/views/dsmac_group.lef
-$(eval $(call stamp,group_lef,$(GROUP_DIR)/views/dsmac_group.lef))
+$(STAMPS)/group_lef: $(GROUP_ABSTRACT_DIR)/dsmac_group.lef
+$(eval $(call stamp,group_lef,$(GROUP_ABSTRACT_DIR)/dsmac_group.lef))
 $(TOP_DIR)/floorplan/floorplan.mk: $(TOP_DIR)/synth.v $(STAMPS)/group_lef $(STAMPS)/floorplan_generator
 	$(TOP_ORFS) do-1_synth
 	mkdir -p $(TOP_DIR)/floorplan
