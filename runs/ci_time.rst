@@ -353,3 +353,17 @@ synthesis, floorplan and placement on up to 14 threads, finished with ``ci:
 of user time). The top's mutants took 1,147 seconds, the partition's 666,
 the partition's flow to global placement 565, its synthesis 316, the unit
 benches 198 and every other part under 140.
+
+Ninth pass
+----------
+
+A clean clone of 358819a (the commit that lets the top place on the routed
+partition's abstract and stamps the sign-off runs; no CI input changed but
+the Makefile, which now includes flow/signoff.mk), on a new machine of the
+same kind, with an empty HOME and while the clean-checkout build ran the
+partition's synthesis, placement and clock tree on up to 14 threads,
+finished with ``ci: 14 passed, 0 failed`` and exit code 0 in 18 minutes 30
+seconds (140.5 minutes of user time). The top's mutants took 1,109 seconds,
+the partition's 511, the partition's flow to global placement 408, its
+synthesis 208, the unit benches 139, the partition's early checks 128 and
+every other part under 90.
