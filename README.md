@@ -58,7 +58,7 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW (fifth pass), top 0.086% and 0.069% at 118.9 mW with its partitions (seventh pass, 7c), 0.154% and 0.141% together, all from the sign-off runs' workload activity | `make ir-split`, seventh pass (7c) |
 | Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, gate simulation, mutants, IR among them). func: setup +0.046 / +0.928 / +1.318, hold +0.294 / +0.174 / +0.030 (slow / typ / fast); shift: setup +16.768 / +17.849 / +18.436, hold +0.141 / +0.104 / +0.021 | partition sign-off, fifth pass |
 | Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC with the main rules, LVS, levels, antenna, electrical, grid, IR, crossings, equivalence, gate simulation, mutants, coverage, clocks among them). func: setup +0.132 / +1.657 / +2.426, hold +0.285 / +0.151 / +0.014; shift: setup +18.814 / +20.635 / +21.639, hold +0.223 / +0.119 / +0.059 (slow / typ / fast). Worst slew 0.480 of 0.595 ns at an SRAM pin, worst capacitance 278.4 of 300 fF | top sign-off, seventh pass (7c) |
-| CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 19 min 8 s, 14 parts side by side, all pass, on a clean clone of 59f33be beside the partition's flow on 14 threads (eighth pass). A clone of cd4b218 beside two flow runs (24 threads) took 28 min 48 s, and its top mutants failed once when sign-off's equivalence proof timed out under that load; alone they passed in 886 s | runs/ci_time.rst, seventh and eighth passes |
+| CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 18 min 30 s, 14 parts side by side, all pass, on a clean clone of 358819a with an empty HOME, beside the partition's flow on 14 threads (ninth pass); 19 min 8 s on a clone of 59f33be (eighth pass). A clone of cd4b218 beside two flow runs (24 threads) took 28 min 48 s, and its top mutants failed once when sign-off's equivalence proof timed out under that load; alone they passed in 886 s | runs/ci_time.rst, seventh to ninth passes |
 
 ## What is closed and what is open
 
