@@ -25,10 +25,12 @@ $(BUILD_DIR)/signoff/dsmac.pass: $(BUILD_DIR)/signoff/dsmac_group.pass $(TOP_DIR
 	touch $@
 
 # Release bars at both levels, on the databases that make signoff built and
-# after its runs passed
+# after its runs passed. A release compares its figures with the record that
+# the sign-off runs wrote, and may not write it (signoff stops with SIGNOFF
+# ERROR on --release --record).
 .PHONY: release
 release: release-group release-top
 release-group: $(BUILD_DIR)/signoff/dsmac_group.pass
-	signoff run signoff/dsmac_group.toml --release --record -j $(JOBS) --out build/signoff/release_dsmac_group
+	signoff run signoff/dsmac_group.toml --release -j $(JOBS) --out build/signoff/release_dsmac_group
 release-top: $(BUILD_DIR)/signoff/dsmac.pass
-	signoff run signoff/dsmac.toml --release --record -j $(JOBS) --out build/signoff/release_dsmac
+	signoff run signoff/dsmac.toml --release -j $(JOBS) --out build/signoff/release_dsmac

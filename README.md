@@ -111,7 +111,7 @@ Open (runs/seventh_pass.rst has the seventh pass, runs/sixth_pass.rst the sixth)
 | `make bench`, `make coverage`, `make mutants` | `signoff run --only lock,design,bench` (and `--only coverage`, `--only mutants`) at both levels |
 | `make group-final`, `make top-final` | each level from RTL to its routed, ECO-mended database and GDS (OpenROAD-flow-scripts with the project's hooks). The top places and routes on the partition's abstract, written from its routed database (`make group-abstract`), so it can start while the partition's ECO rounds run; its ECO rounds and sign-off read the final views, and its first ECO round stops if the final abstract differs from that one |
 | `make signoff` | both levels to GDS, the full sign-off command on each (`make signoff-group`, `make signoff-top`, with `--record`), the project's own reports and the hand-off views. A level's sign-off that passed leaves a stamp and runs again only when its databases or a committed source it judges change |
-| `make release` | `signoff run --release --record` at both levels on what `make signoff` built and after its runs passed (`make release-group`, `make release-top`), each into its own folder |
+| `make release` | `signoff run --release` at both levels, against the record that the sign-off runs wrote, on what `make signoff` built and after its runs passed (`make release-group`, `make release-top`), each into its own folder |
 | `make scan-shift`, `make scan-func-proof`, `make scan-shift-proof`, `make flat-timing`, `make gray-report`, `make clock-report`, `make ir-split`, `make xprop`, `make check-floorplan` | the project's own checks of the finished levels (the IR split reads the activity that the sign-off runs write) |
 | `make handoff` | GDS, netlist with every cell, SPEF per corner, SDC by mode, LEF and Liberty (slow, typical, fast) of both levels and the Gray-bus report under `build/handoff/`, listed in `MANIFEST.tsv` with size, sha256, making target and commit; it first holds each abstract's pins to its database (`make check-lef-pins`) and the partition's Liberty to its netlist and SPEF (`make check-lib-timing`) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
