@@ -208,36 +208,39 @@ sign-off command's SDC procedures to place their port delays.
 Status
 ------
 
-The partition is signed off: SIGNOFF PASS in modes func and shift at every corner in the fifth pass (run
-``fifth_pass``), rebuilt from synthesis by the flow at commit d2b736b with the RTL frozen at commit 047e45b. The top is
-signed off: SIGNOFF PASS in modes func and shift at every corner in the seventh pass (run ``seventh_pass``, third run
-7c), whose last ECO round ran at commit 96fd4c6 on the sixth pass's routed top. Neither level has yet been rebuilt by
-one ``make signoff`` from a clean checkout, and no release has been made. The table holds the slow corner unless it
-says otherwise.
+Release 1.0 (tag ``v1.0``). Both levels are signed off from one clean-checkout build: a clone of commit 2f8e4e5 in an
+empty build folder, driven by the make targets of ``make signoff`` on 14 threads (run ``ninth_pass``), with the RTL
+frozen at commit 047e45b. The partition gave SIGNOFF PASS in modes func and shift at every corner (28 checks, and 29
+under the release bars), the top SIGNOFF PASS (29 checks, and 30 under the release bars, with ``levels`` on the
+partition's run and ``record`` on the figures its sign-off wrote). Every project report below passed on the same
+databases, and ``make handoff`` wrote the views of this chapter from them. Between 2f8e4e5 and ``v1.0`` only records,
+documents, the record file of sign-off's figures and the release target's flags changed, so a build of ``v1.0`` runs
+the same stages. The table holds the slow corner unless it says otherwise.
 
-.. csv-table:: Seventh pass
-   :header: "Check", "Limit", "Seventh pass", "Result"
+.. csv-table:: Release 1.0 (ninth pass)
+   :header: "Check", "Limit", "Ninth pass", "Result"
    :widths: 22, 24, 42, 12
 
-   "Partition sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS, 29 checks (fifth pass). Setup +0.046 ns, hold
-   +0.021 ns (shift, fast)", "pass"
-   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS, 30 checks. Setup +0.132 ns, hold +0.014 ns (func,
-   fast). Worst slew 0.480 of 0.595 ns at an SRAM pin, worst capacitance 278.4 of 300 fF", "pass"
-   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.461 to 5.048 ns, skew 0.587 ns", "met"
+   "Partition sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS. Setup +0.046 ns (func), hold +0.021 ns
+   (shift, fast)", "pass"
+   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS. Setup +0.053 ns (func), hold +0.061 ns (fast).
+   Worst slew 2.48 of 2.507 ns, worst capacitance 293 of 300 fF", "pass"
+   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.368 to 4.887 ns, skew 0.520 ns", "met"
    "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.425 to 1.568 ns, skew 0.143 ns", "met"
-   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.192 ns", "met"
+   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.210 ns", "met"
    "Gray buses, 32", "bit 6.0 ns, spread 1.0 ns, first stage 75%", "worst bit 0.472 ns, worst spread 0.150 ns. Fast
-   corner met", "met"
-   "Flat timing through the partitions", "no negative slack", "func: setup +0.046 ns, hold +0.014 ns at fast. shift:
-   hold +0.223 ns (fast +0.059 ns)", "met"
+   corner: 0.195 and 0.061 ns", "met"
+   "Flat timing through the partitions", "no negative slack", "func: setup +0.046 ns, hold +0.061 ns at fast. shift:
+   setup +18.489 ns, hold +0.061 ns at fast", "met"
+   "IR drop, both levels", "1.5% a level, 3% together", "partition 0.068% and 0.071%, top 0.082% and 0.086%, together
+   0.150% and 0.157% (VDD, VSS)", "met"
 
-The top's functional ECO round pads ``core_clk`` twice ahead of the root mux, so every core and ctl sink moved by
-about 0.2 ns against the fifth pass. The earliest sinks, inside ``u_group3``, now stand 0.160 ns above the 4.3 ns floor
-and the latest, in the resequencer, 0.051 ns under the 5.1 ns cap. The port budgets count from the clock's mean
-arrival, so no port budget changed. The top's last ECO round puts repeaters on 20 nets that its functional round
-routed around the partitions, along the north strip above them and in the band by the channels. They are inside the
-block and face no port, but note that the north strip and the channels carry signal wires on Metal2 to Metal5.
+The top's functional ECO round pads ``core_clk`` twice ahead of the root mux. The port budgets count from the clock's
+mean arrival, so no port budget depends on that padding. In this build no net was routed around the partitions, so the
+last ECO round placed no repeater; its electrical round resized four drivers and gave one register a driver. The north
+strip above the partitions and the channels between them hold the top's port buffers and carry signal wires on Metal2
+to Metal5.
 
-Open: the views above come from databases that were built stage by stage. The same views will be rebuilt by one ``make
-signoff`` from a clean checkout, and release 1.0 follows that build; until then the hand-off folder's manifest names the
-commit of each file and marks a checkout with changes.
+Open: in the seventh pass's route the band's Metal3 was full from x 2360 to 2630 um, above the reorder window's SRAM,
+and an incremental route sent nets around the partitions; this build's congestion there was not measured, and a later
+ECO may meet that column again. The top's worst slew is 1% under its limit.

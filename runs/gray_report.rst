@@ -1,12 +1,20 @@
-Gray-bus and synchronizer report, seventh pass
+Gray-bus and synchronizer report, release 1.0
 ==============================================
 
 This is the hand-off's Gray-bus and synchronizer report, from ``make
-gray-report`` on the seventh pass's final databases (the partition of the
-fifth pass and the top of the seventh pass's third run, 7c, both signed off). The full reports are ``build/reports/gray_slow.rpt``
-and ``gray_fast.rpt``, and ``make handoff`` copies them into the hand-off
-folder. Every one of the 32 buses and 26 other synchronizers passes at both
-corners.
+gray-report`` as ``make signoff`` ran it in the ninth pass on the
+clean-checkout build (runs/ninth_pass.rst; both levels signed off, release
+1.0). The full reports are ``build/reports/gray_slow.rpt`` and
+``gray_fast.rpt``, and ``make handoff`` copies them into the hand-off folder.
+Every one of the 32 buses and 26 other synchronizers passes at both corners.
+The bus table below was first written from the seventh pass's databases (the
+partition of the fifth pass and the top's run 7c); we compared it by script
+with the ninth pass's reports, every bus at all four partitions: each
+delay, spread and slack at both corners is the same to the picosecond, as
+the partition's layout is. Of the other synchronizers, the partitions' read
+the same too; the top's two reset synchronizers, on the top's new layout,
+moved from 6.976 to 7.002 ns (core) and 15.096 to 15.091 ns (ctl), and the
+excerpt below gives the ninth pass's lines.
 
 How the figures are measured
 ----------------------------
@@ -135,8 +143,8 @@ The reset synchronizers and the single-bit ``sync_2ff`` of each partition
 .. code-block:: text
 
    clock       slack    limit  result first_stage
-   core        6.976    6.250  met    u_core_reset/first_stage$_DFF_PN0_
-   ctl        15.096   12.500  met    u_ctl_reset/first_stage$_DFF_PN0_
+   core        7.002    6.250  met    u_core_reset/first_stage$_DFF_PN0_
+   ctl        15.091   12.500  met    u_ctl_reset/first_stage$_DFF_PN0_
    core        7.099    6.250  met    u_group0/u_core_reset_sync/first_stage$_DFF_PN0_
    core        7.470    6.250  met    u_group0/u_core_seen_core/first_stage$_DFF_PN0_
    grp0       16.865   13.485  met    u_group0/u_core_seen_grp/first_stage$_DFF_PN0_

@@ -60,3 +60,5 @@ seventh_pass,dsmac,electrical ECO round with repeaters every 2500 um where slew 
 seventh_pass,dsmac,sign-off (7c; slow and fast corners),0.132,0,0.014,,0,615116
 eighth_pass,dsmac_group,sign-off of the clean-checkout build (slow and fast corners),0.046,0,0.021,,0,1002924
 reseq_synthesis,reseq,synthesis and buffering without placement (CONTEXTS 8; 16 and 24; WNS the same at all three; area at 16),1.627,0,,,,193877
+ninth_pass,dsmac_group,sign-off of the clean-checkout build (slow and fast corners; release run too),0.046,0,0.021,,0,1002924
+ninth_pass,dsmac,sign-off of the clean-checkout build on the routed partition's abstract (slow and fast corners; release run too),0.053,0,0.061,,0,613715
