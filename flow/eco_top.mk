@@ -13,16 +13,24 @@ TOP_ECO_ANTENNA_ROUNDS ?= 3
 # functional views (until the fifth pass) that pin carried no check, and
 # flat timing found demodulator inputs 0.498 ns short of hold in shift.
 $(GROUP_DIR)/views/dsmac_group_slow.lib $(GROUP_DIR)/views/dsmac_group_shift_slow.lib: $(GROUP_DIR)/views/dsmac_group.lef ;
-$(eval $(call stamp,top_eco,flow/scripts/eco_top_antennas.tcl flow/scripts/eco_top_ports.tcl flow/eco_top.mk \
-  constraints/dsmac_shift.sdc))
-$(call eco_results,dsmac)/5_route_shift.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco $(STAMPS)/top_eco \
-    $(GROUP_DIR)/views/dsmac_group_slow.lib \
-    $(GROUP_DIR)/views/dsmac_group_shift_slow.lib
+$(eval $(call stamp,top_eco,flow/scripts/eco_top_antennas.tcl flow/scripts/eco_top_ports.tcl flow/scripts/eco_top_views.tcl \
+  flow/eco_top.mk constraints/dsmac_shift.sdc))
+# Pins and obstructions of the final abstract must equal the ones the top was
+# placed on. Their antenna values may differ, and the partitions take the
+# final ones before the first round (eco_top_views.tcl).
+$(call eco_results,dsmac)/5_route_views.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco $(STAMPS)/top_eco \
+    $(GROUP_DIR)/views/dsmac_group.lef
 	mkdir -p $(@D)
-	@cmp -s $(GROUP_ABSTRACT_DIR)/dsmac_group.lef $(GROUP_DIR)/views/dsmac_group.lef || { \
+	@cmp -s <(grep -v ANTENNA $(GROUP_ABSTRACT_DIR)/dsmac_group.lef) <(grep -v ANTENNA $(GROUP_DIR)/views/dsmac_group.lef) || { \
 	  echo "eco: the final abstract of the partition differs from the one the top was placed on; make top-final GROUP_ABSTRACT_DIR=$(GROUP_DIR)/views places it again on the final views"; \
 	  exit 1; }
-	$(call eco_session,dsmac,shift,slow fast,$(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_route.odb,$@,ECO_HOLD_ONLY=1 GROUP_VIEW_MODE=shift)
+	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_top_views.tcl RUN_LOG_NAME_STEM=eco_views \
+	  ECO_IN=$< ECO_OUT=$@ ECO_GROUP_LEF=$(GROUP_DIR)/views/dsmac_group.lef
+
+$(call eco_results,dsmac)/5_route_shift.odb: $(call eco_results,dsmac)/5_route_views.odb $(STAMPS)/top_eco \
+    $(GROUP_DIR)/views/dsmac_group_slow.lib \
+    $(GROUP_DIR)/views/dsmac_group_shift_slow.lib
+	$(call eco_session,dsmac,shift,slow fast,$(TOP_SHIFT_SDC),$<,$@,ECO_HOLD_ONLY=1 GROUP_VIEW_MODE=shift)
 
 $(call eco_results,dsmac)/5_route_func.odb: $(call eco_results,dsmac)/5_route_shift.odb $(STAMPS)/top_eco
 	$(call eco_session,dsmac,func,slow fast,$(TOP_SDC),$<,$@,\

@@ -18,7 +18,10 @@ GROUP_SDC ?= $(abspath $(firstword $(or $(call design_field,$(GROUP_JSON),flow.s
 TOP_SDC ?= $(abspath $(firstword $(or $(call design_field,$(TOP_JSON),flow.sdc),constraints/dsmac_func.sdc)))
 
 # ORFS runs from its own folder, one work folder a level.
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Each call runs its goals in order with -j1: under a parallel make the goals
+# of one call (do-yosys-canonicalize do-yosys ...) would otherwise start side
+# by side and miss each other's files.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   PROJECT_ROOT=$(PROJECT_ROOT) \
   WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
@@ -52,8 +55,8 @@ $(eval $(call stamp,floorplan_generator,flow/scripts/floorplan.py))
 $(eval $(call stamp,place,$(PLACE_SCRIPTS)))
 $(eval $(call stamp,group_cts,$(CTS_SCRIPTS)))
 $(eval $(call stamp,group_route,$(ROUTE_SCRIPTS)))
-$(eval $(call stamp,top_route,$(ROUTE_SCRIPTS) flow/scripts/partition_antennas.tcl flow/scripts/partition_ports.tcl))
-$(eval $(call stamp,views,flow/scripts/write_views.tcl))
+$(eval $(call stamp,top_route,$(ROUTE_SCRIPTS) flow/scripts/partition_ports.tcl))
+$(eval $(call stamp,views,flow/scripts/write_views.tcl flow/scripts/abstract_antennas.py))
 $(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_clock_pad.tcl \
   flow/scripts/macro_rows.tcl flow/scripts/unique_names.tcl \
   constraints/dsmac_group_shift.sdc flow/eco.mk))

@@ -39,14 +39,23 @@ for bterm in block.getBTerms():
                 fail(f"pin {bterm.getName()} has a shape without a layer")
             shapes.append((box.getTechLayer().getName(), box.xMin() - die.xMin(), box.yMin() - die.yMin(),
                            box.xMax() - die.xMin(), box.yMax() - die.yMin()))
-    layout[bterm.getName()] = {"direction": bterm.getIoType(), "use": bterm.getSigType(), "shapes": sorted(shapes)}
+    gate = 0.0
+    diffusion = 0.0
+    net = bterm.getNet()
+    if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+        for iterm in net.getITerms():
+            diffusion += sum(area for area, _ in iterm.getMTerm().getDiffArea())
+            if iterm.getMTerm().hasDefaultAntennaModel():
+                gate += sum(area for area, _ in iterm.getMTerm().getDefaultAntennaModel().getGateArea())
+    layout[bterm.getName()] = {"direction": bterm.getIoType(), "use": bterm.getSigType(), "shapes": sorted(shapes),
+                               "gate": gate, "diffusion": diffusion}
 
 # Abstract
 # Read one statement a line, as write_abstract_lef writes it. A line that is not understood stops the check, so
 # that no pin is skipped unseen.
 HEADER_KEYWORDS = ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "END", "MANUFACTURINGGRID")
 MACRO_KEYWORDS = ("FOREIGN", "CLASS", "SYMMETRY", "SITE")
-PIN_KEYWORDS = ("SHAPE", "ANTENNAGATEAREA", "ANTENNADIFFAREA", "ANTENNAPARTIALMETALAREA", "ANTENNAMODEL")
+PIN_KEYWORDS = ("SHAPE", "ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA", "ANTENNAMODEL")
 
 
 def microns(text, line_number):
@@ -94,6 +103,8 @@ with open(arguments.lef) as stream:
                 pin["use"] = words[1]
             elif keyword == "PORT":
                 layer = None
+            elif keyword in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                pin["gate" if keyword == "ANTENNAGATEAREA" else "diffusion"] += float(words[1])
             elif keyword == "LAYER":
                 layer = words[1]
             elif keyword == "RECT" and len(words) == 5:
@@ -111,7 +122,7 @@ with open(arguments.lef) as stream:
         elif keyword == "PIN":
             if words[1] in pins:
                 fail(f"{arguments.lef} line {line_number}: pin {words[1]} a second time")
-            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
+            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": [], "gate": 0.0, "diffusion": 0.0}
         elif keyword == "SIZE" and len(words) == 4 and words[2] == "BY":
             size = (microns(words[1], line_number), microns(words[3], line_number))
         elif keyword == "OBS":
@@ -140,6 +151,11 @@ for name in sorted(set(pins) & set(layout)):
         faults.append(f"pin {name}: direction {claimed['direction']} in the LEF, {actual['direction']} in the database")
     if claimed["use"] != actual["use"]:
         faults.append(f"pin {name}: use {claimed['use']} in the LEF, {actual['use']} in the database")
+    # Antenna values as the level above sees them: the gates and diffusion on the pin's net
+    for kind in ("gate", "diffusion"):
+        if abs(claimed[kind] - actual[kind]) > 1e-4 + 1e-4 * actual[kind]:
+            faults.append(f"pin {name}: {kind} area {claimed[kind]:.4f} um2 in the LEF, {actual[kind]:.4f} um2 in the"
+                          f" database")
     lef_shapes = defaultdict(int)
     for shape in claimed["shapes"]:
         lef_shapes[shape] += 1
@@ -153,11 +169,13 @@ for name in sorted(set(pins) & set(layout)):
             faults.append(f"pin {name}: database shape {box_text(shape)} is not in the LEF")
 
 shapes = sum(len(pin["shapes"]) for pin in pins.values())
+gates = sum(1 for pin in pins.values() if pin["gate"] > 0)
+drivers = sum(1 for pin in pins.values() if pin["diffusion"] > 0)
 for fault in faults[:20]:
     print(f"check_lef_pins: {macro}: {fault}")
 if len(faults) > 20:
     print(f"check_lef_pins: {macro}: and {len(faults) - 20} more")
 verdict = "FAIL" if faults else "PASS"
 print(f"check_lef_pins: {macro}: {len(pins)} pins with {shapes} shapes against {len(layout)} block terminals,"
-      f" {len(faults)} faults  {verdict}")
+      f" {gates} with gate and {drivers} with diffusion area, {len(faults)} faults  {verdict}")
 sys.exit(1 if faults else 0)

@@ -14,5 +14,4 @@ if { [[ord::get_db] findMaster dsmac_group] != "NULL" } {
   set_global_routing_layer_adjustment Metal3 0.3
   set_global_routing_layer_adjustment TopMetal1 0.15
   source $::env(FLOW_SCRIPTS)/partition_ports.tcl
-  source $::env(FLOW_SCRIPTS)/partition_antennas.tcl
 }

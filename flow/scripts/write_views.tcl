@@ -56,6 +56,12 @@ if { $corner != "slow" || $mode != "func" } {
 # obstruction.
 set lef [file join $::env(VIEW_DIR) $::env(DESIGN_NAME).lef]
 write_abstract_lef -bloat_occupied_layers $lef
+
+# Antenna values of the pins
+# write_abstract_lef states none, so the level above would judge no gate
+# behind an input and no driver behind an output (abstract_antennas.py).
+exec [info nameofexecutable] -python -no_splash -threads 1 -exit \
+  $::env(PROJECT_ROOT)/flow/scripts/abstract_antennas.py --odb $::env(VIEW_ODB) --lef $lef >@ stdout 2>@ stderr
 if { $::env(DESIGN_NAME) != "dsmac_group" } {
   exit
 }
