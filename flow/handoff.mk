@@ -12,11 +12,16 @@ GROUP_HANDOFF_INPUTS = $(addprefix $(GROUP_DIR)/,final.odb final.gds views/dsmac
     views/dsmac_group_shift_$(corner).lib))
 TOP_HANDOFF_INPUTS = $(addprefix $(TOP_DIR)/,final.odb final.gds final.sdc)
 GRAY_REPORTS = $(FLAT_REPORT_DIR)/gray_slow.rpt $(FLAT_REPORT_DIR)/gray_fast.rpt
+HANDOFF_CORNER_NAMES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SIGNOFF_EXTRACTIONS = $(foreach level,dsmac_group dsmac,$(foreach corner,$(HANDOFF_CORNER_NAMES),\
+  $(BUILD_DIR)/signoff/$(level)/parasitics/$(corner).spef))
 
-.PHONY: handoff handoff-inputs handoff-files top-parasitics top-views check-lef-pins check-lib-timing
+.PHONY: handoff handoff-inputs handoff-files top-parasitics top-views check-lef-pins check-lib-timing \
+  handoff-sdc check-handoff-sdc
 
 # Inputs
-# A Gray-bus report older than either database describes another layout.
+# A Gray-bus report or a sign-off extraction older than its database describes
+# another layout.
 handoff-inputs:
 	@missing=0; \
 	for file in $(GROUP_HANDOFF_INPUTS) $(TOP_HANDOFF_INPUTS) $(GRAY_REPORTS); do \
@@ -28,6 +33,11 @@ handoff-inputs:
 	  for database in $(GROUP_DIR)/final.odb $(TOP_DIR)/final.odb; do \
 	    test $$report -nt $$database || { echo "handoff: $$report is older than $$database, run make gray-report"; exit 1; }; \
 	  done; \
+	done
+	@for spef in $(SIGNOFF_EXTRACTIONS); do \
+	  level=$$(basename $$(dirname $$(dirname $$spef))); \
+	  test -s $$spef || { echo "handoff: $$spef is missing, the sign-off run of $$level extracts it"; exit 1; }; \
+	  test $$spef -nt $(BUILD_DIR)/$$level/final.odb || { echo "handoff: $$spef is older than the $$level database"; exit 1; }; \
 	done
 
 $(eval $(call stamp,handoff_group,$(GROUP_HANDOFF_INPUTS)))
@@ -67,18 +77,20 @@ $(HANDOFF_DIR)/dsmac/dsmac.v: $(STAMPS)/handoff_top
 # The partition views are the ones the top is built and judged with: the
 # functional ones everywhere, the shift ones (dsmac_group_shift_*.lib) in the
 # top's shift round, where they carry the checks at the scan_clk pin.
-# Its constraint set serves all four instances.
+# The constraints are not copied: the committed sets source sign-off's SDC
+# procedures and read the layout's clock arrivals, which no timer outside
+# this build can do. handoff-sdc writes them resolved, and a copy left by an
+# earlier hand-off is removed here.
 handoff-files: $(STAMPS)/handoff_group top-views $(HANDOFF_DIR)/dsmac_group/dsmac_group.v $(HANDOFF_DIR)/dsmac/dsmac.v
 	rm -rf $(HANDOFF_DIR)/MANIFEST.tsv $(HANDOFF_DIR)/checks
+	rm -f $(foreach level,dsmac_group dsmac,$(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
 	mkdir -p $(HANDOFF_DIR)/dsmac_group $(HANDOFF_DIR)/dsmac $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/checks
 	cp $(GROUP_DIR)/views/dsmac_group.lef $(foreach corner,$(HANDOFF_CORNERS),$(GROUP_DIR)/views/dsmac_group_$(corner).lib \
-	  $(GROUP_DIR)/views/dsmac_group_shift_$(corner).lib) \
-	  constraints/dsmac_group_func.sdc constraints/dsmac_group_shift.sdc $(HANDOFF_DIR)/dsmac_group/
+	  $(GROUP_DIR)/views/dsmac_group_shift_$(corner).lib) $(HANDOFF_DIR)/dsmac_group/
 	cp $(GROUP_DIR)/final.gds $(HANDOFF_DIR)/dsmac_group/dsmac_group.gds
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(GROUP_DIR)/final_$$corner.spef $(HANDOFF_DIR)/dsmac_group/dsmac_group_$$corner.spef; done
-	cp $(TOP_DIR)/views/dsmac.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/views/dsmac_$(corner).lib) \
-	  constraints/dsmac_func.sdc constraints/dsmac_shift.sdc $(HANDOFF_DIR)/dsmac/
+	cp $(TOP_DIR)/views/dsmac.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/views/dsmac_$(corner).lib) $(HANDOFF_DIR)/dsmac/
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/dsmac/dsmac.gds
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(TOP_DIR)/final_$$corner.spef $(HANDOFF_DIR)/dsmac/dsmac_$$corner.spef; done
@@ -116,6 +128,27 @@ check-lib-timing: handoff-files
 	done; \
 	exit $$status
 
+# Constraints by level, mode and corner
+# Every call of sign-off's SDC procedures is resolved with the clock arrivals
+# that sign-off's timing reads on its own extraction of the final database,
+# one session per level, mode and corner. The check times each level's netlist
+# and that extraction under the source set and under the hand-off set, as
+# sign-off times it (the top through the partition's views), and fails on any
+# slack of an endpoint or port that moves by more than 1 ps.
+HANDOFF_SDC_MODES = func shift
+HANDOFF_SDC_JOBS ?= 2
+HANDOFF_SDC_WORK ?= $(BUILD_DIR)/handoff_sdc
+HANDOFF_SDC_FILES = $(foreach level,dsmac_group dsmac,$(foreach mode,$(HANDOFF_SDC_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(mode)_$(corner).sdc)))
+handoff_sdc = $(PYTHON) scripts/handoff_sdc.py --build $(BUILD_DIR) --handoff $(HANDOFF_DIR) --work $(HANDOFF_SDC_WORK) \
+  --corners $(HANDOFF_CORNERS) --sta $(STA_EXE) --jobs $(HANDOFF_SDC_JOBS) --timeout $(STA_TIMEOUT)
+
+handoff-sdc: handoff-files
+	$(handoff_sdc) generate
+
+check-handoff-sdc: handoff-sdc
+	$(handoff_sdc) check --report $(HANDOFF_DIR)/checks/handoff_sdc.rpt
+
 # Manifest
 # One line a file: its size, checksum, the target that wrote it and the
 # checkout it was built from. The manifest is written last, so a hand-off
@@ -124,16 +157,18 @@ HANDOFF_FILES = \
   $(addprefix group-views:dsmac_group/,dsmac_group.lef $(foreach corner,$(HANDOFF_CORNERS),dsmac_group_$(corner).lib \
     dsmac_group_shift_$(corner).lib dsmac_group_$(corner).spef)) \
   group-final:dsmac_group/dsmac_group.gds \
-  $(addprefix handoff:dsmac_group/,dsmac_group.v dsmac_group_func.sdc dsmac_group_shift.sdc) \
+  handoff:dsmac_group/dsmac_group.v \
   $(addprefix top-views:dsmac/,dsmac.lef $(foreach corner,$(HANDOFF_CORNERS),dsmac_$(corner).lib)) \
   $(foreach corner,$(HANDOFF_CORNERS),top-parasitics:dsmac/dsmac_$(corner).spef) \
   top-final:dsmac/dsmac.gds \
-  $(addprefix handoff:dsmac/,dsmac.v dsmac_func.sdc dsmac_shift.sdc) \
+  handoff:dsmac/dsmac.v \
+  $(addprefix handoff-sdc:,$(HANDOFF_SDC_FILES)) \
   gray-report:reports/gray_slow.rpt gray-report:reports/gray_fast.rpt \
   $(foreach level,$(LEF_CHECK_LEVELS),check-lef-pins:checks/lef_pins_$(level).log) \
-  $(foreach corner,$(LIB_CHECK_CORNERS),check-lib-timing:checks/lib_timing_$(corner).rpt)
+  $(foreach corner,$(LIB_CHECK_CORNERS),check-lib-timing:checks/lib_timing_$(corner).rpt) \
+  check-handoff-sdc:checks/handoff_sdc.rpt
 
-handoff: check-lef-pins check-lib-timing
+handoff: check-lef-pins check-lib-timing check-handoff-sdc
 	commit=$$(git rev-parse HEAD) || exit 1; \
 	changes=$$(git status --porcelain --untracked-files=no) || exit 1; \
 	if [ -n "$$changes" ]; then commit="$$commit modified"; fi; \
