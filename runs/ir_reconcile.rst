@@ -251,3 +251,129 @@ ensure. Current density is not judged, and the workload's activity leaves
 glitches out, as sign-off's does. Only the typical corner was analysed. The
 top's figure with the 160 cells tied rests on the scratch copy until a top
 database with them tied is built.
+
+Strap removal traced
+--------------------
+
+The two bad grids above did not move the split because neither removal took
+away metal that carries the standard cells' current. The analysis was
+reading the grid it was given all along. We traced it on the release 1.0
+databases (the ninth pass's clean-checkout build) with the strap removal
+done inside the split's own session, so that the activity check still
+compares the untouched database file and nothing is bypassed.
+
+What the analysis reads
+   ``analyze_power_grid`` builds each net from its special wires and vias
+   and from the instances' own supply pin shapes, anew in every call (the
+   split never passes ``-allow_reuse``). The pins count as metal. With every
+   VDD ``Via1`` removed, ``check_power_grid`` lists cell pin pieces as
+   unconnected Metal1 shapes, for example
+   ``bbox = (5.2550, 135.8600) - (5.5800, 136.6950) on Layer Metal1``.
+
+Metal1 rails
+   A standard cell's VDD and VSS pins are Metal1 strips 0.44 um high along
+   its top and bottom edges, the same place and width as the grid's
+   followpin rail, and the fill cells close every gap in a row. Removing the
+   199 VDD rails therefore leaves the same Metal1 on the net, and the voltage
+   map of all 116,549 VDD pins came out byte for byte the same as the intact
+   one. The row of cell pins carries the current in silicon as well, so the
+   result is right, and the experiment removed nothing.
+
+Metal5 straps
+   In the partition, Metal5 holds only the SRAM grid (17 straps a net, over
+   the two SRAMs' Metal4 supply pins) and the landing pads of the stacked
+   vias. Every standard cell is fed from the TopMetal1 straps straight down
+   the stacks to Metal1, past Metal5 without using its straps. The SRAMs draw
+   0.045 mW, and they stay on the grid without the straps (the connectivity
+   check passes), we take it through the stacks that land where a TopMetal1
+   strap lies right over an SRAM supply pin. Three pins moved (the channel
+   buffer SRAM's two supply pins and one fill cell), by at most 7 uV; the
+   worst pin, among the standard cells, did not.
+
+TopMetal1 straps
+   These are the partition's supply pins, which the split and sign-off's
+   ``ir`` take as ideal sources. A strap removed with its pin leaves the
+   Metal1 rows between its neighbours fed from 151.2 um apart instead of
+   75.6 um, which is the change the split must see.
+
+Fix
+~~~
+
+The analysis is unchanged. The experiment is now part of the split:
+``scripts/ir_split.py --remove LEVEL:NET:LAYER:PLACE`` removes the named
+straps of one net and layer (PLACE in um across the straps, or ``all``) in
+the session before the analysis, takes a strap's block pin box with it, and
+prints how many wires and pins went. With ``--baseline`` it compares each
+rail with the intact split's ``summary.json`` and fails when a rail that
+lost straps reads no higher drop. ``make ir-strap-test`` runs it after
+``make ir-split``, by default without the partition's VDD strap at
+x = 1190 um, one of the two beside the worst VDD pin. A removal that matches
+no wire stops the session.
+
+.. list-table:: Partition VDD, workload activity (25.11 mW), worst static drop
+   :header-rows: 1
+
+   * - grid
+     - removed
+     - worst VDD pin
+     - VDD drop
+     - result
+   * - intact (``make ir-split``)
+     - none
+     - (1228.8, 98.3) um
+     - 0.811 mV (0.068%)
+     - IR SPLIT PASS
+   * - without the TopMetal1 strap at x = 1190 um
+     - 1 wire, 1 pin box
+     - (1228.8, 98.3) um
+     - 1.561 mV (0.130%), +92.5%
+     - IR STRAP TEST PASS
+   * - without every VDD wire on Metal5
+     - 2,982 wires (17 straps, 2,965 via pads)
+     - (1228.8, 98.3) um
+     - 0.811 mV, +0.0%
+     - IR STRAP TEST FAIL
+   * - without every VDD Metal1 rail
+     - 199 wires
+     - (1228.8, 98.3) um
+     - 0.811 mV, +0.0%
+     - IR STRAP TEST FAIL
+
+The VSS rail, the top and the VSS sum stay as they were in every row; the
+VDD sum rises from 1.797 to 2.547 mV with the TopMetal1 strap gone. Lines
+of the strap test:
+
+.. code-block:: text
+
+   dsmac_group grid without VDD TopMetal1 at 1190: 1 wires and 1 block pins removed
+   dsmac_group VDD worst pin FILLER_24_2548 on Metal1 at (1228.8, 98.3) um, 1.561 mV
+   level        rail  intact mV  altered mV  change %
+   dsmac_group  VDD       0.811       1.561     +92.5
+   dsmac_group  VSS       0.857       0.857      +0.0
+   sum          VDD       1.797       2.547     +41.7
+   IR STRAP TEST PASS
+
+Commands, with the release build read in place and every output in a
+scratch folder ``OUT``:
+
+.. code-block:: text
+
+   make ir-split BUILD_DIR=$RELEASE/build IR_OUT=$OUT/ir_func
+   make ir-strap-test BUILD_DIR=$RELEASE/build IR_OUT=$OUT/ir_func IR_STRAP_OUT=$OUT/strap_tm1
+   make ir-strap-test BUILD_DIR=$RELEASE/build IR_OUT=$OUT/ir_func IR_STRAP_OUT=$OUT/strap_m5 \
+     IR_STRAPS=dsmac_group:VDD:Metal5:all
+   make ir-strap-test BUILD_DIR=$RELEASE/build IR_OUT=$OUT/ir_func IR_STRAP_OUT=$OUT/strap_m1 \
+     IR_STRAPS=dsmac_group:VDD:Metal1:all
+
+Each took 4.5 to 6 minutes on 2 threads. Without an intact split in
+``IR_OUT``, make stops before the analysis (``ir-strap-test:
+.../summary.json is missing; make ir-split writes it``); the split writes
+that summary only when it passes on an untouched grid. The intact split reads 0.811 and
+0.857 mV in the partition and 0.986 and 1.030 mV in the top, the figures of
+the ninth pass's ``make ir-split``.
+
+Not checked: a top strap set (TopMetal2) was not removed, and neither was a
+VSS set. The partition's TopMetal1 straps are ideal in the partition's own
+analysis. In the top's, the voltage map gives each partition one node a net,
+at its centre, and how the top spreads a partition's current along those
+straps was not examined.

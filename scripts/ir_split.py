@@ -122,12 +122,13 @@ def read_voltages(path, net, instances):
     return worst, worst_at
 
 
-def run_level(name, odb, sdc, spef, activity, views, settings, out, partition_power):
+def run_level(name, odb, sdc, spef, activity, views, settings, out, partition_power, remove=()):
     """One OpenROAD session: power from the workload, then both rails."""
     for path, what in [(odb, "database"), (sdc, "constraints"), (spef, "parasitics")] + \
                       [(view, "timing view") for view in views]:
         require(path, f"{name}: {what}")
-    check_activity(activity, odb)
+    if settings["IR_MODE"] == "func":
+        check_activity(activity, odb)
     out.mkdir(parents=True, exist_ok=True)
     for stale in out.glob("*"):
         stale.unlink()
@@ -142,6 +143,7 @@ def run_level(name, odb, sdc, spef, activity, views, settings, out, partition_po
         "IR_OUT": str(out),
         "IR_SUPPLY": str(SUPPLY_V),
         "IR_PARTITION_POWER": " ".join(f"{master} {watts}" for master, watts in partition_power.items()),
+        "IR_REMOVE": " ".join(" ".join(entry) for entry in remove),
     })
     log_path = out / "openroad.log"
     with open(log_path, "w") as log_file:
@@ -159,14 +161,36 @@ def run_level(name, odb, sdc, spef, activity, views, settings, out, partition_po
         raise Failure(f"{name}: no activity count in {log_path}")
     counts = {origin: int(count) for origin, count in re.findall(r"(\S+) (\d+)", origins.group(1))}
     pins = sum(counts.values())
-    annotated = counts.get("user", 0) + counts.get("clock", 0)
     if pins == 0:
         raise Failure(f"{name}: no pins in the activity count")
-    print(f"{name} activity from {activity}: workload on {counts.get('user', 0)} pins, clocks on "
-          f"{counts.get('clock', 0)}, none on {pins - annotated} of {pins}")
-    if annotated / pins < MIN_ANNOTATED:
-        raise Failure(f"{name}: the workload sets the activity of {100 * annotated / pins:.1f}% of the pins, "
-                      f"below {100 * MIN_ANNOTATED:.0f}%")
+    if settings["IR_MODE"] == "func":
+        annotated = counts.get("user", 0) + counts.get("clock", 0)
+        print(f"{name} activity from {activity}: workload on {counts.get('user', 0)} pins, clocks on "
+              f"{counts.get('clock', 0)}, none on {pins - annotated} of {pins}")
+        if annotated / pins < MIN_ANNOTATED:
+            raise Failure(f"{name}: the workload sets the activity of {100 * annotated / pins:.1f}% of the pins, "
+                          f"below {100 * MIN_ANNOTATED:.0f}%")
+    else:
+        sources = re.search(r"^IR_SPLIT shift sources (\d+) (\d+) toggle (\S+)$", log, re.MULTILINE)
+        if sources is None or int(sources.group(1)) == 0:
+            raise Failure(f"{name}: no register output was given the shift activity, see {log_path}")
+        if sources.group(2) != sources.group(1):
+            raise Failure(f"{name}: {sources.group(2)} of {sources.group(1)} register outputs kept the shift activity")
+        print(f"{name} shift activity: {sources.group(1)} register outputs at {sources.group(3)} "
+              f"transitions a cycle; pins by origin: " + ", ".join(f"{key} {value}" for key, value in counts.items()))
+        if counts.get("unknown", 0) / pins > 1 - MIN_ANNOTATED:
+            raise Failure(f"{name}: {counts['unknown']} of {pins} pins have no activity in shift")
+
+    groups = re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad)\s+\S+\s+\S+\s+\S+\s+(\S+)\s+\S+%$",
+                        log, re.MULTILINE)
+    if len(groups) != 5:
+        raise Failure(f"{name}: the power report has {len(groups)} of its 5 groups, see {log_path}")
+
+    removed = re.findall(r"^IR_SPLIT removed (\S+) (\S+) (\S+) (\d+) (\d+)$", log, re.MULTILINE)
+    if len(removed) != len(remove):
+        raise Failure(f"{name}: {len(remove)} strap sets to remove, {len(removed)} removed, see {log_path}")
+    for net, layer, place, wires, pins in removed:
+        print(f"{name} grid without {net} {layer} at {place}: {wires} wires and {pins} block pins removed")
 
     power = re.search(r"^IR_SPLIT power_w (\S+)$", log, re.MULTILINE)
     if power is None:
@@ -175,7 +199,8 @@ def run_level(name, odb, sdc, spef, activity, views, settings, out, partition_po
     partitions = re.findall(r"^IR_SPLIT partition (\S+) \S+$", log, re.MULTILINE)
     unconnected = [(cell, float(watts)) for cell, watts in
                    re.findall(r"^IR_SPLIT unconnected (\S+) (\S+)$", log, re.MULTILINE)]
-    level = {"power_w": float(power.group(1)), "rails": {}, "unconnected": unconnected}
+    level = {"power_w": float(power.group(1)), "rails": {}, "unconnected": unconnected, "partitions": partitions,
+             "groups": {group.lower(): float(watts) for group, watts in groups}}
     for net in ("VDD", "VSS"):
         if net not in layers:
             raise Failure(f"{name}: no supply pin layer for {net}")
@@ -208,29 +233,80 @@ def print_level(name, level, failures):
                         f"so their {watts * 1e3:.3f} mW is not in the analysis")
 
 
+def read_removals(entries):
+    """Strap sets to remove, LEVEL:NET:LAYER:PLACE each, by level."""
+    removals = {PARTITION: [], TOP: []}
+    for entry in entries:
+        fields = entry.split(":")
+        if len(fields) != 4 or fields[0] not in removals or fields[1] not in ("VDD", "VSS"):
+            raise Failure(f"strap set {entry} is not LEVEL:NET:LAYER:PLACE (PLACE in um across the straps, or all)")
+        if fields[3] != "all":
+            try:
+                float(fields[3])
+            except ValueError:
+                raise Failure(f"strap set {entry}: place {fields[3]} is not a number")
+        removals[fields[0]].append(tuple(fields[1:]))
+    return removals
+
+
+def compare_baseline(baseline, mode, rows, removals, failures):
+    """Drop of each rail that lost straps, against the intact grid's split."""
+    path = baseline / "summary.json"
+    require(path, "intact split summary")
+    try:
+        summary = json.loads(path.read_text())
+        before = {(row["level"], row["net"]): row["drop_v"] for row in summary["rows"]}
+        removed, baseline_mode = summary["removed"], summary["mode"]
+    except (ValueError, KeyError, TypeError):
+        raise Failure(f"{path} is not a split summary")
+    if removed:
+        raise Failure(f"{path} is itself from a grid with straps removed")
+    if baseline_mode != mode:
+        raise Failure(f"{path} is from mode {baseline_mode}, not {mode}")
+    print(f"{'level':<12} {'rail':<4} {'intact mV':>10} {'altered mV':>11} {'change %':>9}")
+    for level, net, _, drop, _ in rows:
+        if (level, net) not in before:
+            raise Failure(f"{path} has no {level} {net}")
+        change = 100 * (drop - before[level, net]) / before[level, net]
+        print(f"{level:<12} {net:<4} {before[level, net] * 1e3:10.3f} {drop * 1e3:11.3f} {change:+9.1f}")
+        altered = any(entry[0] == net for entry in removals.get(level, []))
+        if altered and drop <= before[level, net] + 1e-6:
+            failures.append(f"{level} {net} lost straps but its drop did not rise "
+                            f"({before[level, net] * 1e3:.3f} to {drop * 1e3:.3f} mV)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--mode", choices=("func", "shift"), default="func",
+                        help="func: sign-off's workload activity; shift: every chain shifting at --toggle")
+    parser.add_argument("--toggle", type=float, default=0.5,
+                        help="shift: transitions of each register and scan input a scan_clk cycle")
     parser.add_argument("--partition-odb", type=Path, required=True)
     parser.add_argument("--partition-sdc", type=Path, required=True)
     parser.add_argument("--partition-spef", type=Path, required=True)
-    parser.add_argument("--partition-activity", type=Path, required=True,
-                        help="the partition sign-off run's activity/activity.tcl")
+    parser.add_argument("--partition-activity", type=Path,
+                        help="func: the partition sign-off run's activity/activity.tcl")
     parser.add_argument("--top-odb", type=Path, required=True)
     parser.add_argument("--top-sdc", type=Path, required=True)
     parser.add_argument("--top-spef", type=Path, required=True)
-    parser.add_argument("--top-activity", type=Path, required=True,
-                        help="the top sign-off run's activity/activity.tcl")
+    parser.add_argument("--top-activity", type=Path,
+                        help="func: the top sign-off run's activity/activity.tcl")
     parser.add_argument("--top-view", type=Path, action="append", default=[],
                         help="partition timing view (Liberty) to read at the top")
     parser.add_argument("--tech-lef", type=Path, required=True)
     parser.add_argument("--stdcell-lib", type=Path, required=True)
     parser.add_argument("--sram-lib-dir", type=Path, required=True)
+    parser.add_argument("--remove", action="append", default=[], metavar="LEVEL:NET:LAYER:PLACE",
+                        help="grid experiment: remove these straps in the session, and compare with --baseline")
+    parser.add_argument("--baseline", type=Path, help="output folder of the split on the intact grid")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=2)
     arguments = parser.parse_args()
 
     rows = []
     failures = []
+    removals = {}
+    verdict_name = "IR STRAP TEST" if arguments.remove else "IR SPLIT"
     try:
         if shutil.which("openroad") is None:
             raise Failure("openroad is not on PATH")
@@ -239,18 +315,29 @@ def main():
             raise Failure(f"SRAM Liberty folder {arguments.sram_lib_dir} is missing")
         if not arguments.top_view:
             raise Failure("no partition timing view for the top")
+        if arguments.mode == "func" and (arguments.partition_activity is None or arguments.top_activity is None):
+            raise Failure("func needs the activity of both sign-off runs")
+        if arguments.mode == "shift" and not 0.0 < arguments.toggle <= 1.0:
+            raise Failure(f"toggle rate {arguments.toggle} is outside (0, 1]")
+        removals = read_removals(arguments.remove)
+        if arguments.remove and arguments.baseline is None:
+            raise Failure("a grid with straps removed needs the intact split's folder (--baseline)")
         ohms = read_resistances(arguments.tech_lef)
         settings = {
             "IR_THREADS": str(arguments.threads),
             "IR_STDCELL_LIB": str(arguments.stdcell_lib),
             "IR_SRAM_LIB_DIR": str(arguments.sram_lib_dir),
             "IR_OHMS": " ".join(f"{layer} {value}" for layer, value in ohms.items()),
+            "IR_MODE": arguments.mode,
+            "IR_TOGGLE": str(arguments.toggle),
         }
+        print(f"mode {arguments.mode}" + (f", toggle rate {arguments.toggle} a scan_clk cycle"
+                                          if arguments.mode == "shift" else ""))
 
         # The partition alone, then the top with each partition drawing that power
         partition = run_level(PARTITION, arguments.partition_odb, arguments.partition_sdc,
                               arguments.partition_spef, arguments.partition_activity, [], settings,
-                              arguments.out / PARTITION, {})
+                              arguments.out / PARTITION, {}, removals[PARTITION])
         print(f"{PARTITION} power {partition['power_w'] * 1e3:.2f} mW, "
               f"{partition['rails']['VDD']['analysis_power_w'] * 1e3:.2f} mW in the analysis")
         print_level(PARTITION, partition, failures)
@@ -258,7 +345,8 @@ def main():
             rows.append((PARTITION, net, rail["layer"], rail["drop_v"], PARTITION_LIMIT_PCT))
 
         top = run_level(TOP, arguments.top_odb, arguments.top_sdc, arguments.top_spef, arguments.top_activity,
-                        arguments.top_view, settings, arguments.out / TOP, {PARTITION: partition["power_w"]})
+                        arguments.top_view, settings, arguments.out / TOP, {PARTITION: partition["power_w"]},
+                        removals[TOP])
         print(f"{TOP} power {top['power_w'] * 1e3:.2f} mW without its partitions, "
               f"{top['rails']['VDD']['analysis_power_w'] * 1e3:.2f} mW in the analysis with them")
         print_level(TOP, top, failures)
@@ -270,6 +358,15 @@ def main():
         for net in ("VDD", "VSS"):
             total = partition["rails"][net]["drop_v"] + top["rails"][net]["drop_v"]
             rows.append(("sum", net, "", total, TOTAL_LIMIT_PCT))
+
+        # Power by group
+        print(f"{'level':<12} {'sequential':>11} {'combinational':>14} {'clock':>8} {'macro':>8} {'total':>8}  mW")
+        for name, level in ((PARTITION, partition), (TOP, top)):
+            groups = level["groups"]
+            print(f"{name:<12} {groups['sequential'] * 1e3:11.3f} {groups['combinational'] * 1e3:14.3f} "
+                  f"{groups['clock'] * 1e3:8.3f} {groups['macro'] * 1e3:8.3f} {level['power_w'] * 1e3:8.3f}")
+        count = len(top["partitions"])
+        print(f"{TOP} with its {count} partitions: {(top['power_w'] + count * partition['power_w']) * 1e3:.2f} mW")
     except Failure as failure:
         failures.append(str(failure))
 
@@ -278,12 +375,24 @@ def main():
         print(f"{'level':<12} {'rail':<4} {'fed on':<10} {'drop mV':>8} {'drop %':>7} {'limit %':>8}  result")
     for level, net, layer, drop, limit in rows:
         verdict = "met" if percent(drop) <= limit else "MISSED"
-        if verdict != "met":
+        # A grid with straps removed on purpose is judged by its rise alone
+        if verdict != "met" and not arguments.remove:
             failures.append(f"{level} {net} {percent(drop):.3f}% over {limit}%")
         print(f"{level:<12} {net:<4} {layer:<10} {drop * 1e3:8.3f} {percent(drop):7.3f} {limit:8.1f}  {verdict}")
+    if len(rows) == 6 and not failures:
+        arguments.out.mkdir(parents=True, exist_ok=True)
+        summary = {"mode": arguments.mode, "toggle": arguments.toggle if arguments.mode == "shift" else None,
+                   "removed": arguments.remove,
+                   "rows": [{"level": level, "net": net, "drop_v": drop} for level, net, _, drop, _ in rows]}
+        (arguments.out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    if arguments.remove and len(rows) == 6:
+        try:
+            compare_baseline(arguments.baseline, arguments.mode, rows, removals, failures)
+        except Failure as failure:
+            failures.append(str(failure))
     for failure in failures:
         print(f"ir-split: {failure}")
-    print("IR SPLIT FAIL" if failures else "IR SPLIT PASS")
+    print(f"{verdict_name} FAIL" if failures else f"{verdict_name} PASS")
     sys.exit(1 if failures else 0)
 
 

@@ -6,6 +6,69 @@ read_db $::env(IR_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Strap sets removed for a grid experiment
+# Each entry names a net, a layer and a place in um across the straps, or
+# "all". A strap that is also a block pin loses its pin too, so that the
+# rail is not fed where no metal is left.
+proc covers { box place dbu } {
+  if { $place == "all" } {
+    return 1
+  }
+  set at [expr { round($place * $dbu) }]
+  if { [$box getDX] < [$box getDY] } {
+    return [expr { [$box xMin] <= $at && $at <= [$box xMax] }]
+  }
+  return [expr { [$box yMin] <= $at && $at <= [$box yMax] }]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach {net_name layer_name place} $::env(IR_REMOVE) {
+  set net [$block findNet $net_name]
+  if { $net == "NULL" || [$tech findLayer $layer_name] == "NULL" } {
+    error "no net $net_name or layer $layer_name to remove straps from"
+  }
+  set wires 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { ![$wire isVia] && [[$wire getTechLayer] getName] == $layer_name && [covers $wire $place $dbu] } {
+        odb::dbSBox_destroy $wire
+        incr wires
+      }
+    }
+  }
+  # A block pin holds many boxes, so it is made again from the boxes that stay.
+  set pins 0
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getName] == $layer_name
+             && [covers $box $place $dbu] } {
+          incr pins
+        } else {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if { [llength $kept] == [llength [$bpin getBoxes]] } {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      if { $kept != {} } {
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $kept {
+          odb::dbBox_create $bpin {*}$box
+        }
+        $bpin setPlacementStatus $status
+      }
+    }
+  }
+  if { $wires == 0 } {
+    error "no $net_name wire on $layer_name at $place"
+  }
+  puts "IR_SPLIT removed $net_name $layer_name $place $wires $pins"
+}
+
 # Typical corner
 # The kit's SRAMs have Liberty power. A hardened partition's timing view has
 # none, so its power comes from its own run and is added below.
@@ -35,12 +98,38 @@ foreach view $::env(IR_VIEWS) {
 read_sdc $::env(IR_SDC)
 read_spef $::env(IR_SPEF)
 
-# Workload activity
-# The sign-off run's file keeps its table in the namespace ::so. Clock network
-# pins take their clock's activity from the constraints instead, which is
-# counted as set. A pin left unknown switches at zero.
-namespace eval ::so {}
-source $::env(IR_ACTIVITY)
+if { $::env(IR_MODE) == "shift" } {
+  # Shift activity
+  # Every input holds still but the scan inputs, and every register output
+  # switches at the toggle rate of the shifted data, in transitions a scan_clk
+  # cycle. The logic between them takes the propagated activity, and the clock
+  # network its clock's. SRAM and partition outputs are left out, because the
+  # tool keeps no activity set on them.
+  set toggle $::env(IR_TOGGLE)
+  set_power_activity -input -activity 0 -duty 0.5
+  set_power_activity -input_ports [get_ports -quiet scan_in*] -activity $toggle -duty 0.5
+  set sources {}
+  foreach pin [all_registers -edge_triggered -output_pins] {
+    if { ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      lappend sources $pin
+    }
+  }
+  set_power_activity -pins $sources -activity $toggle -duty 0.5
+  set taken 0
+  foreach pin $sources {
+    if { [lindex [get_property $pin activity] 2] == "user" } {
+      incr taken
+    }
+  }
+  puts "IR_SPLIT shift sources [llength $sources] $taken toggle $toggle"
+} else {
+  # Workload activity
+  # The sign-off run's file keeps its table in the namespace ::so. Clock network
+  # pins take their clock's activity from the constraints instead, which is
+  # counted as set. A pin left unknown switches at zero.
+  namespace eval ::so {}
+  source $::env(IR_ACTIVITY)
+}
 set origins {}
 foreach inst [sta::network_leaf_instances] {
   if { [$inst liberty_cell] == "NULL" } {
