@@ -75,7 +75,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -126,7 +126,8 @@
       "+case=pages",
       "+case=keys",
       "+case=latency",
-      "+case=registers"
+      "+case=registers",
+      "+case=scan_clock +scan_clock"
     ],
     "timescale": "1ns/1ps"
   },

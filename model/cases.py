@@ -21,6 +21,9 @@ CONTEXTS = 8
 ACCESS = 16
 SAMPLES = 12
 
+# Core cycles from a write's handshake to the cycle after its key word reaches the decryption engine
+CUT_DELAY = 5
+
 # Event kinds
 WRITE = 1
 READ = 2
@@ -30,6 +33,7 @@ CORE_RESET = 5
 GROUP_RESET = 6
 MARK = 7
 WAIT = 8
+CUT_WRITE = 9
 END = 15
 
 # Segment tags and marks
@@ -170,6 +174,24 @@ class Run:
         self.event(None, CORE_RESET, 1, address, cycles, value)
         self.core_resets.append((start, cycles))
         self.now = start + cycles + 3 + ACCESS
+        self.relative = True
+
+    def cut_write(self, address, value, delay, cycles):
+        """A partition write that a core reset cuts delay core cycles after its handshake.
+
+        Whether such a write lands is not defined, so it must leave its word as it was.
+        """
+        group = (address - 0x1000) >> 12
+        word = (address & 0xFFF) >> 2
+        values = [v for _, g, w, v in self.config if g == group and w == word]
+        if not 0 <= group < 4 or not values or values[-1] != value:
+            raise CaseError("%s: cut write to %#x must repeat the word's value" % (self.name, address))
+        start = self.now
+        self.event(None, CUT_WRITE, delay, address, value, cycles)
+        self.config.append((start, group, word, value))
+        # The handshake comes a few core cycles after the event starts.
+        self.core_resets.append((start + delay + 8, cycles))
+        self.now = start + delay + 8 + cycles + 3 + ACCESS
         self.relative = True
 
     def group_reset(self, group, cycles, address, value):
@@ -1082,6 +1104,26 @@ def reset_core(run):
     for g, c in everywhere:
         run.send(g, c, [run.frame(200 + g + c)], 4)
 
+    # A core reset in the cycle after a key word has reached the decryption engine of group 1. The word is written
+    # again with its own value, so whether it lands does not matter, but the reset must leave the key store as it
+    # was. After the reset only the SAID table is written again, and a frame of that key must decrypt.
+    quiet = max(run.time_of(g, c) for g, c in everywhere) + 3000
+    run.at(quiet)
+    mode, key, iv = (aes,) + run.new_key(aes)
+    run.program_key(1, 0, 0, mode, key, iv)
+    run.program_said(1, 0, 0x0111, aes)
+    run.idle_until(run.now + 800, [(1, 0)])
+    run.send(1, 0, [run.frame(76, said=0x0111)], 4)
+    run.at(max(run.now, run.time_of(1, 0) + 1500))
+    run.cut_write(group_word(1, key_words(0, 0)), int.from_bytes(key[:4], "little"), CUT_DELAY, 64)
+    run.read(SKEW_WAIT, 1000)
+    run.program_said(1, 0, 0x0111, aes)
+    restart = run.now + 800
+    run.idle_until(restart)
+    for g, c in everywhere:
+        run.stuffing(g, c, 2, 4)
+    run.send(1, 0, [run.frame(92, said=0x0111), run.frame(64)], 4)
+
 
 def backpressure(run):
     aes = bpi.MODE_AES
@@ -1363,6 +1405,22 @@ def sequence(run):
     frames.send(t, 0x77777, 11)
 
 
+def scan_clock(run):
+    """Plain and DES frames on every channel, for the bench's +scan_clock, where every root runs on scan_clk.
+
+    One grp cycle is then one core cycle, so the traffic reaches the core side sooner than the model's times say. It
+    starts late enough for the configuration to be in place, and no frame carries a DSID, so only each channel's own
+    order counts.
+    """
+    standard_setup(run, saids=[(None, 2, 0x0202, bpi.MODE_DES, (0,))])
+    run.lock()
+    run.idle_until(3 * setup_end(run))
+    for g in range(4):
+        for c in range(4):
+            run.send(g, c, [run.frame(64 + 16 * g + 4 * c), run.frame(120 + 8 * c, said=0x0202 if c == g else None),
+                            run.frame(90 + g)], 8)
+
+
 RUNS = [
     ("sequence", sequence),
     ("workload", workload),
@@ -1374,6 +1432,7 @@ RUNS = [
     ("registers", registers),
     ("errors", errors),
     ("latency", latency),
+    ("scan_clock", scan_clock),
 ]
 
 

@@ -23,6 +23,7 @@ module dsmac_tb;
   localparam int MIN_GRP_RESET_CYCLES = 16;
   localparam real MIN_RESET_NS = 288.0;
   localparam real GRP_PERIOD = 17.98;
+  localparam real SCAN_PERIOD = 40.0;
 
   // AXI4-Lite master states
   localparam int AXI_IDLE = 0;
@@ -32,6 +33,7 @@ module dsmac_tb;
   localparam int AXI_READ_RESPONSE = 4;
 
   real core_period = 8.333;
+  bit scan_clock = 1'b0;
   string case_name = "";
   int unsigned seed = 1;
   bit latency_case = 1'b0;
@@ -70,6 +72,24 @@ module dsmac_tb;
     forever #(GRP_PERIOD / 2.0) grp3_clk = ~grp3_clk;
   end
 
+  // With +scan_clock, scan_mode is 1 and every clock root of the design takes scan_clk, so the bench drives and
+  // samples both sides on scan_clk. The functional clocks keep running and must have no effect.
+  logic scan_clk = 1'b0;
+
+  initial begin
+    scan_clock = $test$plusargs("scan_clock");
+    if (scan_clock) begin
+      #2.3;
+      forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    end
+  end
+
+  wire bench_clk = scan_clock ? scan_clk : core_clk;
+
+  function automatic real bench_period();
+    return scan_clock ? SCAN_PERIOD : core_period;
+  endfunction
+
   // Design ports
   logic core_rst_n;
   logic [3:0] grp_rst_n;
@@ -106,7 +126,6 @@ module dsmac_tb;
   logic s_axil_rready;
 
   wire ctl_phase;
-  logic scan_clk;
   logic scan_mode;
   logic scan_en;
   logic [59:0] scan_in;
@@ -870,14 +889,14 @@ module dsmac_tb;
                      rx_length, channel / 4, channel % 4));
       return;
     end
-    accept_time = $realtime - core_period / 2.0;
+    accept_time = $realtime - bench_period() / 2.0;
     measured = accept_time - walk_ring_time[channel][walk_head[channel]];
     from_word = accept_time - walk_ring_word_time[channel][walk_head[channel]];
     walk_head[channel] = (walk_head[channel] + 1) % WALK_DEPTH;
     core_cycles = 7 + 40 + rx_data_beats + 1;
     if (rx_data[0][39])
       core_cycles += 44 * ((rx_length + 15) / 16);
-    bound = 4.0 * GRP_PERIOD + real'(core_cycles) * core_period;
+    bound = 4.0 * GRP_PERIOD + real'(core_cycles) * bench_period();
     $display("LATENCY %0s: %0.1f ns from its last byte, %0.1f ns from the end of that word, bound %0.1f ns",
              describe(rx_data[0]), measured, from_word, bound);
     if (skipped > 0)
@@ -977,14 +996,20 @@ module dsmac_tb;
   // Every group edge lands here; a falling edge of group g drives group g.
   always @(grp_clk) begin
     for (int g = 0; g < 4; g++) begin
-      if (grp_level[g] && !grp_clk[g])
+      if (grp_level[g] && !grp_clk[g] && !scan_clock)
         group_step(g);
       grp_level[g] = grp_clk[g];
     end
   end
 
+  always @(negedge scan_clk) begin
+    if (scan_clock)
+      for (int g = 0; g < 4; g++)
+        group_step(g);
+  end
+
   // Core side: everything is sampled and driven on the falling edge of
-  // core_clk. Values sampled there are the ones the design and the bench see
+  // core_clk (scan_clk with +scan_clock). Values sampled there are the ones the design and the bench see
   // at the next rising edge, so the handshake of a rising edge is decided by
   // the samples of the falling edge before it.
   logic seen_tvalid;
@@ -1013,6 +1038,13 @@ module dsmac_tb;
   bit core_reset_request = 1'b0;
   int core_reset_length = 0;
   int core_reset_left = 0;
+
+  // Core reset placed a number of core cycles behind a write's address and data handshake
+  bit cut_armed = 1'b0;
+  bit cut_counting = 1'b0;
+  int cut_delay = 0;
+  int cut_length = 0;
+  int cut_left = 0;
 
   int axi_state = AXI_IDLE;
   bit axi_request = 1'b0;
@@ -1089,14 +1121,15 @@ module dsmac_tb;
         fail("an AXI4-Lite ready or valid output is not 0 while core_rst_n is in effect");
     end
 
-    // ctl phase, and AXI4-Lite outputs moving only on ctl edges
+    // ctl phase, and AXI4-Lite outputs moving only on ctl edges. On scan_clk the ctl root runs at the core rate.
     if (!in_effect && !seen_in_effect) begin
       if (ctl_phase === seen_ctl_phase)
         fail("ctl_phase did not alternate");
-      if (!seen_ctl_phase && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_bresp,
-                              s_axil_rvalid, s_axil_rdata, s_axil_rresp}
-                             !== {seen_awready, seen_wready, seen_arready, seen_bvalid, seen_bresp,
-                                  seen_rvalid, seen_rdata, seen_rresp})
+      if (!seen_ctl_phase && !scan_clock
+          && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rdata,
+              s_axil_rresp}
+             !== {seen_awready, seen_wready, seen_arready, seen_bvalid, seen_bresp, seen_rvalid, seen_rdata,
+                  seen_rresp})
         fail("an AXI4-Lite output changed on a core edge that is not a ctl edge");
     end
 
@@ -1120,8 +1153,8 @@ module dsmac_tb;
       seen_offered = cycle + 1;
 
     // AXI4-Lite handshakes of the rising edge just passed
-    ctl_edge = seen_ctl_phase && !reset_at_edge;
-    may_drive = seen_ctl_phase && !in_effect;
+    ctl_edge = (seen_ctl_phase || scan_clock) && !reset_at_edge;
+    may_drive = (seen_ctl_phase || scan_clock) && !in_effect;
     aw_fire = ctl_edge && s_axil_awvalid && seen_awready;
     w_fire = ctl_edge && s_axil_wvalid && seen_wready;
     ar_fire = ctl_edge && s_axil_arvalid && seen_arready;
@@ -1146,10 +1179,20 @@ module dsmac_tb;
           axi_state = AXI_WRITE_RESPONSE;
           axi_random = next_random(axi_random);
           axi_ready_delay = int'(axi_random % 3);
+          if (cut_armed) begin
+            cut_armed = 1'b0;
+            cut_counting = 1'b1;
+            cut_left = cut_delay;
+          end
         end
       end
       AXI_WRITE_RESPONSE: begin
         if (b_fire) begin
+          if (cut_counting) begin
+            fail($sformatf("write to 0x%04h answered before the core reset %0d cycles behind its handshake",
+                           axi_request_address, cut_delay));
+            cut_counting = 1'b0;
+          end
           if (seen_bresp != 2'b00)
             fail($sformatf("write to 0x%04h answered with bresp %0d", axi_request_address, seen_bresp));
           s_axil_bready = 1'b0;
@@ -1207,6 +1250,20 @@ module dsmac_tb;
       end
     end
 
+    // The reset cuts the write, whose response is then never given.
+    if (cut_counting) begin
+      if (cut_left > 0) begin
+        cut_left--;
+      end else begin
+        cut_counting = 1'b0;
+        core_reset_length = cut_length;
+        core_reset_request = 1'b1;
+        s_axil_bready = 1'b0;
+        axi_state = AXI_IDLE;
+        axi_done = 1'b1;
+      end
+    end
+
     // Core reset events. The read that follows starts in the first cycle after release.
     if (core_reset_request) begin
       core_reset_request = 1'b0;
@@ -1258,7 +1315,7 @@ module dsmac_tb;
     seen_in_effect = in_effect;
   endtask
 
-  always @(negedge core_clk) begin
+  always @(negedge bench_clk) begin
     if (started) begin
       core_step();
     end else if (release_pending) begin
@@ -1285,7 +1342,7 @@ module dsmac_tb;
     axi_error = 1'b0;
     axi_request = 1'b1;
     do
-      @(posedge core_clk);
+      @(posedge bench_clk);
     while (!axi_done);
     read_data = axi_read_data;
     ok = !axi_error;
@@ -1296,7 +1353,7 @@ module dsmac_tb;
     int quiet;
     start = cycle;
     while ((tag == 0 ? required_left : tag_required_left[tag]) > 0) begin
-      @(posedge core_clk);
+      @(posedge bench_clk);
       quiet = cycle - (last_beat_cycle > start ? last_beat_cycle : start);
       if (quiet > WAIT_TIMEOUT) begin
         fail($sformatf("watchdog: %0s, no beat for %0d core cycles with %0d required frames missing",
@@ -1335,7 +1392,7 @@ module dsmac_tb;
     // A frame still arriving is finished first, so that its check runs.
     tail = 0;
     while (rx_count > 0 && tail < TAIL_CYCLES) begin
-      @(posedge core_clk);
+      @(posedge bench_clk);
       tail++;
     end
     if (rx_count > 0)
@@ -1373,8 +1430,7 @@ module dsmac_tb;
     #0.5;
     core_rst_n = 1'b0;
     grp_rst_n = 4'b0000;
-    scan_clk = 1'b0;
-    scan_mode = 1'b0;
+    scan_mode = scan_clock;
     scan_en = 1'b0;
     scan_in = '0;
     for (int g = 0; g < 4; g++) begin
@@ -1440,8 +1496,8 @@ module dsmac_tb;
     watchdog_limit = last_event_cycle + waits * WAIT_TIMEOUT + 100000;
 
     // Initial reset of all five domains
-    #(INITIAL_RESET_GRP_CYCLES * GRP_PERIOD);
-    @(posedge core_clk);
+    #(INITIAL_RESET_GRP_CYCLES * (scan_clock ? SCAN_PERIOD : GRP_PERIOD));
+    @(posedge bench_clk);
     release_pending = 1'b1;
     wait (started);
 
@@ -1455,7 +1511,7 @@ module dsmac_tb;
       data = line[63:32];
       second = line[31:0];
       while (cycle < event_cycle)
-        @(posedge core_clk);
+        @(posedge bench_clk);
 
       case (kind)
         1: begin
@@ -1480,7 +1536,7 @@ module dsmac_tb;
             fail($sformatf("event %0d: tready pattern %0d is not defined", e, argument));
         end
         5: begin
-          if (real'(data) * core_period < MIN_RESET_NS)
+          if (real'(data) * bench_period() < MIN_RESET_NS)
             fail($sformatf("event %0d: core reset of %0d cycles is shorter than the 288 ns minimum", e, data));
           core_reset_length = int'(data) > 0 ? int'(data) : 1;
           core_reset_request = 1'b1;
@@ -1497,7 +1553,7 @@ module dsmac_tb;
             grp_reset_length[argument] = int'(data);
             grp_reset_request[argument] = 1'b1;
             do
-              @(posedge core_clk);
+              @(posedge bench_clk);
             while (!grp_reset_done[argument]);
             // The argument holds the group here, so this read is always checked.
             axi_access(1'b0, address, 32'd0, read_data, ok);
@@ -1519,6 +1575,18 @@ module dsmac_tb;
         end
         8: begin
           wait_for_frames(0, $sformatf("event %0d", e));
+        end
+        9: begin
+          if (real'(second) * bench_period() < MIN_RESET_NS)
+            fail($sformatf("event %0d: core reset of %0d cycles is shorter than the 288 ns minimum", e, second));
+          cut_delay = argument;
+          cut_length = int'(second) > 0 ? int'(second) : 1;
+          cut_armed = 1'b1;
+          axi_access(1'b1, address, data, read_data, ok);
+          if (cut_armed || cut_counting)
+            fail($sformatf("event %0d: no core reset cut the write to 0x%04h", e, address));
+          cut_armed = 1'b0;
+          cut_counting = 1'b0;
         end
         15: begin
           end_run();
