@@ -5,13 +5,18 @@
 # final abstract is read as a library of its own and every partition swaps to
 # its master, so that the top's antenna repair and sign-off judge the final
 # values. The library takes its name from the file, so the LEF is read from a
-# copy named dsmac_group_final.lef.
+# copy named dsmac_group_final.lef. The copy is deleted once read: the GDS
+# merge reads every LEF in the results folder and stops on a second
+# dsmac_group macro.
 read_db $::env(ECO_IN)
 set old [[ord::get_db] findMaster dsmac_group]
 
-set lef [file join [file dirname $::env(ECO_OUT)] dsmac_group_final.lef]
+set folder [file join [file dirname $::env(ECO_OUT)] views_lef]
+file mkdir $folder
+set lef [file join $folder dsmac_group_final.lef]
 file copy -force $::env(ECO_GROUP_LEF) $lef
 read_lef $lef
+file delete -force $folder
 set new [[[ord::get_db] findLib dsmac_group_final] findMaster dsmac_group]
 
 set swapped 0
