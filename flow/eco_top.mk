@@ -56,10 +56,27 @@ $(call eco_results,dsmac)/5_route_setup.odb: $(call eco_results,dsmac)/5_route_f
 # capacitance limit (eco_electrical.tcl).
 TOP_ECO_REPEATER_SPAN ?= 2500
 $(eval $(call stamp,top_eco_electrical,flow/scripts/eco_electrical.tcl))
-$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_setup.odb $(STAMPS)/top_eco_electrical
+$(call eco_results,dsmac)/5_route_electrical.odb: $(call eco_results,dsmac)/5_route_setup.odb $(STAMPS)/top_eco_electrical
 	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=eco_electrical_extract ECO_IN=$< $(call eco_spefs,dsmac,electrical)
 	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_electrical.tcl RUN_LOG_NAME_STEM=eco_electrical \
-	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$(call eco_results,dsmac)/5_route.odb $(call eco_spefs,dsmac,electrical) \
+	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$@ $(call eco_spefs,dsmac,electrical) \
 	  ECO_REPEATER_SPAN=$(TOP_ECO_REPEATER_SPAN) ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
+
+# Last hold round, fast corner alone
+# Sign-off times each corner in a session of its own, where at_mean_arrival
+# picks the reference register nearest that corner's mean. The rounds above
+# load both corners and pick another, and in the tenth pass they left the
+# output m_axis_tvalid 0.093 ns short of hold at fast. A session of one
+# corner cannot see setup at slow, so the delay cells that cost most there
+# are barred (a sg13g2_dlygate4sd3_1 took 0.911 ns at slow and left that
+# output 0.177 ns short of setup) and the margin is small. The command line
+# replaces the whole list, so the flow's and the platform's entries are
+# repeated.
+TOP_LAST_HOLD_MARGIN ?= 0.02
+TOP_LAST_HOLD_DONT_USE ?= sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 \
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_electrical.odb
+	$(call eco_session,dsmac,hold,fast,$(TOP_SDC),$<,$(call eco_results,dsmac)/5_route.odb,\
+	  ECO_HOLD_ONLY=1 ECO_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN) DONT_USE_CELLS="$(strip $(TOP_LAST_HOLD_DONT_USE))")
 	$(call finish_eco,dsmac)
