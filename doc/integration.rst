@@ -165,9 +165,54 @@ grid reaches the partitions' TopMetal1 supply straps from TopMetal2.
 The requirements limit static IR drop to 3% per rail. The drops of the two levels add, so the block splits the limit
 evenly, 1.5% inside a partition and 1.5% in the top (18 mV each at 1.2 V), counted from the TopMetal2 straps. The split
 takes the whole 3%, and none of it is left for the SoC grid that feeds the straps. The requirements give no figure for
-the drop in the SoC grid. Both levels are far below their shares. The IR reconciliation run (record ``ir_reconcile``)
-put the sum of the two levels at 0.147% on VDD and 0.142% on VSS on the second pass's databases, with 160 trunk cells of
-the top then left off the grid.
+the drop in the SoC grid. Both levels are far below their shares in both modes (Status, and the table below).
+
+Power by class
+~~~~~~~~~~~~~~
+
+Sign-off's power on the bench's workload, split by class of cell from its power of every instance (``make
+power-classes``, typical corner, on release 1.0's databases; the partition's figures are the same to 0.1 uW on the
+1.0.1 candidate's). The clock network is every cell in the fan-in of a clock pin, and its
+delay pads are the latency buffers of the tree builder and the root and trunk pads. Fill and antenna cells draw nothing.
+At the top, each partition counts with its own run's figure, as sign-off's top power does.
+
+.. csv-table:: Power on the workload (mW)
+   :header: "Class", "Partition, cells", "Partition", "Top's own, cells", "Top's own"
+   :widths: 24, 16, 14, 16, 14
+
+   "Clock tree", "2,531", "11.126", "1,838", "10.697"
+   "Clock delay pads", "91", "1.942", "88", "0.342"
+   "Clock gates", "265", "0.479", "132", "0.230"
+   "Registers", "7,859", "8.772", "4,594", "5.307"
+   "Other logic", "34,520", "2.781", "19,271", "1.824"
+   "SRAMs", "2", "0.046", "6", "0.246"
+   "Four partitions", "", "", "4", "100.584"
+   "Total", "", "25.146", "", "119.229"
+   "of which leakage", "", "0.015", "", "0.073"
+
+The clock network draws over half of each partition's power: 2,183 ``sg13g2_buf_16`` in clusters of eight drive its
+leaves (10.5 mW), and the tree's delay pads add 1.9 mW. The registers draw 8.8 mW, mostly their internal clock power,
+and the logic between them 2.8 mW. A lighter tree is the main lever on the block's power.
+
+Scan shift
+~~~~~~~~~~
+
+In scan shift the tester clocks every chain of the four partitions and the top at 25 MHz through every root, with
+``scan_en`` at 1, so every clock gate is open. The power below takes a stated share of the scan flops toggling in each
+shift cycle, since the shift simulation flushes a constant and toggles almost nothing. A random fill changes about
+half the flops, and 1.0 (an alternating fill) bounds every pattern. The logic between the flops takes its activity by
+propagation, functional inputs are held, and the drop is static at the typical corner on the grid and pin model of the
+IR split (``make ir-split-shift SHIFT_TOGGLE=0.5``, on release 1.0's databases, record ``power_shift``).
+
+.. csv-table:: Scan shift at 25 MHz
+   :header: "Toggle rate", "Partition", "Top's own", "Block", "Partition drop VDD / VSS", "Top drop VDD / VSS", "Together"
+   :widths: 10, 11, 11, 11, 19, 19, 19
+
+   "0.5", "35.59 mW", "18.68 mW", "161.05 mW", "0.268% / 0.296%", "0.075% / 0.081%", "0.342% / 0.377%"
+   "1.0", "64.70 mW", "34.17 mW", "292.98 mW", "0.528% / 0.570%", "0.136% / 0.148%", "0.664% / 0.718%"
+
+Shift stays within 1.5% a level and 3% together at every fill, so the test program needs no limit on toggle rate or
+fill for static drop. Dynamic drop at the ``scan_clk`` edge and the capture cycles were not analysed.
 
 Scan
 ----
@@ -196,25 +241,52 @@ Hand-off views
 
 ``make handoff`` fills ``build/handoff/`` from the final results as they stand. ``dsmac_group/`` and ``dsmac/`` each
 hold the level's GDS, abstract LEF, gate netlist (written from the final database with every cell), SPEF and Liberty at
-the slow, typical and fast corners, and its constraint sets for func and shift. The SPEF of each corner is extracted on
-the same basis as sign-off (the technology LEF's via resistance, and capacitance scaled by 1.12 at slow and 0.88 at
-fast), and each Liberty corner is written in a session of its own. ``reports/`` holds the Gray-bus and synchronizer
-report at both corners, which must be newer than both databases. ``checks/`` holds the comparison of each abstract's
-pins with its database and of the partition's Liberty with its netlist and parasitics. ``MANIFEST.tsv`` lists every file
-with its size, SHA-256, the target that made it and the commit (marked when the checkout had changes). It is written
-last, so a folder without it did not pass its checks. Note that the constraint sets call ``at_mean_arrival`` from the
-sign-off command's SDC procedures to place their port delays.
+the slow, typical and fast corners, and its constraint sets. The SPEF of each corner is extracted on the same basis as
+sign-off (the technology LEF's via resistance, and capacitance scaled by 1.12 at slow and 0.88 at fast), and each
+Liberty corner is written in a session of its own. ``reports/`` holds the Gray-bus and synchronizer report at both
+corners, which must be newer than both databases. ``checks/`` holds the comparison of each abstract's pins with its
+database, of the partition's Liberty with its netlist and parasitics, and of the resolved constraint sets with the
+source sets. ``MANIFEST.tsv`` lists every file with its size, SHA-256, the target that made it and the commit (marked
+when the checkout had changes). It is written last, so a folder without it did not pass its checks.
+
+Each abstract states the antenna values of every signal pin, taken from the database it was written from: the gate
+area of every cell input on the pin's net inside the level (``ANTENNAGATEAREA``), the diffusion area of its drivers and
+diodes (``ANTENNADIFFAREA``), and the metal and cut area of that net per layer (``ANTENNAPARTIALMETALAREA``,
+``ANTENNAPARTIALCUTAREA``). The kit's rules count metal cumulatively, so a router above the block must add the pin's
+metal to its own. A partition output's driver protects a top gate only once the wire reaches the partition's Metal4 pin,
+so the wires below that layer are judged against the gate alone. The top's antenna repair and sign-off judge the
+partition pins by these values, and the SoC's router should do the same with the top's. The LEF pin check holds every
+pin's gate and diffusion area to its database.
+
+The constraint sets are delivered as plain SDC, one file per level, mode and corner (``dsmac_group_func_slow.sdc`` to
+``dsmac_shift_fast.sdc``, twelve in all). Our own sets in ``constraints/`` count every clocked port budget from the
+clock's mean arrival at the layout's registers, which only our sign-off can measure. The hand-off files have that
+arrival resolved to a number at each corner, so every delay counts from the clock's edge at its source pin. Each
+header names the target, the database, parasitics and commit it was written from, and for every clock the register
+used and its early and late arrival at that corner. A ``-max`` budget includes the late arrival and a ``-min`` budget
+the early one, added for inputs and subtracted for outputs, which is why output ``-min`` values are negative. For
+``ctl``, which is generated at the core root, only the part behind its source pin ``u_ctl_root/u_cell/X`` is included,
+since the timer adds the rest. Use the file of the corner being timed, because the arrivals move by about 1 ns between
+fast and slow. Time with clocks propagated, on-chip variation, and recovery, removal and clock-gating checks enabled.
+The partition's files serve all four instances. ``make handoff`` times each level's netlist and sign-off's parasitics
+in OpenSTA with both sets, and every endpoint's and port's setup and hold slack must agree within 1 ps. At the top the
+partitions are timed by their Liberty views, as our sign-off times them.
+
+The antenna values and the resolved constraint sets came after release 1.0's hand-off was written. Their scripts ran on
+release 1.0's databases (records ``abstract_antennas`` and ``handoff_sdc``: 408,156 slacks within 0.05 ps), and they
+are part of ``make handoff`` from the 1.0.1 candidate on, whose top is not yet signed off and which has written no
+hand-off.
 
 Status
 ------
 
-Release 1.0 (tag ``v1.0``). Both levels are signed off from one clean-checkout build: a clone of commit 2f8e4e5 in an
+Release 1.0 (commit 55f99fa) is the signed-off release. Both levels are signed off from one clean-checkout build: a clone of commit 2f8e4e5 in an
 empty build folder, driven by the make targets of ``make signoff`` on 14 threads (run ``ninth_pass``), with the RTL
 frozen at commit 047e45b. The partition gave SIGNOFF PASS in modes func and shift at every corner (28 checks, and 29
 under the release bars), the top SIGNOFF PASS (29 checks, and 30 under the release bars, with ``levels`` on the
 partition's run and ``record`` on the figures its sign-off wrote). Every project report below passed on the same
-databases, and ``make handoff`` wrote the views of this chapter from them. Between 2f8e4e5 and ``v1.0`` only records,
-documents, the record file of sign-off's figures and the release target's flags changed, so a build of ``v1.0`` runs
+databases, and ``make handoff`` wrote the views of this chapter from them. Between 2f8e4e5 and 55f99fa only records,
+documents, the record file of sign-off's figures and the release target's flags changed, so a build of 55f99fa runs
 the same stages. The table holds the slow corner unless it says otherwise.
 
 .. csv-table:: Release 1.0 (ninth pass)
@@ -241,6 +313,15 @@ last ECO round placed no repeater; its electrical round resized four drivers and
 strip above the partitions and the channels between them hold the top's port buffers and carry signal wires on Metal2
 to Metal5.
 
-Open: in the seventh pass's route the band's Metal3 was full from x 2360 to 2630 um, above the reorder window's SRAM,
-and an incremental route sent nets around the partitions; this build's congestion there was not measured, and a later
-ECO may meet that column again. The top's worst slew is 1% under its limit.
+A candidate for release 1.0.1 (commit d757489, run ``tenth_pass``) carries antenna values in both abstracts, drops the
+top's blanket antenna diodes, adds a last hold round at the fast corner to the top's ECO, and adds the resolved
+constraint sets, the power breakdown and the shift figures of this chapter. Its clean-checkout build gave SIGNOFF PASS
+at the partition, equal to release 1.0 to the picosecond, and, after that hold round, SIGNOFF PASS at the top (setup
++0.147 ns at slow, hold +0.020 ns at fast, 119.27 mW). Two of the top's steps ran by hand in that build, and its
+release run and hand-off had not finished when this was written, so integration should go on from release 1.0 until the
+candidate's hand-off is delivered.
+
+Open: the band's Metal3 column above the reorder window's SRAM (x 2360 to 2630 um) leaves 184 of 681 tracks free at its
+fullest line in the candidate's routed wires (198 in release 1.0), but the global router, which holds back 30% of
+Metal3 there, has only 9 of 686 left on both, so a later ECO that needs more east-west wires there will route them
+around the partitions, as nine nets were in the candidate. The top's worst slew in release 1.0 is 1% under its limit.

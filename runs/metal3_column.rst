@@ -403,3 +403,40 @@ A truncated copy of ``final.odb`` stopped with "cannot read ... (the reader
 stopped on signal 6)", ``5_1_grt.odb`` given as ``--db`` with "holds no
 routed signal wire", and the top's ``placed.odb`` given as ``--grid-db``
 with "holds no global-route grid", each with exit status 2.
+
+On the 1.0.1 candidate
+----------------------
+
+The same first command on the tenth pass's top (its database after the
+electrical round, 06:14, and the global-route grid of its ``5_1_grt.odb``)
+read, for the band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - 1.0.1 candidate
+   * - Metal3 wire in the window, share of open track
+     - 59.5%
+     - 59.8%
+   * - Metal3 tracks free at the fullest line (x 2588.4 um)
+     - 198 of 681
+     - 184 of 681
+   * - Metal5 tracks free at the fullest line
+     - 149 (x 2437.2 um)
+     - 173 (x 2437.2 um)
+   * - Router's free Metal3 tracks at x 2584.8 um
+     - 9 of 686
+     - 9 of 686
+   * - Gcell overflow in the window
+     - 0
+     - 0
+   * - Repeaters for nets routed around the partitions
+     - none
+     - 9 on 9 nets
+
+The column stays as full for the global router as before, and the
+candidate's incremental ECO routes sent nine nets round the partitions, which
+the electrical round mended with repeaters. The open item stays: an ECO that
+needs more east-west wire there than about 26 tracks routes it round again.

@@ -38,7 +38,7 @@ that new traffic caught (the continuity, CRC-32, key-missing, element type, elem
      - caught by ``reset_core``
    * - partition 17 (all)
      - ``clock_mux.sv:9``, ``u_grp_clock_mux.clk1`` (``scan_clk``) stuck at 0
-     - caught by the ``scan_clock`` case, which no run plays yet
+     - caught by the ``scan_clock`` run
    * - top 6 (all)
      - ``bpi_channel_state.sv:70``, ``tag_write`` stuck at 0 in the logic of ``key_valid``, group 1, channel 0
      - equivalent, proved
@@ -112,12 +112,10 @@ passes:
    ERROR 10567942.300 ns, core cycle 264177: watchdog: event 6, no beat for 250000 core cycles with 48 required frames missing
      missing: expected frame 0 (expect.hex line 1, class 0): group 0 channel 0 DSID 0x00000 L 64
 
-No run of the bench plays this case yet. The run list and the clock periods are in ``design.json`` and
-``designs/dsmac_group.json``, and sign-off fails a run that toggles a clock whose period is null
-(``clock/scan_clk: period_ns is null; the runs applied 40.0 ns``, seen on a scratch copy of the checkout). In that copy,
-with ``"+case=scan_clock +scan_clock"`` added to both run lists and ``scan_clk`` given ``"period_ns": 40.0`` in both
-files, ``signoff run signoff/dsmac_group.toml --only design,bench -j 2`` passed all runs, with
-``clock/scan_clk: period_ns is 40.0; the runs applied 40.0 ns``. Those two edits are what is left to catch mutant 17.
+The run ``+case=scan_clock +scan_clock`` now stands in the bench's run list of both levels, and ``scan_clk`` has its
+period of 40.0 ns in both design descriptions, since sign-off fails a run that toggles a clock whose period is null
+(``clock/scan_clk: period_ns is null; the runs applied 40.0 ns``, seen on a scratch copy of the checkout before the
+change). In the tenth pass's partition sign-off, mutant 17 hangs that run.
 
 Proved equivalent
 -----------------
@@ -206,8 +204,10 @@ release's.
      - 20 of 20 (1 proved equivalent by sign-off)
      - 6, 10, 14, 25
 
-At the top, mutant 98 is caught in ``reset_core``. At the partition, mutant 17 still survives because no run plays
-``scan_clock``. With that run, the partition's draw would catch 30 of 30 over all modules.
+At the top, mutant 98 is caught in ``reset_core``. The partition's sign-off of the tenth pass, with ``scan_clock`` in
+the run list, caught 30 of 30 over all modules (mutant 17 hangs ``scan_clock``) and 17 of 20 in control logic, the
+survivors being 90, 97 and 108 as above. The top's sign-off of the same build caught 26 of 30 over all modules and 20 of
+20 in control logic, with 6, 10, 14 and 25 surviving.
 
 ``signoff run signoff/dsmac_group.toml --only lock,design,bench -j 1`` and the same with ``signoff/dsmac.toml`` pass
 on the checkout, with 15 of 15 and 18 of 18 bench items and 17.8 s and 17.0 s of simulation against a limit of 40 s
@@ -216,5 +216,5 @@ run). ``reset_core`` alone grew from 1.22 s to 1.48 s, and a ``scan_clock`` run 
 so the time of CI's bench and mutant parts does not change to speak of. ``make cases`` rewrote only ``reset_core``
 and wrote ``scan_clock``; ``make model-test`` passes.
 
-Not run: coverage, gate simulation and the four-state reset simulation with the new testbench; the partition's mutant
-check with the ``scan_clock`` run in its run list.
+The tenth pass's sign-off ran coverage, gate simulation and the mutant check with the new testbench and run list at
+both levels, and ``make xprop`` ran on the same checkout (runs/tenth_pass.rst).

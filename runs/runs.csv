@@ -62,3 +62,6 @@ eighth_pass,dsmac_group,sign-off of the clean-checkout build (slow and fast corn
 reseq_synthesis,reseq,synthesis and buffering without placement (CONTEXTS 8; 16 and 24; WNS the same at all three; area at 16),1.627,0,,,,193877
 ninth_pass,dsmac_group,sign-off of the clean-checkout build (slow and fast corners; release run too),0.046,0,0.021,,0,1002924
 ninth_pass,dsmac,sign-off of the clean-checkout build on the routed partition's abstract (slow and fast corners; release run too),0.053,0,0.061,,0,613715
+tenth_pass,dsmac_group,sign-off of the clean-checkout build (slow and fast corners; release run too),0.046,0,0.021,,0,1002924
+tenth_pass,dsmac,sign-off after the electrical round (failed: output hold at fast),0.148,0,-0.093,,0,607060
+tenth_pass,dsmac,sign-off after the last hold round at fast,0.147,0,0.020,,0,607105

@@ -7,19 +7,30 @@ AES-128-CBC with residual-block and runt handling) and checks their CRC-32. The 
 groups in a 16 KB pool of pages, puts every bonded DSID back into sequence order, and hands the frames to the host on a
 64-bit AXI4-Stream port. Software programs DSIDs, SAIDs and keys over AXI4-Lite.
 
-![Routed top: the four partitions in a row along the north, the logic band and the SRAM row of the top below them](doc/images/dsmac_routed.png)
+![Routed top of the 1.0.1 candidate (tenth pass): the four partitions in a row along the north, the logic band and the SRAM row of the top below them](doc/images/dsmac_routed.png)
 
-**Release 1.0 (tag `v1.0`): both levels are signed off.** One clean-checkout build (a clone of commit 2f8e4e5 in an
-empty build folder, driven by the targets of `make signoff` on 14 threads, ninth pass, runs/ninth_pass.rst) gave
-SIGNOFF PASS for the partition (`dsmac_group`) and for the top (`dsmac`) in modes func and shift at the slow, typical
-and fast corners, and every own report passed on the same databases (scan shift, four-state reset simulation, flat
-timing, Gray buses, clocks, IR split, floorplan check, both scan proofs); `make handoff` wrote the views and checked
-them. The release runs (`signoff run --release`) then passed at both levels: 29 checks at the partition and 30 at the
-top. The build took 5 hours 4 minutes from the empty folder, because the top now places and routes on the partition's
-abstract written from its routed database and starts beside the partition's ECO rounds. Between 2f8e4e5 and `v1.0`
-only records, documents, the record of sign-off's figures (runs/signoff.csv) and the flags of `make release` changed,
-so a build of `v1.0` runs the same stages. The figures below come from that build unless they name another run. The
-RTL is frozen at commit 047e45b ("Page pool counts a take one cycle late").
+**Release 1.0 (commit 55f99fa) is the last full release. The release 1.0.1 candidate (d757489) is signed off at both
+levels, but its top release run and its hand-off had not finished when this was written.** Release 1.0's
+clean-checkout build (ninth pass, runs/ninth_pass.rst) gave SIGNOFF PASS at both levels and every own report passed.
+The candidate was built from a clean clone of e8295e5 with one `make -j2 signoff release FLOW_THREADS=14 JOBS=8`,
+restarted once on 7ed8a44 to take new tests (tenth pass, runs/tenth_pass.rst). The partition repeated the ninth pass to
+the picosecond and gave SIGNOFF PASS (28 checks, 29 under the release bars). The top's abstracts now carry antenna
+values, and the router's own repair replaced the 1,169 blanket diodes at the partition pins (425 diodes in all against
+1,466; runs/abstract_antennas.rst). Its first sign-off failed one item: the output `m_axis_tvalid` was 0.093 ns short of
+its hold budget at fast, because the two-corner ECO rounds time that budget against another reference register than
+sign-off does. A last hold round at the fast corner alone, run by hand on the routed database and committed as the top's
+last ECO stage (d757489), mended it, and the top then gave SIGNOFF PASS (29 checks): setup +0.147 ns at slow, hold
++0.020 ns at fast, 119.27 mW. Two steps of the top ran by hand (its GDS merge, which d0a9aca fixes, and that hold
+round), so the candidate's commit has not been built end to end. The RTL is frozen at commit 047e45b ("Page pool counts
+a take one cycle late"). Figures below name their run: "ninth pass" is release 1.0's build, "tenth pass" the
+candidate's.
+
+| Release | Commit | Build | What changed since the release before |
+|---|---|---|---|
+| 1.0 | 55f99fa | ninth pass: clean clone of 2f8e4e5, `make signoff` driven in four make calls, release runs of both levels (runs/ninth_pass.rst) | first release |
+| 1.0.1, candidate | d757489 | tenth pass: clean clone of e8295e5 with `make -j2 signoff release`, restarted on 7ed8a44; the top's GDS merge and a last hold round ran by hand, which d0a9aca and d757489 put into the flow (runs/tenth_pass.rst). SIGNOFF PASS at both levels, release run PASS at the partition; the top's release run and the hand-off not finished | flow calls safe under `make -j`; antenna values in both abstracts and no blanket diodes at the top; a last hold round of the top at fast alone; hand-off SDC resolved per corner with its check; power by class and in shift, shift IR; the IR split's strap test; tests for the surviving mutants; the band's Metal3 column measured |
+
+No tag is made: a release is named by its commit here. The commits after d757489 change only records and documents.
 
 ## Targets and results
 
@@ -52,6 +63,10 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW, top 0.082% and 0.086% at 119.2 mW with its partitions, 0.150% and 0.157% together, all from the sign-off runs' workload activity | `make ir-split`, ninth pass |
 | Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, gate simulation, mutants, IR among them); release run 29 checks. func: setup +0.046 / +0.928 / +1.318, hold +0.294 / +0.174 / +0.030 (slow / typ / fast); shift: setup +16.768 / +17.849 / +18.436, hold +0.141 / +0.104 / +0.021. The same to the picosecond as the fifth and eighth passes | partition sign-off and release, ninth pass |
 | Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the main rules, LVS, levels, antenna, electrical, grid, IR, crossings, equivalence, gate simulation, mutants, coverage, clocks among them); release run 30 checks with the record. func: setup +0.053 / +1.642 / +2.420, hold +0.299 / +0.151 / +0.061; shift: setup +18.531 / +20.483 / +21.558, hold +0.299 / +0.151 / +0.061 (slow / typ / fast). Worst slew 2.48 of 2.507 ns at a wire buffer's input, worst capacitance 293 of 300 fF | top sign-off and release, ninth pass |
+| Partition sign-off, 1.0.1 candidate | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 29 in each of two release runs; every figure equal to the ninth pass's. Mutants 30 of 30 and 17 of 20 with the new `scan_clock` run | partition sign-off and release, tenth pass |
+| Top sign-off, 1.0.1 candidate | SIGNOFF PASS | SIGNOFF PASS, 29 checks, after the last hold round. func: setup +0.147 / +1.632 / +2.400, hold +0.283 / +0.144 / +0.020; shift: setup +18.616 / +20.532 / +21.479, hold +0.283 / +0.144 / +0.059 (slow / typ / fast). 119.27 mW, IR 0.086%, cell area 607,105 um2, 3,461,709 um of wire, 425 antenna diodes. Mutants 26 of 30 and 20 of 20. The first sign-off, before that round, failed one output hold at fast by 0.093 ns | top sign-off, tenth pass |
+| Power by class, partition | none | 25.146 mW: clock tree 11.126, clock delay pads 1.942, clock gates 0.479, registers 8.772, other logic 2.781, SRAMs 0.046; leakage 0.015 | `make power-classes`, ninth and tenth passes |
+| Scan shift power and IR | 1.5% a level, 3% together | at a toggle rate of 0.5: partition 35.59 mW, block 161.05 mW, drop 0.342% (VDD) and 0.377% (VSS) together; at 1.0: 0.664% and 0.718% | `make ir-split-shift`, ninth pass databases, runs/power_shift.rst |
 | CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 18 min 30 s, 14 parts side by side, all pass, on a clean clone of 358819a with an empty HOME, beside the partition's flow on 14 threads (ninth pass); 19 min 8 s on a clone of 59f33be (eighth pass). A clone of cd4b218 beside two flow runs (24 threads) took 28 min 48 s, and its top mutants failed once when sign-off's equivalence proof timed out under that load; alone they passed in 886 s | runs/ci_time.rst, seventh to ninth passes |
 
 ## What is closed and what is open
@@ -61,43 +76,54 @@ levels at full size, the testbench with its mutant and coverage bars met at both
 constraints of both levels and modes, scan chains stitched by location at both levels with the shift simulation and the
 proofs of both scan exceptions (`make scan-func-proof`, `make scan-shift-proof`), the partition's clock tree, the top's
 designed trunk and its `scan_clk` line, the strip of rows that gives each north port a buffer of the top's own, routing
-with no overflow and no router violation, antenna repair, fill and GDS at both levels, the timing ECO on sign-off's
-parasitics at both levels, the top's electrical round on the finished wires, and the hand-off scripts (`make handoff`,
-with its view checks), the clean-checkout build with `make signoff` and the release runs of both levels (release 1.0).
-Both levels are signed off on the databases of that build. Each own check has been seen to fail on a faulty input (runs/own_checks.rst,
-runs/flat_constraints.rst, runs/ir_reconcile.rst, runs/scan_func_proof.rst).
+with no overflow and no router violation, antenna repair on both abstracts' values, fill and GDS at both levels, the
+timing ECO on sign-off's parasitics at both levels, the top's electrical round on the finished wires, the hand-off
+(`make handoff`, with its LEF, Liberty and constraint checks and the resolved constraint sets), the clean-checkout
+build and the release runs of both levels (release 1.0), both levels' sign-off on the 1.0.1 candidate and the
+partition's release run on it, power by class and in shift mode (runs/power_shift.rst), and the IR split's strap test
+(runs/ir_reconcile.rst). Both levels are signed off on release 1.0's databases and on the candidate's. Each own check has been seen to fail on a faulty input (runs/own_checks.rst,
+runs/flat_constraints.rst, runs/ir_reconcile.rst, runs/scan_func_proof.rst, runs/abstract_antennas.rst,
+runs/handoff_sdc.rst, runs/power_shift.rst, runs/metal3_column.rst).
 
-Open (runs/ninth_pass.rst has the build of release 1.0; runs/seventh_pass.rst and runs/sixth_pass.rst the passes
-before it):
+Open (runs/tenth_pass.rst has the build of the 1.0.1 candidate, runs/ninth_pass.rst that of release 1.0):
 
-- Repeatability of the top: the partition repeated its layout to the picosecond in three clean builds, the top on the
-  abstract only once; a second clean build was not run. The top's worst setup slack is +0.053 ns at slow (7c: +0.132
-  ns) and its worst slew 2.48 ns against 2.507 ns, so little margin stands between a rebuild and a miss.
-- The band's Metal3 column: in the seventh pass's route Metal3 was full across the logic band from x 2360 to 2630 um
-  (above the reorder window's SRAM and the gap in the SRAM row), and the functional ECO round's incremental global route
-  sent 21 nets around the partitions. In the ninth pass's build no net went round and the electrical round placed no
-  repeater; the congestion of that column on this build was not measured, and a floorplan with more horizontal room
-  there was not tried.
+- Top hold at fast (tenth pass): the top's ECO rounds load both corners, and `at_mean_arrival` then picks another
+  reference register for the port budgets than sign-off picks at fast alone. A last round at fast alone (d757489) now
+  mends what they leave, with the longest delay cells barred since it cannot see setup at slow (with them, it left
+  `m_axis_tvalid` 0.177 ns short of setup at slow). The top's fast hold slack is +0.020 ns, its slow setup +0.147 ns.
+- The one-command build ran once and not without a hand: it was restarted once to take new tests, the top's GDS merge
+  was completed by hand after a stray LEF copy stopped it (fixed in d0a9aca), and the last hold round ran by hand before
+  d757489 put it into the flow. d757489 has not been built end to end. The top's release run, its flat timing, Gray-bus,
+  clock and IR reports and the hand-off were still running on the candidate when this was written (runs/tenth_pass.rst).
+- The band's Metal3 column (runs/metal3_column.rst): the routed wires leave 184 of 681 Metal3 tracks free at the
+  fullest line (x 2588.4 um) on the 1.0.1 candidate and 198 on release 1.0, but the global router, which holds back 30% of
+  Metal3, has only 9 of 686 left there on both, with no overflow. On the candidate the electrical round placed 9
+  repeaters on nets that the ECO rounds' incremental routes had sent around the partitions (none on release 1.0). An
+  ECO that needs more than about 26 new east-west tracks there will send nets round again. A lower Metal3 adjustment or
+  a floorplan with more horizontal room there was not tried.
 - Top setup is met after the three recorded attempts of the fifth and sixth passes (drivers by far-load registers, and
   a `sg13g2_buf_8` behind every weak driver on paths within 0.1 and 0.5 ns of failing). The clock window is met with
   two pads ahead of the core root mux, and the shift port skew with the ctl pads placed ahead of them.
-- The first `make release-group` of the ninth pass stopped with SIGNOFF ERROR, since the target passed `--record` with
-  `--release`; the fixed commands ran by hand in the build's clone (runs/ninth_pass.rst), and `make release` has not run
-  as committed since.
 - ECO sessions: a round's new nets have no parasitics in its own session (EST-0027), and with both corners loaded the
   generated ctl clock mixes them, so the top's first two rounds read setup and hold at ctl registers that one corner a
   session does not find. The functional round's repair also swaps pins, whose nets then lose their parasitics in the
   session; its reading is the one that missed the fifth pass's setup paths.
-- Surviving mutants (runs/mutant_survivors.rst). Of the partition's nine in the fourth pass's draw, new traffic catches
-  four, and the fifth pass's sign-off shows the other five; two are equivalent, one the interface leaves undefined, one
-  is seen only with `scan_clk` running and one sits on a partition port the top does not read. Of the top's seven, new
-  traffic catches two; one needs a core reset while a key write is in flight, which the testbench cannot start, and four
-  are the survivors already listed in tests/cases/README.rst.
-- Check weaknesses: the IR split did not change when the Metal5 straps or the Metal1 rails of one net were removed from
-  the database (runs/ir_reconcile.rst); the reasons are not traced. The unit benches were each seen to fail on one fault
-  planted by hand, not on a drawn set (runs/own_checks.rst). The resequencer's synthesis table in the Resequencer
-  chapter now comes from `make reseq-synth` (runs/reseq_synthesis.rst); its figures are estimates without placement or
-  wire load.
+- Surviving mutants (runs/mutant_survivors.rst). The partition's draw now catches 30 of 30 over all modules and 17 of
+  20 in control logic; of its three survivors two are proved equivalent (`tests/mutants/prove.py`) and one sits on a
+  partition output that the top does not read. At the top, mutant 98 is caught and 6 is proved equivalent; 25 is
+  equivalent by reasoning (a bounded proof of 25 cycles passed, the unbounded one did not finish), 10 changes only
+  timing and 14 shows only while `rvalid` is 0, which the interface leaves undefined.
+- Weaknesses: the reference model clears a channel's counters after a core reset only when that channel's next byte
+  arrives, so a case must send a byte on every channel after a reset (the `reset_core` case does). The shift-mode power
+  and IR rest on a stated toggle rate, not on a simulation of a random fill, and on static drop at the typical corner
+  only (runs/power_shift.rst). The abstracts' partial metal counts only the level's own wires, not a partition's metal
+  below a top port. The unit benches were each seen to fail on one fault planted by hand, not on a drawn set
+  (runs/own_checks.rst). The resequencer's synthesis table in the Resequencer chapter comes from `make reseq-synth`
+  (runs/reseq_synthesis.rst); its figures are estimates without placement or wire load.
+- CI beside the build: a clean clone of 7ed8a44 passed 13 of 14 parts in 21 min 54 s while the top's ECO rounds and the
+  partition's release run used the machine; the top's mutants read 25 of 30 because sign-off's equivalence proof did not
+  finish in its time under that load, as seen once in the seventh pass. Under a lighter load the same check caught 26
+  of 30, one proved equivalent (runs/mutant_survivors.rst), and the top's sign-off of this build passed it.
 
 ## Using the repository
 
@@ -109,8 +135,11 @@ before it):
 | `make group-final`, `make top-final` | each level from RTL to its routed, ECO-mended database and GDS (OpenROAD-flow-scripts with the project's hooks). The top places and routes on the partition's abstract, written from its routed database (`make group-abstract`), so it can start while the partition's ECO rounds run; its ECO rounds and sign-off read the final views, and its first ECO round stops if the final abstract differs from that one |
 | `make signoff` | both levels to GDS, the full sign-off command on each (`make signoff-group`, `make signoff-top`, with `--record`), the project's own reports and the hand-off views. A level's sign-off that passed leaves a stamp and runs again only when its databases or a committed source it judges change |
 | `make release` | `signoff run --release` at both levels, against the record that the sign-off runs wrote, on what `make signoff` built and after its runs passed (`make release-group`, `make release-top`), each into its own folder |
+| `make -j2 signoff release FLOW_THREADS=14 JOBS=8` | the whole build from a clean checkout in one call, as the tenth pass ran it on 15 cores and 48 GB: two jobs run the top's place and route beside the partition's ECO rounds and the partition's sign-off beside the top's ECO rounds. `FLOW_THREADS` is each flow call's thread count and `JOBS` each sign-off run's. About 6 hours (tenth pass, with its stop and restart); every call into the flow runs its own goals in order (`-j1`) |
 | `make scan-shift`, `make scan-func-proof`, `make scan-shift-proof`, `make flat-timing`, `make gray-report`, `make clock-report`, `make ir-split`, `make xprop`, `make check-floorplan` | the project's own checks of the finished levels (the IR split reads the activity that the sign-off runs write) |
-| `make handoff` | GDS, netlist with every cell, SPEF per corner, SDC by mode, LEF and Liberty (slow, typical, fast) of both levels and the Gray-bus report under `build/handoff/`, listed in `MANIFEST.tsv` with size, sha256, making target and commit; it first holds each abstract's pins to its database (`make check-lef-pins`) and the partition's Liberty to its netlist and SPEF (`make check-lib-timing`) |
+| `make power-classes`, `make ir-split-shift SHIFT_TOGGLE=0.5`, `make ir-strap-test` | sign-off's power of each level by class of cell; power and static IR with every chain shifting at 25 MHz at a stated toggle rate; the IR split with a strap set removed, which must read a higher drop (runs/power_shift.rst, runs/ir_reconcile.rst) |
+| `make handoff` | GDS, netlist with every cell, SPEF per corner, constraint sets resolved to plain SDC per mode and corner, LEF with antenna values and Liberty (slow, typical, fast) of both levels and the Gray-bus report under `build/handoff/`, listed in `MANIFEST.tsv` with size, sha256, making target and commit; it first holds each abstract's pins and antenna values to its database (`make check-lef-pins`), the partition's Liberty to its netlist and SPEF (`make check-lib-timing`) and the resolved constraint sets to the source sets on every endpoint and port (`make check-handoff-sdc`) |
+| `openroad -python -exit scripts/column_use.py --db DB --x X0 X1` | tracks, wire and the global router's use per layer in a column of a routed database (runs/metal3_column.rst) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make cases` | writes the bench's case files from the reference model |
 
@@ -124,11 +153,11 @@ content of its inputs changes, not their dates.
 |---|---|
 | `rtl/common`, `rtl/group`, `rtl/top` | wrappers (SRAMs, clock gate, clock mux, reset synchronizer, synchronizer), the partition, the top |
 | `tb/` | the top-level testbench |
-| `tests/cases/` | the bench's case files, written by `model/cases.py`, and `own_checks/`, which derives faulty inputs for the project's own checks; `tests/unit/` has unit benches, `tests/xprop/` the four-state reset simulation |
+| `tests/cases/` | the bench's case files, written by `model/cases.py`, and `own_checks/`, which derives faulty inputs for the project's own checks; `tests/unit/` has unit benches, `tests/xprop/` the four-state reset simulation, `tests/mutants/` the proofs of the equivalent surviving mutants (`python3 tests/mutants/prove.py`) |
 | `model/` | the reference model; `model/murphi/` the protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the implementation flow: settings by level and stage, hooks, trunk, scan, ECO |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, scan inputs in func and synchronizer stages in shift, flat timing, Gray buses, clocks, IR split, hand-off LEF pins and Liberty timing |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, scan inputs in func and synchronizer stages in shift, flat timing, Gray buses, clocks, IR split and its strap test, power by class, column use, hand-off LEF pins and antenna values, Liberty timing and the resolved constraint sets |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and run records |
