@@ -317,7 +317,8 @@ A candidate for release 1.0.1 (commit d757489, run ``tenth_pass``) carries anten
 top's blanket antenna diodes, adds a last hold round at the fast corner to the top's ECO, and adds the resolved
 constraint sets, the power breakdown and the shift figures of this chapter. Its clean-checkout build gave SIGNOFF PASS
 at the partition, equal to release 1.0 to the picosecond, and, after that hold round, SIGNOFF PASS at the top (setup
-+0.147 ns at slow, hold +0.020 ns at fast, 119.27 mW). Two of the top's steps ran by hand in that build, and its
++0.147 ns at slow, hold +0.020 ns at fast, 119.27 mW). Its clock report fails: the ctl sinks reach 5.112 ns against
+the 5.1 ns cap. Two of the top's steps ran by hand in that build, and its
 release run and hand-off had not finished when this was written, so integration should go on from release 1.0 until the
 candidate's hand-off is delivered.
 

@@ -231,9 +231,14 @@ What ran and what did not
      - XPROP PASS; scan shift PASS (12 chains of 311 to 717 flops, and 60 of 145 to 717); both proofs PASS (12 and 60 scan
        inputs against 8,126 and 37,236 state elements; 72 and 292 stages); all floorplan targets met
    * - ``make flat-timing``, ``make gray-report``, ``make clock-report``, ``make ir-split``
-     - @REPORTS3@
+     - flat timing PASS in every mode and corner (func: setup +0.046 and hold +0.283 ns at slow, setup +2.279 and hold
+       +0.020 ns at fast; shift: +18.350 and +0.283 ns at slow, +21.205 and +0.059 ns at fast; 0 unannotated nets);
+       Gray buses PASS at both corners (worst bit 0.472 ns, spread 0.150 ns at slow); IR SPLIT PASS (0.149% and 0.157%
+       together); clock report FAIL: core and ctl sinks 4.578 to 5.112 ns against the 5.1 ns cap (the ctl sinks 5.022
+       to 5.112 ns, behind the four ctl pads of the functional ECO round), skew 0.534 ns, port registers within 0.175
+       ns of their mean
    * - top release run, ``make handoff``
-     - @RELHAND@
+     - still running at 08:10, when this record was written
 
 The flat timing quoted for the first hold attempt read the extraction that
 its own sign-off run had written; we stopped that run and its reports once

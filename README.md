@@ -21,7 +21,10 @@ its hold budget at fast, because the two-corner ECO rounds time that budget agai
 sign-off does. A last hold round at the fast corner alone, run by hand on the routed database and committed as the top's
 last ECO stage (d757489), mended it, and the top then gave SIGNOFF PASS (29 checks): setup +0.147 ns at slow, hold
 +0.020 ns at fast, 119.27 mW. Two steps of the top ran by hand (its GDS merge, which d0a9aca fixes, and that hold
-round), so the candidate's commit has not been built end to end. The RTL is frozen at commit 047e45b ("Page pool counts
+round), so the candidate's commit has not been built end to end. Of the own reports on the candidate, the clock report
+fails: its core and ctl sinks reach 5.112 ns against the 5.1 ns cap (the ctl sinks, behind the four ctl pads of the
+top's functional ECO round); flat timing, Gray buses, IR split, scan shift, both proofs, xprop and the floorplan check
+pass. The RTL is frozen at commit 047e45b ("Page pool counts
 a take one cycle late"). Figures below name their run: "ninth pass" is release 1.0's build, "tenth pass" the
 candidate's.
 
@@ -91,10 +94,14 @@ Open (runs/tenth_pass.rst has the build of the 1.0.1 candidate, runs/ninth_pass.
   reference register for the port budgets than sign-off picks at fast alone. A last round at fast alone (d757489) now
   mends what they leave, with the longest delay cells barred since it cannot see setup at slow (with them, it left
   `m_axis_tvalid` 0.177 ns short of setup at slow). The top's fast hold slack is +0.020 ns, its slow setup +0.147 ns.
+- Clock window on the candidate: `make clock-report` reads core and ctl sinks of 4.578 to 5.112 ns (skew 0.534 ns)
+  against 4.3 to 5.1 ns. The late end is the ctl sinks (5.022 to 5.112 ns) behind the four pads that the top's
+  functional ECO round puts after the ctl clock's source for the shift port skew; that round read its sinks on its own
+  session's parasitics. Release 1.0 read 4.368 to 4.887 ns. Not yet mended.
 - The one-command build ran once and not without a hand: it was restarted once to take new tests, the top's GDS merge
   was completed by hand after a stray LEF copy stopped it (fixed in d0a9aca), and the last hold round ran by hand before
-  d757489 put it into the flow. d757489 has not been built end to end. The top's release run, its flat timing, Gray-bus,
-  clock and IR reports and the hand-off were still running on the candidate when this was written (runs/tenth_pass.rst).
+  d757489 put it into the flow. d757489 has not been built end to end. The top's release run and the hand-off were still
+  running on the candidate when this was written (runs/tenth_pass.rst).
 - The band's Metal3 column (runs/metal3_column.rst): the routed wires leave 184 of 681 Metal3 tracks free at the
   fullest line (x 2588.4 um) on the 1.0.1 candidate and 198 on release 1.0, but the global router, which holds back 30% of
   Metal3, has only 9 of 686 left there on both, with no overflow. On the candidate the electrical round placed 9
