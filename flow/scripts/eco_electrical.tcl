@@ -534,6 +534,48 @@ dict for {name net} $over {
 }
 puts "eco_electrical: $resized drivers resized, $buffered given a buffer"
 
+# ctl divider
+# The divider's output feeds the ctl root mux, its own feedback and, through
+# a hold buffer that the shift round placed 196 um away, the next flop of its
+# scan chain. The functional round routed that net again at twice the
+# capacitance (0.017 to 0.047 pF at slow), and the ctl sinks came 5.022 to
+# 5.112 ns behind core_clk against the 5.1 ns cap (tenth pass clock report).
+# Every load but the mux goes behind a buffer beside the divider. That
+# shortens the functional ctl path alone, since in shift the mux takes
+# scan_clk and the ctl pads keep their delay.
+set ctl_mux [$block findInst u_ctl_root/u_cell]
+if { $ctl_mux == "NULL" } {
+  error "eco_electrical: no ctl root mux u_ctl_root/u_cell"
+}
+set divider_net [[$ctl_mux findITerm A0] getNet]
+set divider ""
+set divider_loads {}
+foreach iterm [$divider_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set divider $iterm
+  } elseif { [$iterm isInputSignal] && [$iterm getInst] != $ctl_mux } {
+    lappend divider_loads [get_pins [eco_pin_name $iterm]]
+  }
+}
+if { $divider == "" || ![[[$divider getInst] getMaster] isSequential] } {
+  error "eco_electrical: the ctl root mux is not driven by the divider"
+}
+proc ctl_window { pins } {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 }]
+  }
+  return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts "eco_electrical: ctl sinks [ctl_window [all_registers -clock ctl -clock_pins]] behind core_clk at slow"
+if { [llength $divider_loads] } {
+  lassign [$divider getAvgXY] - x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $divider_loads \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_ctl_divider_fanout -net_name eco_ctl_divider_fanout_net
+  puts "eco_electrical: [[$divider getInst] getName] drives the ctl root mux and eco_ctl_divider_fanout, which takes its [llength $divider_loads] other loads"
+}
+
 # Legalize only what changed
 set locked {}
 foreach inst [$block getInsts] {
