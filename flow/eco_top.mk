@@ -14,7 +14,7 @@ TOP_ECO_ANTENNA_ROUNDS ?= 3
 # flat timing found demodulator inputs 0.498 ns short of hold in shift.
 $(GROUP_DIR)/views/dsmac_group_slow.lib $(GROUP_DIR)/views/dsmac_group_shift_slow.lib: $(GROUP_DIR)/views/dsmac_group.lef ;
 $(eval $(call stamp,top_eco,flow/scripts/eco_top_antennas.tcl flow/scripts/eco_top_ports.tcl flow/scripts/eco_top_views.tcl \
-  flow/eco_top.mk constraints/dsmac_shift.sdc))
+  flow/scripts/eco_last_antennas.tcl flow/eco_top.mk constraints/dsmac_shift.sdc))
 # Pins and obstructions of the final abstract must equal the ones the top was
 # placed on. Their antenna values may differ, and the partitions take the
 # final ones before the first round (eco_top_views.tcl).
@@ -76,7 +76,14 @@ $(call eco_results,dsmac)/5_route_electrical.odb: $(call eco_results,dsmac)/5_ro
 TOP_LAST_HOLD_MARGIN ?= 0.02
 TOP_LAST_HOLD_DONT_USE ?= sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 \
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+#
+# That round routes its nets again with no antenna repair to follow, and in
+# the eleventh pass it left one net over the ratio. Antenna rounds on its
+# result come last (eco_last_antennas.tcl).
 $(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_electrical.odb
-	$(call eco_session,dsmac,hold,fast,$(TOP_SDC),$<,$(call eco_results,dsmac)/5_route.odb,\
+	$(call eco_session,dsmac,hold,fast,$(TOP_SDC),$<,$(call eco_results,dsmac)/5_route_hold.odb,\
 	  ECO_HOLD_ONLY=1 ECO_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN) DONT_USE_CELLS="$(strip $(TOP_LAST_HOLD_DONT_USE))")
+	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_last_antennas.tcl RUN_LOG_NAME_STEM=eco_last_antennas \
+	  ECO_IN=$(call eco_results,dsmac)/5_route_hold.odb ECO_OUT=$(call eco_results,dsmac)/5_route.odb \
+	  ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
 	$(call finish_eco,dsmac)
