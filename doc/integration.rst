@@ -171,8 +171,8 @@ Power by class
 ~~~~~~~~~~~~~~
 
 Sign-off's power on the bench's workload, split by class of cell from its power of every instance (``make
-power-classes``, typical corner, on release 1.0's databases; the partition's figures are the same to 0.1 uW on the
-1.0.1 candidate's). The clock network is every cell in the fan-in of a clock pin, and its
+power-classes``, typical corner, on release 1.0.1's databases, record ``eleventh_pass``; the partition's figures are
+the same to 0.1 uW on release 1.0's). The clock network is every cell in the fan-in of a clock pin, and its
 delay pads are the latency buffers of the tree builder and the root and trunk pads. Fill and antenna cells draw nothing.
 At the top, each partition counts with its own run's figure, as sign-off's top power does.
 
@@ -180,14 +180,14 @@ At the top, each partition counts with its own run's figure, as sign-off's top p
    :header: "Class", "Partition, cells", "Partition", "Top's own, cells", "Top's own"
    :widths: 24, 16, 14, 16, 14
 
-   "Clock tree", "2,531", "11.126", "1,838", "10.697"
-   "Clock delay pads", "91", "1.942", "88", "0.342"
+   "Clock tree", "2,531", "11.126", "1,838", "10.703"
+   "Clock delay pads", "91", "1.942", "91", "0.369"
    "Clock gates", "265", "0.479", "132", "0.230"
-   "Registers", "7,859", "8.772", "4,594", "5.307"
-   "Other logic", "34,520", "2.781", "19,271", "1.824"
+   "Registers", "7,859", "8.772", "4,594", "5.303"
+   "Other logic", "34,520", "2.781", "19,174", "1.831"
    "SRAMs", "2", "0.046", "6", "0.246"
    "Four partitions", "", "", "4", "100.584"
-   "Total", "", "25.146", "", "119.229"
+   "Total", "", "25.146", "", "119.264"
    "of which leakage", "", "0.015", "", "0.073"
 
 The clock network draws over half of each partition's power: 2,183 ``sg13g2_buf_16`` in clusters of eight drive its
@@ -202,14 +202,15 @@ In scan shift the tester clocks every chain of the four partitions and the top a
 shift cycle, since the shift simulation flushes a constant and toggles almost nothing. A random fill changes about
 half the flops, and 1.0 (an alternating fill) bounds every pattern. The logic between the flops takes its activity by
 propagation, functional inputs are held, and the drop is static at the typical corner on the grid and pin model of the
-IR split (``make ir-split-shift SHIFT_TOGGLE=0.5``, on release 1.0's databases, record ``power_shift``).
+IR split (``make ir-split-shift SHIFT_TOGGLE=0.5``, on release 1.0.1's databases, record ``eleventh_pass``; release 1.0's
+read the same drops, record ``power_shift``).
 
 .. csv-table:: Scan shift at 25 MHz
    :header: "Toggle rate", "Partition", "Top's own", "Block", "Partition drop VDD / VSS", "Top drop VDD / VSS", "Together"
    :widths: 10, 11, 11, 11, 19, 19, 19
 
-   "0.5", "35.59 mW", "18.68 mW", "161.05 mW", "0.268% / 0.296%", "0.075% / 0.081%", "0.342% / 0.377%"
-   "1.0", "64.70 mW", "34.17 mW", "292.98 mW", "0.528% / 0.570%", "0.136% / 0.148%", "0.664% / 0.718%"
+   "0.5", "35.59 mW", "18.64 mW", "161.02 mW", "0.268% / 0.296%", "0.075% / 0.081%", "0.342% / 0.377%"
+   "1.0", "64.70 mW", "34.11 mW", "292.91 mW", "0.528% / 0.570%", "0.136% / 0.148%", "0.664% / 0.718%"
 
 Shift stays within 1.5% a level and 3% together at every fill, so the test program needs no limit on toggle rate or
 fill for static drop. Dynamic drop at the ``scan_clk`` edge and the capture cycles were not analysed.
@@ -273,56 +274,50 @@ in OpenSTA with both sets, and every endpoint's and port's setup and hold slack 
 partitions are timed by their Liberty views, as our sign-off times them.
 
 The antenna values and the resolved constraint sets came after release 1.0's hand-off was written. Their scripts ran on
-release 1.0's databases (records ``abstract_antennas`` and ``handoff_sdc``: 408,156 slacks within 0.05 ps), and they
-are part of ``make handoff`` from the 1.0.1 candidate on, whose top is not yet signed off and which has written no
-hand-off.
+release 1.0's databases (records ``abstract_antennas`` and ``handoff_sdc``: 408,156 slacks within 0.05 ps), and
+release 1.0.1's hand-off is the first to carry them (record ``eleventh_pass``).
 
 Status
 ------
 
-Release 1.0 (commit 55f99fa) is the signed-off release. Both levels are signed off from one clean-checkout build: a clone of commit 2f8e4e5 in an
-empty build folder, driven by the make targets of ``make signoff`` on 14 threads (run ``ninth_pass``), with the RTL
-frozen at commit 047e45b. The partition gave SIGNOFF PASS in modes func and shift at every corner (28 checks, and 29
-under the release bars), the top SIGNOFF PASS (29 checks, and 30 under the release bars, with ``levels`` on the
-partition's run and ``record`` on the figures its sign-off wrote). Every project report below passed on the same
-databases, and ``make handoff`` wrote the views of this chapter from them. Between 2f8e4e5 and 55f99fa only records,
-documents, the record file of sign-off's figures and the release target's flags changed, so a build of 55f99fa runs
-the same stages. The table holds the slow corner unless it says otherwise.
+Release 1.0.1 (commit 7d04445) is the signed-off release (run ``eleventh_pass``). Its top was built by make from its
+routed database on, in the build folder of the tenth pass, whose partition and top route were up to date by content.
+One step, the antenna rounds after the top's last hold round, ran by hand with the commands of its committed recipe.
+The partition gave SIGNOFF PASS in modes func and shift at every corner (28 checks, and 29 under the release bars),
+with every figure equal to release 1.0's, and the top SIGNOFF PASS (29 checks). The RTL is frozen at commit 047e45b.
+The table holds the slow corner unless it says otherwise.
 
-.. csv-table:: Release 1.0 (ninth pass)
-   :header: "Check", "Limit", "Ninth pass", "Result"
+.. csv-table:: Release 1.0.1 (eleventh pass)
+   :header: "Check", "Limit", "Eleventh pass", "Result"
    :widths: 22, 24, 42, 12
 
    "Partition sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS. Setup +0.046 ns (func), hold +0.021 ns
    (shift, fast)", "pass"
-   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS. Setup +0.053 ns (func), hold +0.061 ns (fast).
-   Worst slew 2.48 of 2.507 ns, worst capacitance 293 of 300 fF", "pass"
-   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.368 to 4.887 ns, skew 0.520 ns", "met"
+   "Top sign-off, func and shift", "SIGNOFF PASS", "SIGNOFF PASS. Setup +0.147 ns (func), hold +0.024 ns (func,
+   fast). 119.26 mW", "pass"
+   "Core and ctl insertion", "4.3 to 5.1 ns, skew 0.8 ns", "4.563 to 5.006 ns, skew 0.444 ns. ctl sinks 4.648 to
+   4.738 ns", "met"
    "Group insertion", "at most 3.0 ns, skew 0.5 ns", "1.425 to 1.568 ns, skew 0.143 ns", "met"
-   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.210 ns", "met"
+   "Port registers against their mean", "0.3 ns, or 2% of the period", "worst 0.175 ns", "met"
    "Gray buses, 32", "bit 6.0 ns, spread 1.0 ns, first stage 75%", "worst bit 0.472 ns, worst spread 0.150 ns. Fast
    corner: 0.195 and 0.061 ns", "met"
-   "Flat timing through the partitions", "no negative slack", "func: setup +0.046 ns, hold +0.061 ns at fast. shift:
-   setup +18.489 ns, hold +0.061 ns at fast", "met"
+   "Flat timing through the partitions", "no negative slack", "func: setup +0.046 ns, hold +0.024 ns at fast. shift:
+   setup +18.350 ns, hold +0.059 ns at fast", "met"
    "IR drop, both levels", "1.5% a level, 3% together", "partition 0.068% and 0.071%, top 0.082% and 0.086%, together
-   0.150% and 0.157% (VDD, VSS)", "met"
+   0.149% and 0.157% (VDD, VSS)", "met"
 
-The top's functional ECO round pads ``core_clk`` twice ahead of the root mux. The port budgets count from the clock's
-mean arrival, so no port budget depends on that padding. In this build no net was routed around the partitions, so the
-last ECO round placed no repeater; its electrical round resized four drivers and gave one register a driver. The north
-strip above the partitions and the channels between them hold the top's port buffers and carry signal wires on Metal2
-to Metal5.
+The ctl sinks sit about 0.1 ns ahead of the core sinks' mean. The ctl divider drives only the ctl root mux, and the
+top's functional ECO round pads the ctl root four times and ``core_clk`` twice ahead of the root mux. The port budgets
+count from each clock's mean arrival, so no port budget depends on that padding. The north strip above the partitions
+and the channels between them hold the top's port buffers and carry signal wires on Metal2 to Metal5.
 
-A candidate for release 1.0.1 (commit d757489, run ``tenth_pass``) carries antenna values in both abstracts, drops the
-top's blanket antenna diodes, adds a last hold round at the fast corner to the top's ECO, and adds the resolved
-constraint sets, the power breakdown and the shift figures of this chapter. Its clean-checkout build gave SIGNOFF PASS
-at the partition, equal to release 1.0 to the picosecond, and, after that hold round, SIGNOFF PASS at the top (setup
-+0.147 ns at slow, hold +0.020 ns at fast, 119.27 mW). Its clock report fails: the ctl sinks reach 5.112 ns against
-the 5.1 ns cap. Two of the top's steps ran by hand in that build, and its
-release run and hand-off had not finished when this was written, so integration should go on from release 1.0 until the
-candidate's hand-off is delivered.
+Release 1.0 (commit 55f99fa, run ``ninth_pass``) was the first release. Against it, 1.0.1 adds antenna values to both
+abstracts, drops the top's blanket antenna diodes (427 diodes in all, against 1,466), adds the last hold round at the
+fast corner and the antenna rounds after it to the top's ECO, and delivers the resolved constraint sets, the power
+breakdown and the shift figures of this chapter. Release 1.0's top read setup +0.053 ns and hold +0.061 ns, and its
+core and ctl sinks 4.368 to 4.887 ns.
 
 Open: the band's Metal3 column above the reorder window's SRAM (x 2360 to 2630 um) leaves 184 of 681 tracks free at its
-fullest line in the candidate's routed wires (198 in release 1.0), but the global router, which holds back 30% of
+fullest line in the 1.0.1 candidate's routed wires (198 in release 1.0), but the global router, which holds back 30% of
 Metal3 there, has only 9 of 686 left on both, so a later ECO that needs more east-west wires there will route them
-around the partitions, as nine nets were in the candidate. The top's worst slew in release 1.0 is 1% under its limit.
+around the partitions, as nine nets were in 1.0.1. The top's hold slack at fast is +0.024 ns.

@@ -65,3 +65,6 @@ ninth_pass,dsmac,sign-off of the clean-checkout build on the routed partition's 
 tenth_pass,dsmac_group,sign-off of the clean-checkout build (slow and fast corners; release run too),0.046,0,0.021,,0,1002924
 tenth_pass,dsmac,sign-off after the electrical round (failed: output hold at fast),0.148,0,-0.093,,0,607060
 tenth_pass,dsmac,sign-off after the last hold round at fast,0.147,0,0.020,,0,607105
+eleventh_pass,dsmac_group,sign-off of the tenth pass's partition on 4b8e35d (slow and fast corners; release run too),0.046,0,0.021,,0,1002924
+eleventh_pass,dsmac,sign-off after the last hold round (failed: one net over its antenna ratio),0.147,0,0.024,,0,607115
+eleventh_pass,dsmac,sign-off after the antenna rounds on the last hold round's result,0.147,0,0.024,,0,607125

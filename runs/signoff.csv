@@ -3,16 +3,16 @@ dsmac,bench_decrypt_cycles_per_block,42.88
 dsmac,bench_power_end_ns,629546
 dsmac,bench_power_start_ns,115672
 dsmac,bench_stream_words_per_cycle,1
-dsmac,cell_area_um2,607105
+dsmac,cell_area_um2,607125
 dsmac,core_area_um2,1.10433e+07
 dsmac,die_area_um2,1.11075e+07
 dsmac,excepted_endpoints,68
 dsmac,exceptions,9
-dsmac,hold_slack_ns,0.019887
+dsmac,hold_slack_ns,0.023576
 dsmac,max_delays_ns,6
 dsmac,period_ns,8.333
-dsmac,power_mw,119.267
-dsmac,setup_slack_ns,0.147493
+dsmac,power_mw,119.264
+dsmac,setup_slack_ns,0.147379
 dsmac,synth_cells,16306
 dsmac,timed_endpoints,22904
 dsmac,wire_length_um,3.46171e+06

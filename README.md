@@ -9,31 +9,28 @@ groups in a 16 KB pool of pages, puts every bonded DSID back into sequence order
 
 ![Routed top of the 1.0.1 candidate (tenth pass): the four partitions in a row along the north, the logic band and the SRAM row of the top below them](doc/images/dsmac_routed.png)
 
-**Release 1.0 (commit 55f99fa) is the last full release. The release 1.0.1 candidate (d757489) is signed off at both
-levels, but its top release run and its hand-off had not finished when this was written.** Release 1.0's
-clean-checkout build (ninth pass, runs/ninth_pass.rst) gave SIGNOFF PASS at both levels and every own report passed.
-The candidate was built from a clean clone of e8295e5 with one `make -j2 signoff release FLOW_THREADS=14 JOBS=8`,
-restarted once on 7ed8a44 to take new tests (tenth pass, runs/tenth_pass.rst). The partition repeated the ninth pass to
-the picosecond and gave SIGNOFF PASS (28 checks, 29 under the release bars). The top's abstracts now carry antenna
-values, and the router's own repair replaced the 1,169 blanket diodes at the partition pins (425 diodes in all against
-1,466; runs/abstract_antennas.rst). Its first sign-off failed one item: the output `m_axis_tvalid` was 0.093 ns short of
-its hold budget at fast, because the two-corner ECO rounds time that budget against another reference register than
-sign-off does. A last hold round at the fast corner alone, run by hand on the routed database and committed as the top's
-last ECO stage (d757489), mended it, and the top then gave SIGNOFF PASS (29 checks): setup +0.147 ns at slow, hold
-+0.020 ns at fast, 119.27 mW. Two steps of the top ran by hand (its GDS merge, which d0a9aca fixes, and that hold
-round), so the candidate's commit has not been built end to end. Of the own reports on the candidate, the clock report
-fails: its core and ctl sinks reach 5.112 ns against the 5.1 ns cap (the ctl sinks, behind the four ctl pads of the
-top's functional ECO round); flat timing, Gray buses, IR split, scan shift, both proofs, xprop and the floorplan check
-pass. The RTL is frozen at commit 047e45b ("Page pool counts
-a take one cycle late"). Figures below name their run: "ninth pass" is release 1.0's build, "tenth pass" the
-candidate's.
+**Release 1.0.1 is commit 7d04445.** Both levels give SIGNOFF PASS on its build (eleventh pass,
+runs/eleventh_pass.rst): the partition with 28 checks (29 under the release bars), every figure equal to release 1.0's,
+and the top with 29 checks (30 under the release bars), setup +0.147 ns at slow, hold +0.024 ns at fast and 119.26 mW. The release fixes the
+clock window that the tenth pass's candidate missed. Its ctl sinks came 5.022 to 5.112 ns behind `core_clk` against
+the 5.1 ns cap, because the top's functional ECO round routed the ctl divider's output again at almost three times
+its capacitance on the way to a far hold buffer. The electrical round now isolates every other load of the divider
+behind a buffer, and the ctl sinks sit at 4.648 to 4.738 ns. The top's last hold round also gets antenna rounds of its
+own, after its rerouted nets left one net over the ratio in this build's first sign-off. Make built the top's ECO
+stages from its route on, in the tenth pass's clone and build folder, where the partition and the top's route were up
+to date by content. The new antenna step and the finishing ran by hand with the committed recipe's commands, because
+a change to the top's ECO makefile would have started all its rounds again. So 7d04445 has been built end to end only
+with that step by hand, and the partition was built from a clean clone in the tenth pass. The RTL is frozen at commit
+047e45b ("Page pool counts a take one cycle late"). Figures below name their run: "ninth pass" is release 1.0's build,
+"tenth pass" the 1.0.1 candidate's, "eleventh pass" release 1.0.1's.
 
 | Release | Commit | Build | What changed since the release before |
 |---|---|---|---|
 | 1.0 | 55f99fa | ninth pass: clean clone of 2f8e4e5, `make signoff` driven in four make calls, release runs of both levels (runs/ninth_pass.rst) | first release |
-| 1.0.1, candidate | d757489 | tenth pass: clean clone of e8295e5 with `make -j2 signoff release`, restarted on 7ed8a44; the top's GDS merge and a last hold round ran by hand, which d0a9aca and d757489 put into the flow (runs/tenth_pass.rst). SIGNOFF PASS at both levels, release run PASS at the partition; the top's release run and the hand-off not finished | flow calls safe under `make -j`; antenna values in both abstracts and no blanket diodes at the top; a last hold round of the top at fast alone; hand-off SDC resolved per corner with its check; power by class and in shift, shift IR; the IR split's strap test; tests for the surviving mutants; the band's Metal3 column measured |
+| 1.0.1 candidate (not released) | d757489 | tenth pass: clean clone of e8295e5 with `make -j2 signoff release`, restarted on 7ed8a44; the top's GDS merge and a last hold round ran by hand (runs/tenth_pass.rst). SIGNOFF PASS at both levels; clock report FAIL (ctl sinks at 5.112 ns) | flow calls safe under `make -j`; antenna values in both abstracts and no blanket diodes at the top; a last hold round of the top at fast alone; hand-off SDC resolved per corner with its check; power by class and in shift, shift IR; the IR split's strap test; tests for the surviving mutants; the band's Metal3 column measured |
+| 1.0.1 | 7d04445 | eleventh pass: `make -j2 signoff release` on 4b8e35d in the tenth pass's clone and build, the top's last antenna step and finishing by hand on 7d04445, then the top's sign-off, release run, reports and hand-off on 7d04445 (runs/eleventh_pass.rst) | everything of the candidate; the ctl divider's other loads behind a buffer (ctl sinks back under the 5.1 ns cap); antenna rounds after the top's last hold round |
 
-No tag is made: a release is named by its commit here. The commits after d757489 change only records and documents.
+No tag is made: a release is named by its commit here. The commits after 7d04445 change only records and documents.
 
 ## Targets and results
 
@@ -55,21 +52,22 @@ Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs
 | Top outline | about 3.5:1, channels at most 30 um, die at most 11,140,000 um2 | die 6225.60 x 1784.16 um (11,107,466 um2), 3.49:1, channels 30 um; a strip of four rows (25.12 um) above the partitions for the north port buffers, logic band 286.3 um | floorplan report, top sign-off (goals pass), fifth and ninth passes |
 | Partition core tree | 1.7 to 2.2 ns from its pin | 1.749 to 2.028 ns behind the pin after four root pads (slow, sign-off's parasitics); not measured again on the fifth pass's rebuild | runs/third_pass.rst |
 | Top trunk at the partition pins | 2.6 to 2.9 ns | 2.704 to 2.709 ns (1 delay cell at the root; the flow's reading at the clock tree, slow). The scan line reaches the four partitions' `scan_clk` pins at 2.736 to 2.811 ns | top clock tree, fifth pass (runs/fifth_pass.rst) |
-| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | 4.368 to 4.887 ns, skew 0.520 ns; the ECO pads `core_clk` twice ahead of the root mux; 531 port registers, worst 0.210 ns from their mean | `make clock-report`, ninth pass |
+| Core and ctl sinks through the partitions | 4.3 to 5.1 ns, skew 0.8 ns | 4.563 to 5.006 ns, skew 0.444 ns, the ctl sinks at 4.648 to 4.738 ns; the ECO pads `core_clk` twice ahead of the root mux and the ctl root four times; 531 port registers, worst 0.175 ns from their mean. Release 1.0 read 4.368 to 4.887 ns, the 1.0.1 candidate 4.578 to 5.112 ns (a miss) | `make clock-report`, eleventh pass |
 | grp sinks | at most 3.0 ns, skew 0.5 ns | 1.425 to 1.568 ns, skew 0.143 ns | `make clock-report`, ninth pass |
 | Scan chains | at most 800 flops, no chain on a first stage | partition 12 chains of 311 to 717, top 12 of 145 to 430 | runs/scan_stitching.rst, `make check-floorplan`, fifth pass |
 | Scan shift simulation | every chain flushed, 0 in every position | pass: partition 12 chains, 7,787 flops; top 60 chains through the four partitions, 145 to 717 flops, 35,738 in all | `make scan-shift`, ninth pass |
 | Scan exceptions proved | no register reached by a scan input in func; no synchronizer stage read by another state element in shift | pass at both levels: 12 and 60 scan inputs against 8,126 and 37,236 state elements; 72 and 292 stages against 8,054 and 36,944 | `make scan-func-proof`, `make scan-shift-proof`, ninth pass |
 | Four-state reset simulation | no control output unknown after reset | pass | `make xprop`, ninth pass |
-| Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.472 ns, worst spread 0.150 ns (slow), 0.195 and 0.061 ns (fast); 26 other synchronizers, no problem | `make gray-report`, ninth pass; runs/gray_report.rst |
-| Flat timing through the partitions | no negative slack | func: setup +0.046 ns and hold +0.294 ns (slow), setup +2.303 ns and hold +0.061 ns (fast). shift: setup +18.489 ns and hold +0.293 ns (slow), setup +21.502 ns and hold +0.061 ns (fast) | `make flat-timing`, ninth pass |
-| IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW, top 0.082% and 0.086% at 119.2 mW with its partitions, 0.150% and 0.157% together, all from the sign-off runs' workload activity | `make ir-split`, ninth pass |
+| Gray buses, 32 of them | bit at most 6.0 ns, spread at most 1.0 ns, first stage 75% of the period | every bus met at both corners: worst bit 0.472 ns, worst spread 0.150 ns (slow), 0.195 and 0.061 ns (fast); 26 other synchronizers, no problem | `make gray-report`, ninth and eleventh passes; runs/gray_report.rst |
+| Flat timing through the partitions | no negative slack | func: setup +0.046 ns and hold +0.283 ns (slow), setup +2.279 ns and hold +0.024 ns (fast). shift: setup +18.350 ns and hold +0.283 ns (slow), setup +21.205 ns and hold +0.059 ns (fast) | `make flat-timing`, eleventh pass |
+| IR drop, split between the levels | 1.5% a level, 3% together | partition 0.068% (VDD) and 0.071% (VSS) at 25.15 mW, top 0.082% and 0.086% at 119.1 mW with its partitions, 0.149% and 0.157% together, all from the sign-off runs' workload activity | `make ir-split`, eleventh pass |
 | Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC with the extra rules, LVS, antenna, electrical, crossings, equivalence, gate simulation, mutants, IR among them); release run 29 checks. func: setup +0.046 / +0.928 / +1.318, hold +0.294 / +0.174 / +0.030 (slow / typ / fast); shift: setup +16.768 / +17.849 / +18.436, hold +0.141 / +0.104 / +0.021. The same to the picosecond as the fifth and eighth passes | partition sign-off and release, ninth pass |
 | Top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the main rules, LVS, levels, antenna, electrical, grid, IR, crossings, equivalence, gate simulation, mutants, coverage, clocks among them); release run 30 checks with the record. func: setup +0.053 / +1.642 / +2.420, hold +0.299 / +0.151 / +0.061; shift: setup +18.531 / +20.483 / +21.558, hold +0.299 / +0.151 / +0.061 (slow / typ / fast). Worst slew 2.48 of 2.507 ns at a wire buffer's input, worst capacitance 293 of 300 fF | top sign-off and release, ninth pass |
-| Partition sign-off, 1.0.1 candidate | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 29 in each of two release runs; every figure equal to the ninth pass's. Mutants 30 of 30 and 17 of 20 with the new `scan_clock` run | partition sign-off and release, tenth pass |
-| Top sign-off, 1.0.1 candidate | SIGNOFF PASS | SIGNOFF PASS, 29 checks, after the last hold round. func: setup +0.147 / +1.632 / +2.400, hold +0.283 / +0.144 / +0.020; shift: setup +18.616 / +20.532 / +21.479, hold +0.283 / +0.144 / +0.059 (slow / typ / fast). 119.27 mW, IR 0.086%, cell area 607,105 um2, 3,461,709 um of wire, 425 antenna diodes. Mutants 26 of 30 and 20 of 20. The first sign-off, before that round, failed one output hold at fast by 0.093 ns | top sign-off, tenth pass |
-| Power by class, partition | none | 25.146 mW: clock tree 11.126, clock delay pads 1.942, clock gates 0.479, registers 8.772, other logic 2.781, SRAMs 0.046; leakage 0.015 | `make power-classes`, ninth and tenth passes |
-| Scan shift power and IR | 1.5% a level, 3% together | at a toggle rate of 0.5: partition 35.59 mW, block 161.05 mW, drop 0.342% (VDD) and 0.377% (VSS) together; at 1.0: 0.664% and 0.718% | `make ir-split-shift`, ninth pass databases, runs/power_shift.rst |
+| Partition sign-off, release 1.0.1 | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 29 under the release bars; every figure equal to the ninth pass's and the record unchanged. Mutants 30 of 30 and 17 of 20 with the `scan_clock` run | partition sign-off and release, eleventh pass (tenth pass the same) |
+| Top sign-off, release 1.0.1 | SIGNOFF PASS | SIGNOFF PASS, 29 checks. func: setup +0.147 / +1.632 / +2.400, hold +0.283 / +0.144 / +0.024; shift: setup +18.631 / +20.531 / +21.479, hold +0.283 / +0.144 / +0.059 (slow / typ / fast). 119.26 mW, IR 0.086%, cell area 607,125 um2, 3,461,709 um of wire, 427 antenna diodes. Mutants 26 of 30 and 20 of 20. The first sign-off of the build failed the antenna check on one net that the last hold round had routed again (runs/eleventh_pass.rst) | top sign-off, eleventh pass |
+| Power by class, partition | none | 25.146 mW: clock tree 11.126, clock delay pads 1.942, clock gates 0.479, registers 8.772, other logic 2.781, SRAMs 0.046; leakage 0.015 | `make power-classes`, ninth to eleventh passes |
+| Power by class, top | none | 119.264 mW: its own clock tree 10.703, clock delay pads 0.369, clock gates 0.230, registers 5.303, other logic 1.831, SRAMs 0.246, and the four partitions 100.584; leakage 0.073 | `make power-classes`, eleventh pass |
+| Scan shift power and IR | 1.5% a level, 3% together | at a toggle rate of 0.5: partition 35.59 mW, block 161.02 mW, drop 0.342% (VDD) and 0.377% (VSS) together; at 1.0: 0.664% and 0.718% | `make ir-split-shift`, eleventh pass (release 1.0's databases the same drops), runs/power_shift.rst |
 | CI (`.ci/run` on a clean clone) | under 180 minutes, aim 20 | 18 min 30 s, 14 parts side by side, all pass, on a clean clone of 358819a with an empty HOME, beside the partition's flow on 14 threads (ninth pass); 19 min 8 s on a clone of 59f33be (eighth pass). A clone of cd4b218 beside two flow runs (24 threads) took 28 min 48 s, and its top mutants failed once when sign-off's equivalence proof timed out under that load; alone they passed in 886 s | runs/ci_time.rst, seventh to ninth passes |
 
 ## What is closed and what is open
@@ -82,26 +80,26 @@ designed trunk and its `scan_clk` line, the strip of rows that gives each north 
 with no overflow and no router violation, antenna repair on both abstracts' values, fill and GDS at both levels, the
 timing ECO on sign-off's parasitics at both levels, the top's electrical round on the finished wires, the hand-off
 (`make handoff`, with its LEF, Liberty and constraint checks and the resolved constraint sets), the clean-checkout
-build and the release runs of both levels (release 1.0), both levels' sign-off on the 1.0.1 candidate and the
-partition's release run on it, power by class and in shift mode (runs/power_shift.rst), and the IR split's strap test
-(runs/ir_reconcile.rst). Both levels are signed off on release 1.0's databases and on the candidate's. Each own check has been seen to fail on a faulty input (runs/own_checks.rst,
+build and the release runs of both levels (release 1.0), both levels' sign-off and release runs on release 1.0.1,
+the clock window on release 1.0.1, power by class and in shift mode (runs/power_shift.rst), and the IR split's strap
+test (runs/ir_reconcile.rst). Both levels are signed off on release 1.0's databases and on release 1.0.1's. Each own check has been seen to fail on a faulty input (runs/own_checks.rst,
 runs/flat_constraints.rst, runs/ir_reconcile.rst, runs/scan_func_proof.rst, runs/abstract_antennas.rst,
 runs/handoff_sdc.rst, runs/power_shift.rst, runs/metal3_column.rst).
 
-Open (runs/tenth_pass.rst has the build of the 1.0.1 candidate, runs/ninth_pass.rst that of release 1.0):
+Open (runs/eleventh_pass.rst has the build of release 1.0.1, runs/tenth_pass.rst that of its candidate,
+runs/ninth_pass.rst that of release 1.0):
 
-- Top hold at fast (tenth pass): the top's ECO rounds load both corners, and `at_mean_arrival` then picks another
-  reference register for the port budgets than sign-off picks at fast alone. A last round at fast alone (d757489) now
-  mends what they leave, with the longest delay cells barred since it cannot see setup at slow (with them, it left
-  `m_axis_tvalid` 0.177 ns short of setup at slow). The top's fast hold slack is +0.020 ns, its slow setup +0.147 ns.
-- Clock window on the candidate: `make clock-report` reads core and ctl sinks of 4.578 to 5.112 ns (skew 0.534 ns)
-  against 4.3 to 5.1 ns. The late end is the ctl sinks (5.022 to 5.112 ns) behind the four pads that the top's
-  functional ECO round puts after the ctl clock's source for the shift port skew; that round read its sinks on its own
-  session's parasitics. Release 1.0 read 4.368 to 4.887 ns. Not yet mended.
-- The one-command build ran once and not without a hand: it was restarted once to take new tests, the top's GDS merge
-  was completed by hand after a stray LEF copy stopped it (fixed in d0a9aca), and the last hold round ran by hand before
-  d757489 put it into the flow. d757489 has not been built end to end. The top's release run and the hand-off were still
-  running on the candidate when this was written (runs/tenth_pass.rst).
+- Top hold at fast: the top's ECO rounds load both corners, and `at_mean_arrival` then picks another reference
+  register for the port budgets than sign-off picks at fast alone. A last round at fast alone mends what they leave,
+  with the longest delay cells barred since it cannot see setup at slow. The top's fast hold slack is +0.024 ns, its
+  slow setup +0.147 ns.
+- The build of 7d04445: make built the top's ECO stages and ran both levels' sign-off and the partition's release run
+  on 4b8e35d, in the tenth pass's clone and build folder. The antenna rounds after the last hold round, which 7d04445
+  adds, and the finishing then ran by hand with the recipe's commands, and the top's sign-off, release run, reports and
+  hand-off ran on 7d04445 (runs/eleventh_pass.rst). A change to `flow/eco_top.mk` reruns every ECO round of the top
+  (2 h 19 min), because one stamp covers them all. The stamps also hold the checkout's full path, so a build folder
+  serves only the clone that wrote it: a fresh clone in another folder builds everything again. The partition was last
+  built from an empty folder in the tenth pass, on e8295e5.
 - The band's Metal3 column (runs/metal3_column.rst): the routed wires leave 184 of 681 Metal3 tracks free at the
   fullest line (x 2588.4 um) on the 1.0.1 candidate and 198 on release 1.0, but the global router, which holds back 30% of
   Metal3, has only 9 of 686 left there on both, with no overflow. On the candidate the electrical round placed 9
@@ -110,7 +108,8 @@ Open (runs/tenth_pass.rst has the build of the 1.0.1 candidate, runs/ninth_pass.
   a floorplan with more horizontal room there was not tried.
 - Top setup is met after the three recorded attempts of the fifth and sixth passes (drivers by far-load registers, and
   a `sg13g2_buf_8` behind every weak driver on paths within 0.1 and 0.5 ns of failing). The clock window is met with
-  two pads ahead of the core root mux, and the shift port skew with the ctl pads placed ahead of them.
+  two pads ahead of the core root mux and the ctl divider driving only the ctl root mux, and the shift port skew with
+  the ctl pads placed ahead of the core pads (1.045 ns of 1.2 at slow in release 1.0.1).
 - ECO sessions: a round's new nets have no parasitics in its own session (EST-0027), and with both corners loaded the
   generated ctl clock mixes them, so the top's first two rounds read setup and hold at ctl registers that one corner a
   session does not find. The functional round's repair also swaps pins, whose nets then lose their parasitics in the
@@ -130,7 +129,8 @@ Open (runs/tenth_pass.rst has the build of the 1.0.1 candidate, runs/ninth_pass.
 - CI beside the build: a clean clone of 7ed8a44 passed 13 of 14 parts in 21 min 54 s while the top's ECO rounds and the
   partition's release run used the machine; the top's mutants read 25 of 30 because sign-off's equivalence proof did not
   finish in its time under that load, as seen once in the seventh pass. Under a lighter load the same check caught 26
-  of 30, one proved equivalent (runs/mutant_survivors.rst), and the top's sign-off of this build passed it.
+  of 30, one proved equivalent (runs/mutant_survivors.rst), and the top's sign-off of release 1.0.1 passed it. No CI
+  dry run was made on 7d04445, whose changes since 7ed8a44 touch only the top's ECO scripts, which CI does not run.
 
 ## Using the repository
 
