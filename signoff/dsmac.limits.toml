@@ -92,3 +92,10 @@ min = 1.0
 [[goal]]
 figure = "die_area_um2"
 max = 11140000
+
+# Power on the bench's workload, the four partitions included (typical corner,
+# sign-off's power). Release 1.0.1 drew 119.26 mW, of which the clock networks
+# of the four partitions and of the top took 63.3 mW.
+[[goal]]
+figure = "power_mw"
+max = 92.0

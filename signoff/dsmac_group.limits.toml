@@ -42,3 +42,10 @@ max = 44
 [[goal]]
 figure = "die_area_um2"
 max = 1950000
+
+# Power on the bench's workload (typical corner, sign-off's power). Release 1.0.1 drew
+# 25.15 mW, of which the clock tree and its delay pads took 13.07 mW: the clock
+# network is sized well beyond its loads.
+[[goal]]
+figure = "power_mw"
+max = 19.0
