@@ -181,3 +181,4 @@ reseq-synth:
 -include flow/flow.mk
 -include flow/handoff.mk
 -include flow/signoff.mk
+-include flow/trees.mk
