@@ -13,55 +13,63 @@ TOP_ECO_ANTENNA_ROUNDS ?= 3
 # functional views (until the fifth pass) that pin carried no check, and
 # flat timing found demodulator inputs 0.498 ns short of hold in shift.
 $(GROUP_DIR)/views/dsmac_group_slow.lib $(GROUP_DIR)/views/dsmac_group_shift_slow.lib: $(GROUP_DIR)/views/dsmac_group.lef ;
-$(eval $(call stamp,top_eco,flow/scripts/eco_top_antennas.tcl flow/scripts/eco_top_ports.tcl flow/scripts/eco_top_views.tcl \
-  flow/scripts/eco_last_antennas.tcl flow/eco_top.mk constraints/dsmac_shift.sdc))
+
 # Pins and obstructions of the final abstract must equal the ones the top was
 # placed on. Their antenna values may differ, and the partitions take the
 # final ones before the first round (eco_top_views.tcl).
-$(call eco_results,dsmac)/5_route_views.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/eco $(STAMPS)/top_eco \
+top_eco_views = RUN_SCRIPT=$(call eco_script,eco_top_views.tcl)
+$(eval $(call stamp,top_eco_views,flow/scripts/eco_top_views.tcl,top_eco_views))
+$(call eco_results,dsmac)/5_route_views.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_eco_views \
     $(GROUP_DIR)/views/dsmac_group.lef
 	mkdir -p $(@D)
 	@cmp -s <(grep -v ANTENNA $(GROUP_ABSTRACT_DIR)/dsmac_group.lef) <(grep -v ANTENNA $(GROUP_DIR)/views/dsmac_group.lef) || { \
 	  echo "eco: the final abstract of the partition differs from the one the top was placed on; make top-final GROUP_ABSTRACT_DIR=$(GROUP_DIR)/views places it again on the final views"; \
 	  exit 1; }
-	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_top_views.tcl RUN_LOG_NAME_STEM=eco_views \
-	  ECO_IN=$< ECO_OUT=$@ ECO_GROUP_LEF=$(GROUP_DIR)/views/dsmac_group.lef
+	$(call orfs,dsmac,,) run RUN_LOG_NAME_STEM=eco_views \
+	  ECO_IN=$< ECO_OUT=$@ ECO_GROUP_LEF=$(GROUP_DIR)/views/dsmac_group.lef $(top_eco_views)
 
-$(call eco_results,dsmac)/5_route_shift.odb: $(call eco_results,dsmac)/5_route_views.odb $(STAMPS)/top_eco \
+# Shift round
+top_eco_shift = RUN_SCRIPT=$(call eco_script,eco.tcl) ECO_CORNERS="slow fast" ECO_SDC=$(TOP_SHIFT_SDC) \
+  ECO_HOLD_ONLY=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) GROUP_VIEW_MODE=shift
+$(eval $(call stamp,top_eco_shift,$(ECO_SCRIPTS) $(TOP_SHIFT_SDC),top_eco_shift))
+$(call eco_results,dsmac)/5_route_shift.odb: $(call eco_results,dsmac)/5_route_views.odb $(STAMPS)/top_eco_shift \
     $(GROUP_DIR)/views/dsmac_group_slow.lib \
     $(GROUP_DIR)/views/dsmac_group_shift_slow.lib
-	$(call eco_session,dsmac,shift,slow fast,$(TOP_SHIFT_SDC),$<,$@,ECO_HOLD_ONLY=1 GROUP_VIEW_MODE=shift)
+	$(call eco_session,dsmac,shift,$<,$@,$(top_eco_shift))
 
-$(call eco_results,dsmac)/5_route_func.odb: $(call eco_results,dsmac)/5_route_shift.odb $(STAMPS)/top_eco
-	$(call eco_session,dsmac,func,slow fast,$(TOP_SDC),$<,$@,\
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_WEAK_DRIVERS=1 ECO_WEAK_MARGIN=0.5 \
-	  ECO_PRE_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_ports.tcl \
-	  ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl)
+# Functional round
+top_eco_func = RUN_SCRIPT=$(call eco_script,eco.tcl) ECO_CORNERS="slow fast" ECO_SDC=$(TOP_SDC) \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_WEAK_DRIVERS=1 ECO_WEAK_MARGIN=0.5 \
+  ECO_PRE_TCL=$(call eco_script,eco_top_ports.tcl) ECO_ANTENNA_TCL=$(call eco_script,eco_top_antennas.tcl)
+$(eval $(call stamp,top_eco_func,$(ECO_SCRIPTS) flow/scripts/eco_top_ports.tcl flow/scripts/eco_top_antennas.tcl \
+  $(TOP_SDC),top_eco_func))
+$(call eco_results,dsmac)/5_route_func.odb: $(call eco_results,dsmac)/5_route_shift.odb $(STAMPS)/top_eco_func
+	$(call eco_session,dsmac,func,$<,$@,$(top_eco_func))
 
 # The top's last round reads the finished wires too, and mends slew and
 # capacitance there as well (ECO_REPAIR_DESIGN). Registers on failing paths
 # with far loads get a driver by their output (ECO_REGISTER_DRIVERS).
-$(call eco_results,dsmac)/5_route_setup.odb: $(call eco_results,dsmac)/5_route_func.odb $(STAMPS)/eco_setup
-	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=eco_setup_extract ECO_IN=$< $(call eco_spefs,dsmac,setup)
-	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=eco_setup \
-	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$@ $(call eco_spefs,dsmac,setup) \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_CORNERS=slow ECO_SETUP_BUFFERING=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  ECO_REGISTER_DRIVERS=1 ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
+top_eco_setup = RUN_SCRIPT=$(call eco_script,eco_setup.tcl) ECO_SDC=$(TOP_SDC) \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_CORNERS=slow ECO_SETUP_BUFFERING=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  ECO_REGISTER_DRIVERS=1 ECO_ANTENNA_TCL=$(call eco_script,eco_top_antennas.tcl)
+$(eval $(call stamp,top_eco_setup,$(ECO_SETUP_SCRIPTS) flow/scripts/eco_top_antennas.tcl $(TOP_SDC),top_eco_setup))
+$(call eco_results,dsmac)/5_route_setup.odb: $(call eco_results,dsmac)/5_route_func.odb $(STAMPS)/top_eco_setup
+	$(call eco_session,dsmac,setup,$<,$@,$(top_eco_setup))
 
 # An electrical round follows on sign-off's extraction of that result, where
 # every net carries its wires: repeaters along nets routed around the
 # partitions, and the next size for drivers still over their slew or
 # capacitance limit (eco_electrical.tcl).
 TOP_ECO_REPEATER_SPAN ?= 2500
-$(eval $(call stamp,top_eco_electrical,flow/scripts/eco_electrical.tcl))
-$(call eco_results,dsmac)/5_route_electrical.odb: $(call eco_results,dsmac)/5_route_setup.odb $(STAMPS)/top_eco_electrical
-	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=eco_electrical_extract ECO_IN=$< $(call eco_spefs,dsmac,electrical)
-	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_electrical.tcl RUN_LOG_NAME_STEM=eco_electrical \
-	  ECO_SDC=$(TOP_SDC) ECO_IN=$< ECO_OUT=$@ $(call eco_spefs,dsmac,electrical) \
-	  ECO_REPEATER_SPAN=$(TOP_ECO_REPEATER_SPAN) ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
+top_eco_electrical = RUN_SCRIPT=$(call eco_script,eco_electrical.tcl) ECO_SDC=$(TOP_SDC) \
+  ECO_REPEATER_SPAN=$(TOP_ECO_REPEATER_SPAN) ECO_ANTENNA_TCL=$(call eco_script,eco_top_antennas.tcl)
+$(eval $(call stamp,top_eco_electrical,$(addprefix flow/scripts/,eco_extract.tcl eco_electrical.tcl unique_names.tcl \
+  eco_top_antennas.tcl) $(TOP_SDC),top_eco_electrical))
+$(call eco_results,dsmac)/5_route_electrical.odb: $(call eco_results,dsmac)/5_route_setup.odb \
+    $(STAMPS)/top_eco_electrical
+	$(call eco_session,dsmac,electrical,$<,$@,$(top_eco_electrical))
 
 # Last hold round, fast corner alone
 # Sign-off times each corner in a session of its own, where at_mean_arrival
@@ -76,14 +84,22 @@ $(call eco_results,dsmac)/5_route_electrical.odb: $(call eco_results,dsmac)/5_ro
 TOP_LAST_HOLD_MARGIN ?= 0.02
 TOP_LAST_HOLD_DONT_USE ?= sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 \
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-#
+top_eco_hold = RUN_SCRIPT=$(call eco_script,eco.tcl) ECO_CORNERS=fast ECO_SDC=$(TOP_SDC) \
+  ECO_HOLD_ONLY=1 ECO_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  DONT_USE_CELLS="$(strip $(TOP_LAST_HOLD_DONT_USE))"
+$(eval $(call stamp,top_eco_hold,$(ECO_SCRIPTS) $(TOP_SDC),top_eco_hold))
+$(call eco_results,dsmac)/5_route_hold.odb: $(call eco_results,dsmac)/5_route_electrical.odb $(STAMPS)/top_eco_hold
+	$(call eco_session,dsmac,hold,$<,$@,$(top_eco_hold))
+
 # That round routes its nets again with no antenna repair to follow, and in
 # the eleventh pass it left one net over the ratio. Antenna rounds on its
 # result come last (eco_last_antennas.tcl).
-$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route_electrical.odb
-	$(call eco_session,dsmac,hold,fast,$(TOP_SDC),$<,$(call eco_results,dsmac)/5_route_hold.odb,\
-	  ECO_HOLD_ONLY=1 ECO_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN) DONT_USE_CELLS="$(strip $(TOP_LAST_HOLD_DONT_USE))")
-	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_last_antennas.tcl RUN_LOG_NAME_STEM=eco_last_antennas \
-	  ECO_IN=$(call eco_results,dsmac)/5_route_hold.odb ECO_OUT=$(call eco_results,dsmac)/5_route.odb \
-	  ECO_ANTENNA_TCL=$(PROJECT_ROOT)/flow/scripts/eco_top_antennas.tcl
+top_eco_last_antennas = RUN_SCRIPT=$(call eco_script,eco_last_antennas.tcl) \
+  ECO_ANTENNA_TCL=$(call eco_script,eco_top_antennas.tcl)
+$(eval $(call stamp,top_eco_last_antennas,$(addprefix flow/scripts/,eco_last_antennas.tcl eco_top_antennas.tcl \
+  unique_names.tcl),top_eco_last_antennas))
+$(call eco_results,dsmac)/5_route.odb: $(call eco_results,dsmac)/5_route_hold.odb $(STAMPS)/top_eco_last_antennas
+	$(call orfs,dsmac,,) run RUN_LOG_NAME_STEM=eco_last_antennas ECO_IN=$< ECO_OUT=$@ $(top_eco_last_antennas)
+
+$(TOP_DIR)/final.odb: $(call eco_results,dsmac)/5_route.odb $(STAMPS)/eco_finish
 	$(call finish_eco,dsmac)

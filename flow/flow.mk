@@ -33,33 +33,43 @@ results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
 # Stage inputs by content
 # A fresh checkout gives every file a new date, so each stage depends on a
-# stamp that changes only when the content of its source files changes.
+# stamp that changes only when the content of its inputs changes. A stamp
+# names the checkout's files by their path in the checkout, so that a build
+# folder serves every clone of the same content. The optional third argument
+# names a variable of make settings (scripts, margins, cell lists), whose
+# value goes into the stamp as well. The stamp is written to a file of its
+# own process first, because parallel make calls check the same stamps.
 STAMPS = $(BUILD_DIR)/stamps
+in_checkout = $(subst $(PROJECT_ROOT)/,,$(1))
+stamp_write = new=$@.$$$$; \
+  { $(if $(strip $(1)),sha1sum $(call in_checkout,$(1)) &&) \
+    $(if $(2),printf '%s\n' '$(strip $(call in_checkout,$($(2))))' &&) true; } > $$new || { rm -f $$new; exit 1; }; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 .PHONY: FORCE
 FORCE:
 define stamp
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $$(@D)
-	@sha1sum $(2) | cmp -s - $$@ || sha1sum $(2) > $$@
+	@$$(call stamp_write,$(2),$(3))
 endef
 
 SYNTH_SCRIPTS = flow/common.mk $(addprefix flow/scripts/,synth.tcl post_synth.tcl check_sdc.tcl)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan.py scan_replace.tcl capture_rows.tcl \
-  post_floorplan.tcl checks.tcl make_tracks.tcl tapcell.tcl post_macro_place.tcl post_pdn.tcl)
-PLACE_SCRIPTS = $(addprefix flow/scripts/,check_pins_placed.tcl pre_global_place.tcl post_global_place.tcl scan_stitch.tcl \
-  post_resize.tcl)
-CTS_SCRIPTS = flow/backend.mk flow/scripts/post_cts.tcl flow/scripts/clock_pad.tcl
+  post_floorplan.tcl checks.tcl make_tracks.tcl tapcell.tcl macro_rows.tcl post_macro_place.tcl post_pdn.tcl)
+GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,check_pins_placed.tcl pre_global_place.tcl post_global_place.tcl \
+  scan_stitch.tcl)
+RESIZE_SCRIPTS = flow/scripts/post_resize.tcl
+CTS_SCRIPTS = flow/backend.mk flow/scripts/post_cts.tcl
 ROUTE_SCRIPTS = flow/scripts/pre_global_route.tcl
 TOP_CTS_SCRIPTS = flow/top_cts.mk flow/scripts/top_trunk.tcl flow/scripts/top_post_cts.tcl flow/scripts/unique_names.tcl
 $(eval $(call stamp,floorplan_generator,flow/scripts/floorplan.py))
-$(eval $(call stamp,place,$(PLACE_SCRIPTS)))
-$(eval $(call stamp,group_cts,$(CTS_SCRIPTS)))
+$(eval $(call stamp,global_place,$(GLOBAL_PLACE_SCRIPTS)))
+$(eval $(call stamp,resize,$(RESIZE_SCRIPTS)))
+$(eval $(call stamp,group_cts,$(CTS_SCRIPTS) flow/scripts/clock_pad.tcl))
 $(eval $(call stamp,group_route,$(ROUTE_SCRIPTS)))
 $(eval $(call stamp,top_route,$(ROUTE_SCRIPTS) flow/scripts/partition_ports.tcl))
 $(eval $(call stamp,views,flow/scripts/write_views.tcl flow/scripts/abstract_antennas.py))
-$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_clock_pad.tcl \
-  flow/scripts/macro_rows.tcl flow/scripts/unique_names.tcl \
-  constraints/dsmac_group_shift.sdc flow/eco.mk))
+$(eval $(call stamp,eco_extract,flow/scripts/eco_extract.tcl))
 
 # Partition
 GROUP_DIR = $(BUILD_DIR)/dsmac_group
@@ -93,10 +103,10 @@ $(eval $(call stamp,group_floorplan,$(FLOORPLAN_SCRIPTS) flow/scripts/pdn_group.
 $(GROUP_RESULTS)/2_floorplan.odb: $(GROUP_DIR)/floorplan/floorplan.mk $(STAMPS)/group_floorplan
 	$(GROUP_ORFS) do-floorplan
 
-$(GROUP_RESULTS)/3_3_place_gp.odb: $(GROUP_RESULTS)/2_floorplan.odb $(STAMPS)/place
+$(GROUP_RESULTS)/3_3_place_gp.odb: $(GROUP_RESULTS)/2_floorplan.odb $(STAMPS)/global_place
 	$(GROUP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(GROUP_DIR)/placed.odb: $(GROUP_RESULTS)/3_3_place_gp.odb $(STAMPS)/place
+$(GROUP_DIR)/placed.odb: $(GROUP_RESULTS)/3_3_place_gp.odb $(STAMPS)/resize
 	$(GROUP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(GROUP_RESULTS)/3_place.odb $@
 	cp $(GROUP_RESULTS)/3_place.sdc $(GROUP_DIR)/placed.sdc
@@ -123,7 +133,7 @@ $(GROUP_RESULTS)/5_route.odb: $(GROUP_RESULTS)/5_1_grt.odb
 # at slow, minimum at fast), so that the top sees the partition as sign-off
 # does.
 GROUP_VIEW_SOURCE ?= final
-$(GROUP_DIR)/final_slow.spef: $(GROUP_DIR)/final.odb $(STAMPS)/eco
+$(GROUP_DIR)/final_slow.spef: $(GROUP_DIR)/final.odb $(STAMPS)/eco_extract
 	$(GROUP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=final_extract \
 	  ECO_IN=$< ECO_SPEF=$(GROUP_DIR)/final_typ.spef ECO_SPEF_SLOW=$@ ECO_SPEF_FAST=$(GROUP_DIR)/final_fast.spef
 view_spef = $(if $(filter final,$(GROUP_VIEW_SOURCE)),$(GROUP_DIR)/final_$(1).spef,$(GROUP_DIR)/$(GROUP_VIEW_SOURCE).spef)
@@ -154,7 +164,7 @@ $(GROUP_DIR)/views/dsmac_group.lef: $(GROUP_DIR)/$(GROUP_VIEW_SOURCE).odb $(STAM
 # abstract steer only the top's placement, tree and routing repair; the
 # top's ECO rounds and its sign-off read the final views.
 GROUP_ABSTRACT_DIR = $(GROUP_DIR)/abstract
-$(GROUP_ABSTRACT_DIR)/dsmac_group.lef: $(GROUP_RESULTS)/5_route.odb $(STAMPS)/views $(STAMPS)/eco
+$(GROUP_ABSTRACT_DIR)/dsmac_group.lef: $(GROUP_RESULTS)/5_route.odb $(STAMPS)/views $(STAMPS)/eco_extract
 	mkdir -p $(@D)
 	$(GROUP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=abstract_extract \
 	  ECO_IN=$< ECO_SPEF=$(@D)/routed_typ.spef ECO_SPEF_SLOW=$(@D)/routed_slow.spef ECO_SPEF_FAST=$(@D)/routed_fast.spef
@@ -182,7 +192,8 @@ top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_DIR)/placed.odb doc/images/dsmac_placed.png $(TOP_DIR)/timing_triage.txt
 
-$(GROUP_STUB): $(GROUP_DIR)/synth.v flow/scripts/partition_stub.py
+$(eval $(call stamp,partition_stub,flow/scripts/partition_stub.py))
+$(GROUP_STUB): $(GROUP_DIR)/synth.v $(STAMPS)/partition_stub
 	$(PYTHON_EXE) flow/scripts/partition_stub.py $< dsmac_group $@
 
 $(eval $(call stamp,top_synth,$(filter-out $(GROUP_STUB),$(TOP_INPUTS))))
@@ -210,7 +221,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/floorplan/floorplan.mk $(STAMPS)/top_
 	$(TOP_ORFS) do-floorplan
 
 $(eval $(call stamp,top_place,flow/scripts/top_post_global_place.tcl flow/scripts/top_port_buffers.tcl))
-$(TOP_DIR)/placed.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/place $(STAMPS)/top_place
+$(TOP_DIR)/placed.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/global_place $(STAMPS)/resize $(STAMPS)/top_place
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $@
@@ -233,7 +244,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Pictures and timing of each placed level
-doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb flow/scripts/save_image.tcl flow/scripts/save_image.py
+$(eval $(call stamp,placed_image,flow/scripts/save_image.tcl flow/scripts/save_image.py))
+doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb $(STAMPS)/placed_image
 	mkdir -p doc/images
 	IMAGE_ODB=$< IMAGE_BOXES=$(BUILD_DIR)/$*/placed_boxes.txt \
 	  $(OPENROAD_EXE) -no_splash -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/$*/image.log
@@ -241,11 +253,13 @@ doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb flow/scripts/save_image.tcl f
 
 # The final stream is a product, not an intermediate file of the picture.
 .PRECIOUS: $(BUILD_DIR)/%/final.gds
-doc/images/%_routed.png: $(BUILD_DIR)/%/final.gds flow/scripts/save_routed_image.py
+$(eval $(call stamp,routed_image,flow/scripts/save_routed_image.py))
+doc/images/%_routed.png: $(BUILD_DIR)/%/final.gds $(STAMPS)/routed_image
 	mkdir -p doc/images
 	$(PYTHON_EXE) flow/scripts/save_routed_image.py --gds $< --out $@
 
-$(BUILD_DIR)/%/timing_triage.txt: $(BUILD_DIR)/%/placed.odb flow/scripts/timing_triage.py flow/scripts/timing_paths.tcl
+$(eval $(call stamp,timing_triage,flow/scripts/timing_triage.py flow/scripts/timing_paths.tcl))
+$(BUILD_DIR)/%/timing_triage.txt: $(BUILD_DIR)/%/placed.odb $(STAMPS)/timing_triage
 	$(call orfs,$*,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/timing_paths.tcl \
 	  RUN_LOG_NAME_STEM=timing_paths TRIAGE_ODB=$< TRIAGE_SDC=$(BUILD_DIR)/$*/placed.sdc \
 	  TRIAGE_JSON=$(BUILD_DIR)/$*/timing_paths.json

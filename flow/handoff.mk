@@ -47,7 +47,7 @@ $(STAMPS)/handoff_group $(STAMPS)/handoff_top: | handoff-inputs
 # Top parasitics by corner, extracted as the partition's are
 top-parasitics: $(TOP_DIR)/final_slow.spef
 
-$(TOP_DIR)/final_slow.spef: $(STAMPS)/handoff_top $(STAMPS)/eco
+$(TOP_DIR)/final_slow.spef: $(STAMPS)/handoff_top $(STAMPS)/eco_extract
 	$(call orfs,dsmac,,) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=final_extract \
 	  ECO_IN=$(TOP_DIR)/final.odb ECO_SPEF=$(TOP_DIR)/final_typ.spef ECO_SPEF_SLOW=$@ ECO_SPEF_FAST=$(TOP_DIR)/final_fast.spef
 

@@ -151,6 +151,7 @@ foreach clock [dict keys $sinks] {
 # Cells of the network by clock, kind, size and level, and their power at typical
 set counts {}
 set power {}
+set by_cell {}
 foreach name [dict keys $network] {
     set inst [get_cells $name]
     set master [get_property $inst ref_name]
@@ -163,6 +164,7 @@ foreach name [dict keys $network] {
     dict incr counts "$clock $kind $master L[level_of $name]"
     if {$corner eq "typ"} {
         lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
+        dict set by_cell "$kind $master" [expr {([dict exists $by_cell "$kind $master"] ? [dict get $by_cell "$kind $master"] : 0.0) + $total}]
         foreach {field value} [list internal $internal switching $switching total $total] {
             dict set power "$clock $kind $field" [expr {[expr {[dict exists $power "$clock $kind $field"] ? [dict get $power "$clock $kind $field"] : 0.0}] + $value}]
         }
@@ -174,6 +176,9 @@ foreach key [lsort [dict keys $counts]] {
 if {$corner eq "typ"} {
     foreach key [lsort [dict keys $power]] {
         puts $out [format "power %s %.4f mW" $key [expr {[dict get $power $key] * 1000.0}]]
+    }
+    foreach key [lsort [dict keys $by_cell]] {
+        puts $out [format "cell_power %s %.4f mW" $key [expr {[dict get $by_cell $key] * 1000.0}]]
     }
     # Registers (sinks' own power) and the level's total
     set registers 0.0

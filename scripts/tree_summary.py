@@ -12,6 +12,7 @@ CLOCK = re.compile(r"clock (\S+) sinks (\d+) insertion_min (\S+) insertion_mean 
 CELLS = re.compile(r"cells (\S+) (\S+) (\S+) L(\d+) (\d+)$")
 POWER = re.compile(r"power (\S+) (\S+) (internal|switching|total) (\S+) mW$")
 SINGLE = re.compile(r"power (registers|level_total) (\S+) mW$")
+CELL_POWER = re.compile(r"cell_power (\S+) (\S+) (\S+) mW$")
 SLACK = re.compile(r"(setup_wns|hold_wns) (\S+)$")
 HEADER = re.compile(r"tree_report corner (\S+) odb (\S+) annotated_pins (\d+)$")
 
@@ -23,7 +24,7 @@ class Failure(Exception):
 def read(path):
     if not path.is_file():
         raise Failure(f"{path} is missing")
-    report = {"clocks": {}, "cells": [], "power": {}, "single": {}, "slack": {}}
+    report = {"clocks": {}, "cells": [], "power": {}, "single": {}, "slack": {}, "cell_power": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if match := HEADER.match(line):
             report["header"] = match.groups()
@@ -35,6 +36,8 @@ def read(path):
             report["power"][(match[1], match[2], match[3])] = float(match[4])
         elif match := SINGLE.match(line):
             report["single"][match[1]] = float(match[2])
+        elif match := CELL_POWER.match(line):
+            report["cell_power"][(match[1], match[2])] = float(match[3])
         elif match := SLACK.match(line):
             report["slack"][match[1]] = float(match[2])
         else:
@@ -62,9 +65,11 @@ def summary(directory, level):
         entry[0] += count
         entry[1] = min(entry[1], depth)
         entry[2] = max(entry[2], depth)
-    lines += ["", "| kind | cell | count | levels |", "|---|---|---|---|"]
+    lines += ["", "| kind | cell | count | levels | mW at typical |", "|---|---|---|---|---|"]
     for (kind, master), (count, low, high) in sorted(counts.items()):
-        lines.append(f"| {kind} | {master} | {count} | {low} to {high} |")
+        if (kind, master) not in typ["cell_power"]:
+            raise Failure(f"{level}: no power for {kind} {master}")
+        lines.append(f"| {kind} | {master} | {count} | {low} to {high} | {typ['cell_power'][(kind, master)]:.3f} |")
 
     power = defaultdict(float)
     for (clock, kind, field), value in typ["power"].items():
