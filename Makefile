@@ -170,7 +170,8 @@ signoff: signoff-group signoff-top
 
 # The project's own checks of the finished levels
 .PHONY: project-reports
-project-reports: xprop scan-shift flat-timing gray-report clock-report ir-split check-floorplan scan-func-proof
+project-reports: xprop scan-shift flat-timing gray-report clock-report ir-split ir-split-shift check-floorplan \
+  scan-func-proof power-classes current-density tree-report
 
 # Size and timing of reseq alone for each number of DSID contexts, before placement
 RESEQ_CONTEXTS ?= 8 16 24
@@ -182,3 +183,4 @@ reseq-synth:
 -include flow/handoff.mk
 -include flow/signoff.mk
 -include flow/trees.mk
+-include flow/current.mk

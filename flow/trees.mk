@@ -1,11 +1,11 @@
 # Clock trees after the tree stage
 # Each corner is timed in a session of its own. Power comes from the typical
-# session, with the activity of a sign-off run where one is given
-# (TREE_ACTIVITY_RUN, the folder that holds the levels' sign-off runs), and
-# otherwise from the clocks' own rates.
+# session, with the activity of the levels' sign-off runs on data pins
+# (TREE_ACTIVITY_RUN). Before sign-off has run, give TREE_ACTIVITY_RUN= and
+# the clocks' own rates alone are used.
 TREE_OUT ?= $(BUILD_DIR)/trees
 TREE_THREADS ?= 2
-TREE_ACTIVITY_RUN ?=
+TREE_ACTIVITY_RUN ?= $(BUILD_DIR)/signoff
 TREE_LEVELS ?= dsmac_group dsmac
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 tree_sram_suffix = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter fast,$(1)),fast_1p32V_m55C,typ_1p20V_25C))
