@@ -21,6 +21,10 @@ figures are its own cells only (the partitions are views there). Insertion is th
 register clock pin at slow, counted from the level's clock pin. The top's core minimum of 0.950 ns is one register that
 the clock report does not count as a core sink, and it is the same in every top tree.
 
+The summary (``scripts/tree_summary.py``) fails on a report that is missing, lacks its slack lines or holds a line it
+cannot parse. We saw it fail on a copy of the slow report with the setup line taken out ("is incomplete") and on a
+typical report with one extra line ("unparsed line"), both exit code 1.
+
 The leaf clusters stay at 8 sinks (the kit's fanout limit) and 60 um, and buffers 300 um apart, in every run.
 
 Partition
@@ -158,7 +162,8 @@ What we learned from these trees:
 - ``-no_insertion_delay`` (g11) drops the delay buffers but leaves 1.48 ns of core skew. ``-delay_buffer_derate 0``
   changed nothing (g7).
 
-g5 is the first attempt, and the one routed (below). Its leaves drive at most 8 pins and stay under 118 ps at typical
+g5 is the first attempt, and the one routed (twelfth pass). The flow's own tree step with these settings in
+``flow/backend.mk`` gave exactly g5's figures on the twelfth pass's build (``make tree-report``). Its leaves drive at most 8 pins and stay under 118 ps at typical
 on grp, and its core mean of 2.03 ns is 0.08 ns above the 1.95 ns that the top's taps aim at, inside the 1.7 to 2.2 ns
 that the trunk allows for.
 
