@@ -167,6 +167,39 @@ g5 is the first attempt, and the one routed (twelfth pass). The flow's own tree 
 on grp, and its core mean of 2.03 ns is 0.08 ns above the 1.95 ns that the top's taps aim at, inside the 1.7 to 2.2 ns
 that the trunk allows for.
 
+Routed partition
+----------------
+
+The twelfth pass routed g5 in the partition. Read with ``TREE_SPEF`` on the extraction that the top's abstract is written
+from (sign-off's rules, routed database before the ECO rounds), against the same step of release 1.0.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed partition
+     - core at slow, min/mean/max, skew (ns)
+     - grp at slow, skew (ns)
+     - Worst clock-pin slew at typical, core / grp (ps)
+     - Level at typical (mW)
+   * - 1.0.1
+     - 1.523/1.733/1.856, 0.333
+     - 0.144
+     - 110 / 31
+     - 24.894
+   * - g5
+     - 1.744/1.970/2.172, 0.428
+     - 0.243
+     - 100 / 112
+     - 17.662
+
+In 1.0.1 the partition's ECO round then padded the core root to 1.74 ns at its earliest sink (sign-off read a core mean
+of 1.964 ns). The new tree starts above that floor, so it needs no pad, but its core sinks spread 0.43 ns where the old
+ones spread 0.33. The top's functional ECO round pads ``core_clk`` until the earliest core sink of the block is 4.35 ns
+from the port and stops if the latest passes 5.05 ns. In 1.0.1 it found 4.226 to 4.674 ns and added two pads of 0.12
+ns; with the new partition we expect about 4.26 to 4.82 ns before one pad and 4.94 ns at the latest, against 5.006 ns at
+sign-off in 1.0.1 after two pads. That estimate is ours, from the two routed partitions; the top was not routed on the
+new partition in this pass.
+
 Delay buffers (g12, not taken)
 ------------------------------
 

@@ -6,7 +6,7 @@
 #
 # Environment: TREE_ODB, TREE_CORNER (slow, typ or fast), TREE_SDC (one or more files), TREE_LIBS (extra Liberty
 # files of the corner: SRAMs, partition views), TREE_ACTIVITY (optional: a sign-off activity file for data pins),
-# TREE_OUT (the report).
+# TREE_OUT (the report), TREE_SPEF (optional: parasitics of a routed database, in place of the placement estimate).
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -21,6 +21,7 @@ set sdc_files [setting TREE_SDC]
 set extra_libs [setting TREE_LIBS none]
 set activity_file [setting TREE_ACTIVITY none]
 set out_file [setting TREE_OUT]
+set spef_file [setting TREE_SPEF none]
 
 set corner_libs {slow sg13g2_stdcell_slow_1p08V_125C.lib typ sg13g2_stdcell_typ_1p20V_25C.lib
     fast sg13g2_stdcell_fast_1p32V_m40C.lib}
@@ -50,7 +51,11 @@ read_db $odb_file
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 foreach sdc $sdc_files { read_sdc $sdc }
-estimate_parasitics -placement
+if {$spef_file eq "none"} {
+    estimate_parasitics -placement
+} else {
+    read_spef $spef_file
+}
 
 set annotated 0
 if {$activity_file ne "none"} {
