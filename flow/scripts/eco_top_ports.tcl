@@ -130,17 +130,28 @@ puts "eco top ports: $pads pads after the ctl clock's source"
 # report). Here the routed wires' parasitics are loaded. The earliest core
 # sink is the earliest top sink or, for a partition, the arrival at its
 # core_clk pin plus the min_clock_tree_path of that pin in the partition's
-# slow view. Pads go between core_clk and the root mux until that sink is
-# CORE_PAD_FLOOR (4.35 ns, 0.05 ns above the floor for rerouting) behind the
-# port. They sit in front of the mux, so the shift clock keeps its timing,
-# and every core and ctl sink moves by the same amount: the port budgets
-# count from the clock's mean arrival (at_mean_arrival), so no path changes.
+# slow view, and the latest likewise with max_clock_tree_path. They sit in
+# front of the mux, so the shift clock keeps its timing, and every core and
+# ctl sink moves by the same amount: the port budgets count from the clock's
+# mean arrival (at_mean_arrival), so no path changes.
+# Sign-off reads the window about 0.1 ns later than this session (4.465 to
+# 4.913 ns here, 4.563 to 5.006 ns in sign-off's clock report of release
+# 1.0.1). Pads go in while the earliest sink is under CORE_PAD_FLOOR (4.27
+# ns, about 4.37 ns at sign-off), and beyond that only while a pad brings the
+# window's middle nearer CORE_PAD_MIDDLE (4.61 ns, 4.7 ns at sign-off, the
+# middle of 4.3 to 5.1 ns). Release 1.0.1 padded up to a floor of 4.35 ns
+# alone, and its second pad took the latest sink to 5.006 ns. The
+# partitions' trees of release 1.1 spread 0.44 ns where the old ones spread
+# 0.31, so a pad too many would pass the 5.1 ns cap.
 # Arrivals are the late arrival divided by 1.05, as for ctl above. The ctl
 # pads come first, because they also carry the ctl sinks in shift, where the
 # ctl root takes scan_clk behind the divider: with the core pads ahead of
 # them the ctl tree needed none, and in shift the ctl port registers stood
 # 1.290 ns ahead of the scan clock's mean against 1.2 (sign-off, sixth pass).
-set core_floor [expr { [info exists ::env(CORE_PAD_FLOOR)] ? $::env(CORE_PAD_FLOOR) : 4.35 }]
+set core_floor [expr { [info exists ::env(CORE_PAD_FLOOR)] ? $::env(CORE_PAD_FLOOR) : 4.27 }]
+set core_middle [expr { [info exists ::env(CORE_PAD_MIDDLE)] ? $::env(CORE_PAD_MIDDLE) : 4.61 }]
+# One sg13g2_buf_4 pad moved the window by 0.118 to 0.121 ns in release 1.0.1.
+set core_step 0.118
 set core_ceiling 5.05
 set_propagated_clock [all_clocks]
 
@@ -240,7 +251,12 @@ if { [llength [[$core_port getNet] getITerms]] != 1 } {
 }
 lassign [$core_mux getLocation] mux_x mux_y
 set core_pads 0
-while { $low < $core_floor } {
+while { 1 } {
+  set middle [expr { ($low + $high) / 2.0 }]
+  set nearer [expr { abs($middle + $core_step - $core_middle) < abs($middle - $core_middle) }]
+  if { $low >= $core_floor && !$nearer } {
+    break
+  }
   if { $core_pads == 4 } {
     error [format "eco top ports: earliest core sink %.3f ns after 4 pads" $low]
   }
@@ -265,6 +281,7 @@ while { $low < $core_floor } {
   if { $low - $previous < 0.03 } {
     error [format "eco top ports: core pad %d moved the earliest core sink by %.3f ns" $core_pads [expr { $low - $previous }]]
   }
+  set core_step [expr { $low - $previous }]
 }
 if { $high > $core_ceiling } {
   error [format "eco top ports: latest core sink %.3f ns after %d pads, over %.2f ns" $high $core_pads $core_ceiling]
