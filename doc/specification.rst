@@ -382,9 +382,13 @@ The partition's tree is padded on its mean alone (Partition tree), so an early b
 Both pads read estimated wires. In the fifth pass the trunk read 2.704 to 2.709 ns at the tree stage but 2.526 to
 2.656 ns on sign-off's parasitics of the routed top, and the earliest sinks of the block arrived at 4.253 ns (clock
 report). The top's functional ECO round therefore pads ``core_clk`` once more on the routed wires, ahead of the root
-mux, until the earliest sink is 4.35 ns behind the pin. For a partition sink it counts the pin's arrival plus the
-``min_clock_tree_path`` of ``core_clk`` in the partition's slow view (1.713 ns). Every core and ctl sink moves by the
-same amount, and the port budgets count from the clock's mean arrival, so no path changes. Only the flat clock report
+mux. For a partition sink it counts the pin's arrival plus the ``min_clock_tree_path`` (or ``max_clock_tree_path``)
+of ``core_clk`` in the partition's slow view (1.713 to 2.024 ns in release 1.0.1). A pad goes in while the earliest
+sink is under 4.27 ns, and above that only while it brings the window's middle nearer 4.61 ns. Sign-off reads the
+window about 0.1 ns later than that session, so these aim at 4.37 ns and at 4.7 ns, the middle of 4.3 to 5.1 ns. The
+partitions' trees of release 1.1 spread 0.44 ns against 0.31 ns before, which leaves no room for a pad too many.
+Every core and ctl sink moves by the same amount, and the port budgets count from the clock's mean arrival, so no path
+changes. Only the flat clock report
 (``make clock-report``) judges every sink against 4.3 to 5.1 ns.
 
 Trunk and taps
