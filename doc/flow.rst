@@ -47,9 +47,11 @@ Stamps
 ~~~~~~
 
 A stage is redone when the content of its inputs changes, not their dates. The stamps in ``build/stamps`` hold
-checksums. In release 1.0.1 they also hold the checkout's full path, so a build folder serves only the clone that
-wrote it, and a fresh clone in another folder builds everything again. One stamp covers every ECO round of the top
-there, so a change to ``flow/eco_top.mk`` reruns all of them (2 h 19 min in the eleventh pass).
+checksums of the checkout's files by their path in the checkout, and each ECO round has a stamp of its own on its
+scripts, constraints and settings (Build chapter). In release 1.0.1 the stamps held the checkout's full path, so a
+build folder served only the clone that wrote it, and one stamp covered every ECO round of the top, so a change to
+``flow/eco_top.mk`` reran all of them (2 h 19 min in the eleventh pass). The new scheme was tested with stand-ins for
+the tools, not yet on a real build.
 
 A level's sign-off that passed leaves a stamp (``build/signoff/NAME.pass``) and runs again only when its databases or
 a committed source it judges change. Records, documents and the README are not judged, so ``make signoff`` driven in
@@ -98,6 +100,11 @@ Commands
      - sign-off's power of each level by class of cell; power and static IR with every chain shifting at 25 MHz at a
        stated toggle rate; the IR split with a strap set removed, which must read a higher drop (run records *Power
        by class, and power and IR drop in scan shift* and *IR split reconciled with sign-off's ir check*)
+   * - ``make tree-report``, ``make current-density``
+     - each level's clock trees after the tree stage, one session a corner: insertion and skew at slow, clock-pin
+       slew at typical, cells by kind, size and level, the clock network's power by class, setup and hold (Clock
+       trees chapter, run record *Clock network power*); DC current density of both levels' supply grids from
+       sign-off's IR currents against the technology LEF (run record *Current density on the supply grids*)
    * - ``make handoff``
      - GDS, netlist with every cell, SPEF per corner, constraint sets resolved to plain SDC per mode and corner, LEF
        with antenna values and Liberty (slow, typical, fast) of both levels and the Gray-bus report under
@@ -185,17 +192,16 @@ The run record *CI time* has the time of every part.
 Open items
 ----------
 
-These are the open items at release 1.0.1. The run records *Eleventh pass*, *Tenth pass* and *Ninth pass* hold the
+These are the open items at release 1.0.1, brought up to date with the twelfth pass. The run records *Eleventh pass*, *Tenth pass* and *Ninth pass* hold the
 builds of release 1.0.1, of its candidate and of release 1.0.
 
 Power goals
    The locked limits carry power goals on the bench's workload at the typical corner: at most 19.0 mW for
    ``dsmac_group`` and at most 92.0 mW for ``dsmac`` with its four partitions. Release 1.0.1 drew 25.146 mW and
-   119.26 mW, so both goals are missed. Most of the power goes into the clock networks. The partition's clock tree
-   and its delay pads take 13.07 mW, and the clock networks of the four partitions and of the top take 63.3 mW of the
-   top's total (Integration chapter, section Power by class). Both misses stand on the pending list while the clock
-   networks are redesigned for release 1.1. No sign-off has run against the limits with these goals, and a release
-   run, which allows nothing open, cannot pass until they are met.
+   119.26 mW, because both levels' clock trees were built of ``sg13g2_buf_16``. The redesigned partition drew 17.862
+   mW at sign-off in the twelfth pass, so its row left the pending list. The top's goal stays on it until the top's ECO
+   rounds and sign-off have run on the new trees. From its routed database we expect about 86 mW (run record
+   *Twelfth pass*). A release run, which allows nothing open, cannot pass until then.
 
 Top hold at fast
    The top's ECO rounds load both corners, and ``at_mean_arrival`` then picks another reference register for the port
@@ -206,10 +212,11 @@ The build of 7d04445
    Make built the top's ECO stages and ran both levels' sign-off and the partition's release run on 4b8e35d, in the
    tenth pass's clone and build folder. The antenna rounds after the last hold round, which 7d04445 adds, and the
    finishing then ran by hand with the recipe's commands, and the top's sign-off, release run, reports and hand-off
-   ran on 7d04445 (run record *Eleventh pass*). A change to ``flow/eco_top.mk`` reruns every ECO round of the top
-   (2 h 19 min), because one stamp covers them all. The stamps also hold the checkout's full path, so a build folder
-   serves only the clone that wrote it: a fresh clone in another folder builds everything again. The partition was
-   last built from an empty folder in the tenth pass, on e8295e5.
+   ran on 7d04445 (run record *Eleventh pass*). In that scheme a change to ``flow/eco_top.mk`` reran every ECO round
+   of the top (2 h 19 min), and a build folder served only the clone that wrote it. The stamps now name files relative
+   to the checkout and each round has its own (Stamps, above), tested with stand-ins only. The partition was last built
+   from an empty folder in the tenth pass, on e8295e5, and no make call has yet built release 1.1's trees from an empty
+   folder.
 
 The band's Metal3 column
    The routed wires leave 184 of 681 Metal3 tracks free at the fullest line (x 2588.4 um) on the 1.0.1 candidate and

@@ -37,16 +37,19 @@ signoff` runs it. The eleventh pass ran the partition's on 4b8e35d, whose partit
 | Group insertion | ≤ 3.0 ns, skew ≤ 0.5 ns | 1.425 to 1.568 ns, skew 0.143 ns | eleventh pass, `make clock-report` |
 | Gray pointer buses, 32 | bit ≤ 6.0 ns, spread ≤ 1.0 ns | worst bit 0.472 ns, spread 0.150 ns | eleventh pass, `make gray-report` |
 | Static IR drop | ≤ 3% a rail, 1.5% a level | 0.149% (VDD), 0.157% (VSS) together | eleventh pass, `make ir-split` |
-| **Power, partition** | **≤ 19.0 mW** | **25.146 mW, missed** | eleventh pass, `signoff run signoff/dsmac_group.toml` |
+| **Power, partition** | **≤ 19.0 mW** | **25.146 mW, missed** (new tree, not released: 17.862 mW) | eleventh pass (twelfth pass), `signoff run signoff/dsmac_group.toml` |
 | **Power, top with partitions** | **≤ 92.0 mW** | **119.26 mW, missed** | eleventh pass, `signoff run signoff/dsmac.toml` |
 | Die area, partition and top | ≤ 1,950,000 and 11,140,000 um2 | 1,944,420 and 11,107,466 um2 | eleventh pass, both `signoff run` |
 | Outline | top about 3.5:1, channels ≤ 30 um | 3.49:1, channels 30 um | tenth pass, `make check-floorplan` |
 | Synthesized cells, partition and top | ≤ 1.5 × 36,000 and 1.5 × 22,000 | 36,845 and 16,306 | eleventh pass, both `signoff run` |
 | Decryption; output | ≤ 44 cycles a block; ≥ 1.0 word a cycle | 42.88; 1.000 | eleventh pass, bench `workload` in `signoff run` |
 
-Both power goals are missed today and stand on the pending list ([signoff/pending](signoff/pending)) while the clock
-networks, which draw over half the power, are redesigned for release 1.1. Until then a release run, which allows
-nothing open, cannot pass.
+Release 1.0.1 misses both power goals, because its clock trees were built of `sg13g2_buf_16` throughout. The trees of
+both levels are redesigned for release 1.1 ([doc/clock_trees.rst](doc/clock_trees.rst), run record
+[Clock network power](runs/clock_power.rst)). On the new tree the partition drew 17.862 mW at sign-off in the twelfth
+pass ([runs/twelfth_pass.rst](runs/twelfth_pass.rst)), so its goal is off the pending list. The top's goal stays on
+it ([signoff/pending](signoff/pending)) until the top is built on the new trees; our estimate from its routed database
+is about 86 mW. Until then a release run, which allows nothing open, cannot pass.
 
 ## Building and testing
 
@@ -72,12 +75,14 @@ content of its inputs changes, not their dates.
 
 Details are in [doc/flow.rst](doc/flow.rst) (Open items) and [doc/integration.rst](doc/integration.rst) (Status).
 
-- Power goals missed at both levels, pending until the clock networks of release 1.1.
-- Top hold at fast (+0.024 ns) rests on a last ECO round at fast alone.
-- 7d04445 was built with its last antenna step by hand; one stamp covers every top ECO round.
-- The band's Metal3 column leaves the global router 9 of 686 tracks.
+- Power: the partition meets its goal on the new tree (twelfth pass, not released); the top's goal is pending until the top is built and signed off on the new trees.
+- Release 1.1 is not yet built by one make call from an empty folder; the top's ECO rounds have not run on the new trees.
+- The partitions' core sinks spread 0.44 ns where they spread 0.31; the top's core pads now centre the clock window (tested on release 1.0.1's input only).
+- Top hold at fast (+0.024 ns in release 1.0.1) rests on a last ECO round at fast alone.
+- Build stamps name files relative to the checkout and each ECO round has its own; shown with stand-ins for the tools, not yet on a real build.
+- The band's Metal3 column leaves the global router 9 of 686 tracks (release 1.0.1); the twelfth pass's top route has no overflow, Metal3 at 31.8%.
 - Top setup and the clock window are met after three recorded attempts.
 - ECO sessions see no parasitics on a round's new nets (EST-0027) or swapped pins.
 - Surviving mutants: three at the partition and four at the top, each proved or explained.
-- Weaknesses of the reference model, shift power, abstracts' metal, unit benches and resequencer estimates.
-- CI beside the build passed 13 of 14 parts; no CI dry run on 7d04445.
+- Weaknesses of the reference model, shift power (stated toggle rate, typical corner only), abstracts' metal, unit benches and resequencer estimates.
+- Current density is judged on the supply grids only, at the workload's average power (worst ratio 0.171 on release 1.0.1).
