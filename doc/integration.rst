@@ -194,6 +194,24 @@ The clock network draws over half of each partition's power: 2,183 ``sg13g2_buf_
 leaves (10.5 mW), and the tree's delay pads add 1.9 mW. The registers draw 8.8 mW, mostly their internal clock power,
 and the logic between them 2.8 mW. A lighter tree is the main lever on the block's power.
 
+With the clock tree of release 1.1 (Clock trees chapter) the partition drew 17.862 mW at sign-off in the twelfth pass
+(``make power-classes`` on that build, partition only, since the top was not yet signed off on the new trees):
+
+.. csv-table:: Partition power on the workload, release 1.0.1 against the new tree (mW)
+   :header: "Class", "1.0.1, cells", "1.0.1", "New tree, cells", "New tree"
+   :widths: 24, 16, 14, 16, 14
+
+   "Clock tree", "2,531", "11.126", "2,185", "4.562"
+   "Clock delay pads", "91", "1.942", "122", "1.355"
+   "Clock gates", "265", "0.479", "265", "0.464"
+   "Registers", "7,859", "8.772", "7,859", "8.654"
+   "Other logic", "34,520", "2.781", "34,726", "2.782"
+   "SRAMs", "2", "0.046", "2", "0.046"
+   "Total", "", "25.146", "", "17.862"
+
+The new tree's delay pads are the tree builder's 98 ``delaybuf_N_core`` and 22 ``delaybuf_N_grp`` (``sg13g2_buf_8``,
+1.30 mW) and the two ``sg13g2_buf_16`` that the ECO round puts at the core root (0.054 mW).
+
 Scan shift
 ~~~~~~~~~~
 

@@ -68,3 +68,5 @@ tenth_pass,dsmac,sign-off after the last hold round at fast,0.147,0,0.020,,0,607
 eleventh_pass,dsmac_group,sign-off of the tenth pass's partition on 4b8e35d (slow and fast corners; release run too),0.046,0,0.021,,0,1002924
 eleventh_pass,dsmac,sign-off after the last hold round (failed: one net over its antenna ratio),0.147,0,0.024,,0,607115
 eleventh_pass,dsmac,sign-off after the antenna rounds on the last hold round's result,0.147,0,0.024,,0,607125
+twelfth_pass,dsmac_group,sign-off on the new clock tree (17.862 mW; first run failed only the stale power pending row),0.105,0,0.083,,0,950094
+twelfth_pass,dsmac,detailed route on the new trees before ECO (own extraction),-1.344,,,0,0,

@@ -22,12 +22,16 @@ Make rebuilt the partition from its tree stage (tree 3 min, global route 7 min, 
 1 h 51 min, finishing and views) and the top from its floorplan, since the partition's abstract changed (its antenna
 values). The partition's first sign-off (20:20) passed every check but one: its power met the goal, and sign-off then
 failed the pending row that still listed the goal as missed. We removed the row and ran the partition's sign-off
-again on the same databases (``signoff run signoff/dsmac_group.toml --record -j 12``, 20:23 to 21:1x). The build
+again on the same databases (``signoff run signoff/dsmac_group.toml --record -j 12``, 20:23 to 21:09), which gave SIGNOFF PASS with 28 checks
+passed. The build
 stamps of that clone hold the checkout's path (the old scheme), so the clone was not moved to the later commits of
 this pass. No release run, no make call from an empty folder and no top ECO ran in this pass.
 
 Partition
 ---------
+
+``make power-classes`` on this build, partition only: clock tree 4.562 mW (2,185 cells), delay pads 1.355 mW (122),
+clock gates 0.464 mW, registers 8.654 mW, other logic 2.782 mW, SRAMs 0.046 mW, 17.862 mW in all.
 
 .. list-table::
    :header-rows: 1
