@@ -41,7 +41,10 @@ set_output_delay {*}$scan_outside -max 20.0 [all_outputs]
 set_output_delay {*}$scan_outside -min -0.3 [all_outputs]
 
 # Flops outside the chains
-# While the chains shift, scan_en holds every scan flop on its scan input. The synchronizer stages stay out of the
-# chains, and their outputs reach only data inputs that the scan muxes deselect, so nothing that a shift depends on is
-# captured by them. Their hold between the core and grp trees is not checked in this mode; their setup still is.
+# The reset synchronizers and the first stage of every two-flop synchronizer stay out of the chains. The second stage
+# of a two-flop synchronizer (data_out) is a scan flop in a chain, so *second_stage* below matches the reset
+# synchronizers only. While the chains shift, scan_en holds every scan flop on its scan input, and the flops left out
+# reach only data inputs that the scan muxes deselect and reset pins that scan_mode bypasses, so nothing that a shift
+# depends on is captured by them. Their hold between the core and grp trees is not checked in this mode; their setup
+# still is.
 set_false_path -hold -to [get_pins -hierarchical {*first_stage*/D *second_stage*/D}]

@@ -89,12 +89,15 @@ module dsmac #(
     .sync_reset_n(core_reset_n)
   );
 
-  // The divider stops low in reset, so the first ctl edge after reset is known to ctl_phase
+  // The divider stops low in reset, so the first ctl edge after reset is known to ctl_phase.
+  // It is assigned with '=' so that in simulation ctl_clk rises before any core register
+  // takes its new value, as in the hardware: every ctl register then samples core state
+  // from before the common edge. ctl_divider must drive nothing but the ctl root.
   always_ff @(posedge core_root_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      ctl_divider <= 1'b0;
+      ctl_divider = 1'b0;
     end else begin
-      ctl_divider <= ~ctl_divider;
+      ctl_divider = ~ctl_divider;
     end
   end
 
