@@ -225,10 +225,13 @@ they are, with no multicycle path. Each exception below has its reason as a comm
      - top, shift
      - Each partition's grp root selects ``scan_clk``, so the group clock pins drive nothing that is timed. The partition
        views treat ``grp_clk`` as a clock pin, so the pins are held still rather than given a delay.
-   * - ``set_false_path -hold`` to the D pins of the synchronizer stages
+   * - ``set_false_path -hold`` to the D pins of ``*first_stage*`` and ``*second_stage*``
      - partition, shift
-     - The stages stay out of the chains, and while the chains shift their outputs reach only data inputs that the scan
-       muxes deselect. Their hold between the core and grp trees is not checked in this mode, their setup still is.
+     - These are the first stage of every two-flop synchronizer and both stages of the reset synchronizers, which stay
+       out of the chains. While the chains shift, their outputs reach only data inputs that the scan muxes deselect and
+       reset pins that ``scan_mode`` bypasses. Their hold between the core and grp trees is not checked in this mode,
+       their setup still is. The second stage of a two-flop synchronizer is a scan flop, which the pattern does not
+       match.
 
 The Gray buses have two more limits that the SDC cannot state: at most 1.0 ns of spread between the bits of one bus,
 and a first-stage slack of at least 75% of the destination period. Both are measured on the routed partition by

@@ -124,9 +124,11 @@ never by register pair. One partition set serves all four instances, which is wh
    on top of its external delay, which fails by construction."
    "``set_case_analysis 1`` on ``scan_mode``, ``scan_en`` and every reset", "both levels, shift", "Every root runs from
    ``scan_clk``, and the resets stay released while the chains shift."
-   "``set_false_path -hold`` to the D pins of every synchronizer stage", "partition, shift", "The stages stay out of the
-   chains and feed only data inputs that the scan muxes deselect, so nothing they capture while shifting is used. Their
-   setup is still checked."
+   "``set_false_path -hold`` to the D pins of ``*first_stage*`` and ``*second_stage*``", "partition, shift", "These
+   are the first stage of every two-flop synchronizer and both stages of the reset synchronizers, which stay out of the
+   chains. They feed only data inputs that the scan muxes deselect and reset pins that ``scan_mode`` bypasses, so
+   nothing they capture while shifting is used. The second stage of a two-flop synchronizer is a scan flop in a chain,
+   which the pattern does not match, so its hold is checked. The setup of every stage is still checked."
    "``set_case_analysis 0`` on ``grp<g>_clk``", "top, shift", "Each partition's grp root selects ``scan_clk``. The pins
    are held still rather than given a delay, because the partition views treat ``grp_clk`` as a clock pin."
 
@@ -250,9 +252,10 @@ every reset is held at 1. Only the functional and shift modes are constrained, a
    "48 to 57", "top, core", "core root", "430 (48 to 56), 429"
    "58, 59", "top, ctl", "ctl root", "146, 145"
 
-That is 35,738 scan flops in all, at most 717 in a chain against the limit of 800. The reset synchronizers and both
-stages of every synchronizer stay out of the chains, so a shift can never reset a domain and no chain ends on a first
-stage. The scan shift simulation (``make scan-shift``) flushes a 0 through every position of every chain on the final
+That is 35,738 scan flops in all, at most 717 in a chain against the limit of 800. The reset synchronizers and the
+first stage of every two-flop synchronizer stay out of the chains, so a shift can never reset a domain and no chain
+ends on a first stage. The second stage of a two-flop synchronizer is a scan flop in a chain (64 Gray-bus bits and 4
+reset bits in each partition). The scan shift simulation (``make scan-shift``) flushes a 0 through every position of every chain on the final
 netlists, with the resets at 1 and all other inputs, the functional clocks among them, held at 0.
 
 Hand-off views

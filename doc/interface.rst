@@ -55,7 +55,9 @@ Packet sync
   A channel starts unlocked. It locks when two packet starts (``sync`` 1 and byte 0x47) lie 188 bytes apart, and the
   first of the two packets is discarded. While locked, each 188th byte must be a packet start. A packet whose start is
   missing is discarded, and after three missing starts in a row the channel unlocks and hunts again. A ``sync`` on a byte
-  that is not a packet start is ignored while locked.
+  that is not a packet start is ignored while locked. While unlocked, a clean packet start begins a new attempt, also in
+  place of an attempt in progress. The attempt locks the channel if the byte 188 bytes after its start is a clean packet
+  start, and otherwise it ends.
 
 Packet filter
   A locked packet is kept only if its PID (13 bits from bytes 1 and 2) is 0x1FFE. Other PIDs are discarded without a
@@ -82,7 +84,8 @@ Continuity
   other size, a missing packet start or a discarded packet tells the deframer that data is missing, and the MAC frame in
   progress on that channel ends as failed (see Frame status). A counter that arrives with ``error`` set has no usable
   value. It is not checked, and the counter of the next kept packet is not checked either but becomes the reference for
-  the packet after it. An error on byte 3 therefore never counts as a continuity loss on its own.
+  the packet after it. After an uncorrectable packet, too, the counter of the next kept packet is not checked but
+  becomes the reference. An error on byte 3 therefore never counts as a continuity loss on its own.
 
 MAC frames
 ----------
@@ -91,7 +94,7 @@ MAC frames follow one another in the payload of the kept packets of a channel. A
 indicator (byte 1, bit 6) is 1 has a pointer field as its first payload byte, which gives the offset of the first MAC
 frame that starts in the packet, counted from the byte after the pointer field. A channel finds its first frame at a
 pointer field, and again after missing data or a header error. Bytes of 0xFF where a frame header would start are
-stuffing and are skipped.
+stuffing and are skipped. A pointer field above 182 is ignored.
 
 .. list-table:: MAC header
    :header-rows: 1
@@ -118,7 +121,9 @@ stuffing and are skipped.
 HCS is the CRC-16 of ITU-T X.25 (polynomial 0x1021, bits reflected, initial value 0xFFFF, final XOR 0xFFFF, low byte
 sent first). Its check value for the ASCII string ``123456789`` is 0x906E. A frame with a bad HCS is dropped and counted,
 and the channel looks for the next pointer field. So is a frame whose PDU length is 0, or larger than 2047 bytes, or whose
-extended header elements overrun MAC_PARM (counted with the HCS errors as header errors).
+extended header elements overrun MAC_PARM (counted with the HCS errors as header errors). After a header error the
+channel resumes at the first pointer field that it reads after the bad header, so frames that start in the packet where
+that header ends are lost. A header that missing data cuts before its HCS is dropped without a count.
 
 The PDU is the LEN minus extended header bytes that follow the HCS. It ends in a CRC-32 (Ethernet: polynomial
 0x04C11DB7, reflected, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF, low byte sent first) over the rest of the PDU.
@@ -144,8 +149,9 @@ The block checks that CRC on each frame after decryption, and delivers the whole
      - 5
      - traffic priority (3), sequence change count (1), DSID (20), packet sequence number (16)
 
-Other element types are skipped by their length. A frame has a DSID when a type 8 element of length 3 or 5 is present,
-and a sequence number when the element has length 5.
+Other element types, and elements of types 4 and 8 with lengths other than those in the table, are skipped by their
+length. A frame has a DSID when a type 8 element of length 3 or 5 is present, and a sequence number when the element
+has length 5.
 
 Decryption
   A frame with a BPI+ element whose enable bit is 1 is encrypted. Its SAID is looked up in the partition's SAID table.
@@ -158,8 +164,9 @@ Decryption
 
 Frame status
   A frame is good when its CRC-32 matches. It is failed when the CRC-32 does not match, data was missing inside the
-  frame, or its key was not available. It is aborted when a reset of its group cut it. Only good frames reach
-  ``m_axis_``, but failed and aborted frames still consume their sequence number at the resequencer.
+  frame, or its key was not available. A PDU of 1 to 3 bytes fails as a CRC-32 failure. A frame is aborted when a
+  reset of its group cut it. Only good frames reach ``m_axis_``, but failed and aborted frames still consume their
+  sequence number at the resequencer.
 
 AXI4-Stream output
 ------------------
@@ -230,17 +237,34 @@ Order
   pass-unknown is set, leave in the order in which their last word reached the packet buffer. The order between
   different DSIDs is free.
 
-A backlog streams at one beat per cycle while ``tready`` is 1, and the next frame's header beat follows the previous
-frame's last beat with no gap. ``m_axis_tready`` is registered at the pin, so ``tvalid`` may stay 1 for up to two
-cycles after ``tready`` falls. Those beats wait in the block and are not lost.
+While ``tready`` is 1 a frame streams at one beat per cycle. Frames reach the output at about one every six to seven
+core cycles at best, because the queue of finished frames hands the resequencer one frame in seven cycles and a drain
+releases one held frame in six. A backlog at the top therefore leaves back to back only when its frames take seven
+beats or more (L of 41 bytes or more). Shorter frames leave with idle cycles between them.
+
+A stalled host leaves a limited backlog at the top. The queue of finished frames holds 16 entries, one for each frame
+and one for each page that a frame fills before its last page. Behind it, the resequencer holds up to three frames, and
+the release engine up to four frames to stream, four prefetched head descriptors and the frame it reads. That is some
+28 one-page frames (L of 56 bytes or less) and the beats in the skid buffer, and fewer frames when they span several
+pages. Once that is full, ``frm_ready`` stays low, and the rest of the backlog waits in the partitions and follows at
+the rate at which they deliver it.
+
+``m_axis_tready`` is registered at the pin, so ``tvalid`` may stay 1 for up to two cycles after ``tready`` falls. Those
+beats wait in the block and are not lost.
 
 Latency
-  The ingest packs four bytes of a channel into one 32-bit word. With no other traffic, a word reaches the deframer
-  within 4 group cycles plus 7 core cycles after the pin cycle of its last (fourth) byte. The last beat of a frame leaves
-  ``m_axis_`` within a further 40 plus ``ceil(L / 8) + 1`` core cycles after the word that holds the frame's last byte
-  reaches the deframer, for a frame sent in clear, and a further 44 core cycles for every 16 bytes of an encrypted frame.
+  The bound holds for a frame sent at line rate (one byte every eight group cycles) with no other traffic and ``tready``
+  at 1. It runs from the ``grp<g>_clk`` edge that samples the fourth byte of the word holding the frame's last byte to
+  the ``core_clk`` edge at which the frame's last beat transfers. The ingest packs four bytes of a channel into one
+  32-bit word, and the word reaches the deframer within 4 group cycles plus 7 core cycles. The last beat leaves within a
+  further 40 plus ``ceil(L / 8) + 1`` core cycles for a frame sent in clear. An encrypted frame adds 44 core cycles for
+  every 16 bytes of its PDU, counted on the whole PDU and rounded up (``44 * ceil(L / 16)``). The first frame after its
+  key changed (a key write, or another SAID entry or mode) also waits for the key to load, which adds up to 25 core
+  cycles for AES and 2 for DES. A write to that key entry during the load starts the load again.
+
   A frame's last byte can sit anywhere in its word, so the word completes only when the next three bytes of the channel
-  (stuffing or the next frame) have arrived.
+  (stuffing or the next frame) have arrived. Bytes sent faster than line rate reach the deframer and the decryption
+  engine faster than they drain, so the bound does not hold for them.
 
 AXI4-Lite registers
 -------------------
@@ -250,7 +274,8 @@ The port follows AXI4-Lite with a 16-bit byte address and 32-bit data on the ctl
 ``araddr``, ``arprot``, ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid``, ``rready``). The protection bits are
 ignored. One transaction is served at a time. A write needs its address and data together, and ``awready`` and
 ``wready`` rise in the same cycle. Byte strobes are ignored, so a write always writes the whole register. All responses
-are OKAY. Reads of unmapped addresses return 0 and writes to them do nothing.
+are OKAY. Reads of unmapped addresses return 0 and writes to them do nothing. Bits outside a register's fields read
+as 0.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -269,8 +294,9 @@ are OKAY. Reads of unmapped addresses return 0 and writes to them do nothing.
      - CONTROL
      - RW
      - 0
-     - ``[0]`` pass unknown DSIDs: release frames whose DSID no enabled context matches, in arrival order, instead
-       of discarding them
+     - ``[0]`` pass unknown DSIDs: release frames with a sequence number whose DSID no enabled context matches, in
+       arrival order, instead of discarding them. A frame without a sequence number is always released in arrival
+       order, whatever its DSID.
    * - 0x0008
      - SKEW_WAIT
      - RW
@@ -295,8 +321,9 @@ are OKAY. Reads of unmapped addresses return 0 and writes to them do nothing.
      - CONTEXT_DSID i
      - RW
      - 0
-     - ``[19:0]`` DSID, ``[31]`` enable. Enabling a context clears its in-sync state. Disabling it releases its held
-       frames in sequence order. Change the DSID only while the context is disabled.
+     - ``[19:0]`` DSID, ``[31]`` enable. Enabling a context (writing enable 1 while it is 0) clears its in-sync state,
+       and writing 1 over 1 with the same DSID changes nothing. Disabling it releases its held frames in sequence
+       order. Change the DSID only while the context is disabled.
    * - 0x0104 + 8i
      - CONTEXT_STATE i
      - RO
@@ -331,7 +358,7 @@ are OKAY. Reads of unmapped addresses return 0 and writes to them do nothing.
    * - 2
      - frame discarded as a duplicate of a held frame
    * - 3
-     - skew timer expiry that skipped missing numbers
+     - skew timer expiry that skipped missing numbers (the end of a change wait counts in 5 instead)
    * - 4
      - loss of sequence (a frame 256 to 32767 ahead)
    * - 5
@@ -343,7 +370,13 @@ are OKAY. Reads of unmapped addresses return 0 and writes to them do nothing.
    * - 8
      - frame failed for lack of a free page
    * - 9
-     - failed or aborted frame from a partition discarded
+     - failed or aborted frame from a partition discarded, unless it already counted in 8
+
+The packet buffer holds 256 pages of 64 bytes, shared by all channels. A frame holds pages for its 1 + ``ceil(L / 8)``
+words from its first word until it has left or been discarded. A page beyond a frame's head is taken only while POOL
+reads 18 or more, which keeps at least 16 pages for the heads of new frames. A frame that needs such a page at any other
+time fails at once and is counted in counter 8. For example, sixteen channels at line rate that carry 1518-byte frames
+at the same time need up to 384 pages, so some of those frames fail.
 
 Partition configuration words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +397,8 @@ Partition configuration words
    * - 0x100 + s
      - SAID s (s < 16)
      - RW
-     - ``[13:0]`` SAID, ``[15:14]`` mode (0 off, 1 DES, 2 AES-128, 3 off), ``[16]`` valid
+     - ``[13:0]`` SAID, ``[15:14]`` mode (0 off, 1 DES, 2 AES-128, 3 off), ``[16]`` valid. If two valid entries hold
+       the same SAID, the lower index is used.
    * - 0x180 + 8c + k
      - COUNTER (channel c, k < 8)
      - RO
@@ -438,7 +472,10 @@ Reset of one domain
   sync, disabled and cleared, the SAID tables and counters are cleared, and the registers return to their reset values.
   The key store contents are kept but unusable until the SAID table is written again. Frames in flight are lost, not
   released. The channel buffers are emptied. Each ingest stops writing within three group cycles of seeing the reset,
-  drops the packet in progress and starts again at the first packet start after the reset ends.
+  drops the packet in progress and starts again at the first packet start after the reset ends. It keeps its packet
+  sync through the reset, and an unlocked channel hunts and locks as usual. Its loss flags and continuity reference are
+  cleared, so packets discarded just before the reset are not counted and the counter of the first packet after it is
+  not checked.
 
 ``grp<g>_rst_n`` alone
   The ingests of partition g unlock and drop their packets in progress, and its four channel buffers are emptied. The

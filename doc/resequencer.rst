@@ -60,7 +60,7 @@ Decisions
 ^^^^^^^^^
 
 A frame goes through the DSID lookup, then the context stage, which decides
-it in one cycle.
+it in one cycle. The first row of the table that applies decides.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,8 @@ change base 32 below the frame's number. During the wait, frames of the new
 count are held when ``1 <= (seq - base) mod 65536 <= 255`` and discarded
 and counted otherwise. That keeps all held new-count frames within one hold
 range. Frames of the old count go on as in the table above, except that
-their holds and drains leave the timer alone.
+their holds and drains leave the timer alone, and a loss of sequence
+flushes only the old count's held frames and leaves the timer running.
 
 When the wait ends, the held old-count frames are released in order. The
 context then takes the new count with expected := base + 1 and treats the
@@ -237,8 +238,10 @@ because the SRAM powers up with random contents. ``arrival_ready`` is low
 meanwhile.
 
 The DSID table and the enables are taken when a frame is accepted.
-``pass_unknown``, ``skew_wait`` and ``tick_divider`` are taken when a frame
-is decided or a timer is started, two or more cycles later.
+``pass_unknown`` and ``skew_wait`` are taken when a frame is decided or a
+timer is started, two or more cycles later. A new ``tick_divider`` applies
+to the shared tick count at once, so it also changes the pace of running
+timers.
 
 Ports
 ^^^^^

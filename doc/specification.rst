@@ -117,8 +117,11 @@ reads on the core clock for the deframer.
 Each channel has an 8-bit write pointer on grp and an 8-bit read pointer on core (7 bits of address and a wrap bit). Both
 are kept in Gray code and cross through two-flop synchronizers, 8 buses a partition and 32 in the block. The write pointer
 advances in the group cycle after the word's write edge, so the reader never reads a word in the cycle it is written. The
-pointer registers have no asynchronous reset, so a pointer seen from the other side only ever moves by one Gray step. How
-a reset of one side empties the buffer without a multi-bit jump is in Resets.
+pointer registers have no asynchronous reset, and in operation a pointer seen from the other side moves by one Gray step
+at a time. A reset makes them jump. While either reset is seen on the core side, each read pointer is set to the
+synchronized write pointer in one cycle, and while both resets are seen on the group side, each write pointer goes to 0
+in one cycle. No data is harmed, because the side that samples a jumped pointer sees the reset through its own
+synchronizer no later than it sees the pointer, and ignores the pointer while it does (Resets).
 
 Latency
   From the pin to the deframer a word takes at most 4 group cycles (pin register, packing, port A write, pointer
@@ -185,12 +188,13 @@ writer keeps an open page chain for each of the 16 channels and takes a page whe
 of a frame holds the descriptor word (with the group filled in) followed by the PDU.
 
 A frame of L bytes takes 1 + ceil(L / 8) words, so a 1518-byte frame takes 191 words, or 24 pages. The pool therefore holds
-about ten maximum-length frames in progress or held. When a frame needs a page beyond its head and none is free, it is
-ended as failed. Its pages are handed on to be freed, the rest of its words are discarded, the event is counted, and its
-sequence number is consumed at the resequencer.
+about ten maximum-length frames in progress or held. When a frame needs a page beyond its head and the reserve below
+forbids it, it is ended as failed. Its pages are handed on to be freed, the rest of its words are discarded, the event
+is counted, and its sequence number is consumed at the resequencer.
 
 A head page is never refused for good, because one page per channel is held back. A page beyond a frame's head is taken
-only while more than 16 pages are free, whereas a head page may take any free page. Without that reserve the pool can
+only while the free count (POOL) reads 18 or more, whereas a head page may take any free page. The count can stand one
+high for a cycle after a take, so at least 16 pages are left after such a take. Without that reserve the pool can
 deadlock. Twelve channels, three per partition, can hold all 256 pages in open chains while each partition's next word
 is the head of a frame on its fourth channel. That word waits, the words that would close the twelve chains queue behind
 it, and no page is ever freed. With the reserve, a waiting head always finds a page that a failed or finished frame
@@ -254,7 +258,8 @@ Release
 The release engine takes released and discarded frames from the resequencer in the order it decides them. A released frame
 is streamed page by page at one word a cycle. The next page's descriptor is fetched while the current page streams, and
 each page is freed once it has been read. The first read of the next frame issues in the cycle after the last read of the
-current one, so a backlog leaves with no gap between frames. A discarded frame's pages are freed by walking its
+current one, so the frames that the engine already holds leave with no gap between them. How often frames reach it,
+and so which backlogs leave back to back, is in the Interface chapter (AXI4-Stream output). A discarded frame's pages are freed by walking its
 descriptors. ``m_axis_tready`` is registered at the pin, and a skid buffer of six words takes the beats that are already
 on their way when ``tready`` falls. A release read has priority over the writer at a bank.
 
@@ -456,8 +461,9 @@ Scan
 Scan is inserted after synthesis by our own odb scripts. Flops are replaced by their scan twins in the floorplan stage
 and stitched by location after global placement. There is one chain set per clock domain, at most 800 flops a chain. A
 chain that changed domain would need a lockup latch (sg13g2_dllrq_1), but with one chain set per domain none does. The
-reset synchronizers and both stages of every two-flop synchronizer stay out of the chains, so no chain ends on a first
-stage and a shift cannot reset a domain. The scan ports stand in the RTL of both levels, with the outputs tied low
+reset synchronizers and the first stage of every two-flop synchronizer stay out of the chains, so no chain ends on a
+first stage and a shift cannot reset a domain. The second stage of a two-flop synchronizer is a scan flop in a chain,
+64 Gray-bus bits and 4 reset bits in each partition. The scan ports stand in the RTL of both levels, with the outputs tied low
 there, so that the partition's abstract and its RTL agree, and the stitching moves each output onto its chain.
 
 .. list-table::
@@ -477,9 +483,9 @@ there, so that the partition's abstract and its RTL agree, and the stitching mov
      - ``scan_in[59:0]``, ``scan_out[59:0]`` (bits 12g to 12g+11 are partition g's)
 
 In shift mode every clock root selects ``scan_clk`` and ``scan_en`` holds every scan flop on its scan input. The
-synchronizer stages outside the chains then capture nothing that a shift depends on, because their outputs reach only
-data inputs that the scan muxes deselect. The partition's shift constraints therefore leave their hold unchecked
-between the core and grp trees, which are timed as one clock in that mode. The scan shift simulation flushes a 0
+synchronizer flops outside the chains then capture nothing that a shift depends on, because their outputs reach only
+data inputs that the scan muxes deselect and reset pins that ``scan_mode`` bypasses. The partition's shift constraints
+therefore leave their hold unchecked between the core and grp trees, which are timed as one clock in that mode. The scan shift simulation flushes a 0
 through every position of every chain on the final netlists (review finding R3).
 
 Size
