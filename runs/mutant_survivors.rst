@@ -218,3 +218,24 @@ and wrote ``scan_clock``; ``make model-test`` passes.
 
 The tenth pass's sign-off ran coverage, gate simulation and the mutant check with the new testbench and run list at
 both levels, and ``make xprop`` ran on the same checkout (runs/tenth_pass.rst).
+
+After the ctl capture change
+----------------------------
+
+With the ctl divider assigned so that ctl registers take core state from before the common edge, CI's top mutant part
+ran on a clone of b868c5d while a full build used the rest of the machine (load about 25 on 15 cores). The draw is the
+same. It caught 25 of 30 over all modules and 19 of 20 in control logic, and sign-off's own equivalence and spread
+tries of the survivors stopped at their 15-minute limit, so none counted as proved, and the part failed at 83.3%
+against 85%. In the runs above, sign-off proved one survivor at each draw. Survivors 6, 10, 14 and 25 are those
+above. Two are new.
+
+Mutant 9 (all) takes the reset off ``sweep_timer`` in ``reseq``. The flop is loaded from the context table in every
+cycle out of reset, so a stale value can reach only ``sweep_hit`` in the second cycle after a reset. Every reset puts
+the walk engine in its window clear, which lasts 512 cycles, and every use of ``sweep_hit`` (the expiry start, the skip
+count and the sweep's write-back) needs the engine idle. We therefore hold it equivalent by this reading, without a
+proof. It was caught in the earlier draws, where the bench's timing after ``reset_core`` differed by a ctl cycle, so
+what caught it then was not its own effect.
+
+Mutant 93 (control) holds ``state == HEADER || data != 8'hFF`` at 1 for ``element_length_next`` in ``deframer``. Like
+90, it acts only on a stuffing byte of an idle channel, where the header index is 0 and the element fields are left
+alone. The testbench and its cases are locked, so neither survivor can get new traffic.
