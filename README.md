@@ -11,7 +11,7 @@ groups in a 16 KB pool of pages, puts every bonded DSID back into sequence order
 
 **Release 1.0.1 is commit 7d04445.** Both levels gave SIGNOFF PASS on its build against the limits of that time
 (eleventh pass, [runs/eleventh_pass.rst](runs/eleventh_pass.rst)). The locked limits now also carry power goals, which
-it misses, so against today's limits the block is not signed off. The RTL is frozen at commit 047e45b.
+it misses, so against today's limits the block is not signed off. The RTL is frozen at commit 047e45b. One change followed, at bfc9546: the ctl divider is assigned so that RTL simulation captures core state at a ctl edge as the hardware does, and the synthesized netlist is unchanged ([runs/ctl_capture.rst](runs/ctl_capture.rst)).
 [runs/history.rst](runs/history.rst) summarizes every pass and keeps the full results by target.
 
 | Release | Commit | Build | What changed since the release before |
