@@ -237,10 +237,13 @@ Order
   pass-unknown is set, leave in the order in which their last word reached the packet buffer. The order between
   different DSIDs is free.
 
-While ``tready`` is 1 a frame streams at one beat per cycle. Frames reach the output at about one every six to seven
-core cycles at best, because the queue of finished frames hands the resequencer one frame in seven cycles and a drain
-releases one held frame in six. A backlog at the top therefore leaves back to back only when its frames take seven
-beats or more (L of 41 bytes or more). Shorter frames leave with idle cycles between them.
+While ``tready`` is 1 a frame streams at one beat per cycle. When ``tready`` rises on a backlog at the top, the frames
+that have already passed the queue of finished frames (in the resequencer, the release engine and the skid buffer)
+stream back to back, and the queue hands the resequencer more frames while they do. So the first 16 frames of a
+backlog, or all of it when it is shorter, leave back to back whatever their length, and more of them when they take
+three beats or more. The frames after them reach the output at one every seven core cycles at best, because the queue
+of finished frames hands the resequencer one frame in seven cycles. Only those frames leave with idle cycles between
+them, and only when they take fewer than seven beats (L of 40 bytes or less).
 
 A stalled host leaves a limited backlog at the top. The queue of finished frames holds 16 entries, one for each frame
 and one for each page that a frame fills before its last page. Behind it, the resequencer holds up to three frames, and
@@ -258,9 +261,10 @@ Latency
   the ``core_clk`` edge at which the frame's last beat transfers. The ingest packs four bytes of a channel into one
   32-bit word, and the word reaches the deframer within 4 group cycles plus 7 core cycles. The last beat leaves within a
   further 40 plus ``ceil(L / 8) + 1`` core cycles for a frame sent in clear. An encrypted frame adds 44 core cycles for
-  every 16 bytes of its PDU, counted on the whole PDU and rounded up (``44 * ceil(L / 16)``). The first frame after its
-  key changed (a key write, or another SAID entry or mode) also waits for the key to load, which adds up to 25 core
-  cycles for AES and 2 for DES. A write to that key entry during the load starts the load again.
+  every 16 bytes of its PDU, counted on the whole PDU and rounded up, and an AES frame 16 core cycles more
+  (``44 * ceil(L / 16)`` for DES, ``44 * ceil(L / 16) + 16`` for AES). The first frame after its key changed (a key
+  write, or another SAID entry or mode) also waits for the key to load, which adds up to 25 core cycles for AES and 2
+  for DES. A write to that key entry during the load starts the load again.
 
   A frame's last byte can sit anywhere in its word, so the word completes only when the next three bytes of the channel
   (stuffing or the next frame) have arrived. Bytes sent faster than line rate reach the deframer and the decryption
