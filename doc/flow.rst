@@ -192,16 +192,21 @@ The run record *CI time* has the time of every part.
 Open items
 ----------
 
-These are the open items at release 1.0.1, brought up to date with the twelfth pass. The run records *Eleventh pass*, *Tenth pass* and *Ninth pass* hold the
+These are the open items at release 1.0.1, brought up to date with the thirteenth pass. The run records *Eleventh pass*, *Tenth pass* and *Ninth pass* hold the
 builds of release 1.0.1, of its candidate and of release 1.0.
 
 Power goals
    The locked limits carry power goals on the bench's workload at the typical corner: at most 19.0 mW for
    ``dsmac_group`` and at most 92.0 mW for ``dsmac`` with its four partitions. Release 1.0.1 drew 25.146 mW and
-   119.26 mW, because both levels' clock trees were built of ``sg13g2_buf_16``. The redesigned partition drew 17.862
-   mW at sign-off in the twelfth pass, so its row left the pending list. The top's goal stays on it until the top's ECO
-   rounds and sign-off have run on the new trees. From its routed database we expect about 86 mW (run record
-   *Twelfth pass*). A release run, which allows nothing open, cannot pass until then.
+   119.26 mW, because both levels' clock trees were built of ``sg13g2_buf_16``. On the redesigned trees the
+   thirteenth pass, one make call from an empty folder on bfc9546, gave 17.851 mW for the partition, which sign-off
+   passed, and 86.113 mW for the top, whose goals check passed while its sign-off failed the electrical check on one pin
+   (run record *Thirteenth pass*). ``signoff/pending`` lists no item.
+
+The top's capacitance on the new trees
+   In the thirteenth pass the top's sign-off failed one item: ``wire16862/X``, an ``sg13g2_buf_2`` from design repair
+   on the wire from ``scan_in[44]`` to partition ``u_group3``, drives 600.8 fF at slow against 600 fF, in both modes.
+   The top is therefore not signed off on the new trees, and its release run, reports and hand-off have not run on them.
 
 Top hold at fast
    The top's ECO rounds load both corners, and ``at_mean_arrival`` then picks another reference register for the port
@@ -214,9 +219,8 @@ The build of 7d04445
    finishing then ran by hand with the recipe's commands, and the top's sign-off, release run, reports and hand-off
    ran on 7d04445 (run record *Eleventh pass*). In that scheme a change to ``flow/eco_top.mk`` reran every ECO round
    of the top (2 h 19 min), and a build folder served only the clone that wrote it. The stamps now name files relative
-   to the checkout and each round has its own (Stamps, above), tested with stand-ins only. The partition was last built
-   from an empty folder in the tenth pass, on e8295e5, and no make call has yet built release 1.1's trees from an empty
-   folder.
+   to the checkout and each round has its own (Stamps, above), tested with stand-ins only. Both levels were built from an empty
+   folder by one make call in the thirteenth pass, on bfc9546, as far as the top's failed sign-off.
 
 The band's Metal3 column
    The routed wires leave 184 of 681 Metal3 tracks free at the fullest line (x 2588.4 um) on the 1.0.1 candidate and
@@ -247,7 +251,10 @@ Surviving mutants
 
 Weaknesses
    The reference model clears a channel's counters after a core reset only when that channel's next byte arrives, so
-   a case must send a byte on every channel after a reset (the ``reset_core`` case does). The shift-mode power and IR
+   a case must send a byte on every channel after a reset (the ``reset_core`` case does). Its channel buffer estimate
+   does not foresee the discards for a full buffer when two or more channels of a group end their streams in two or
+   more stuffing packets at eight times the line rate, so its counters then differ from the RTL's (run record
+   *Document corrections of December 2026*). The shift-mode power and IR
    rest on a stated toggle rate, not on a simulation of a random fill, and on static drop at the typical corner only
    (run record *Power by class, and power and IR drop in scan shift*). The abstracts' partial metal counts only the
    level's own wires, not a partition's metal below a top port. The unit benches were each seen to fail on one fault

@@ -66,6 +66,14 @@ Passes
      - the ctl divider's other loads behind a buffer, antenna rounds after the top's last hold round
      - SIGNOFF PASS, 28 checks; release run 29
      - SIGNOFF PASS, 29 checks; release run 30. Release 1.0.1
+   * - twelfth (*Twelfth pass*)
+     - clock trees of both levels from ``sg13g2_buf_2`` to ``sg13g2_buf_8`` in place of ``sg13g2_buf_16``
+     - SIGNOFF PASS, 28 checks, 17.862 mW
+     - routed, no ECO round and no sign-off
+   * - thirteenth (*Thirteenth pass*)
+     - one ``make -j2 signoff release`` call from an empty folder on bfc9546 (new trees, ctl divider)
+     - SIGNOFF PASS, 28 checks; release run 29; 17.851 mW
+     - SIGNOFF FAIL on one pin's capacitance at slow (600.8 fF against 600 fF); 86.113 mW, goals met
 
 The run table holds each run's stage, slack, overflow, DRC count and area.
 

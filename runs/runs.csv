@@ -70,3 +70,5 @@ eleventh_pass,dsmac,sign-off after the last hold round (failed: one net over its
 eleventh_pass,dsmac,sign-off after the antenna rounds on the last hold round's result,0.147,0,0.024,,0,607125
 twelfth_pass,dsmac_group,sign-off on the new clock tree (17.862 mW; first run failed only the stale power pending row),0.105,0,0.083,,0,950094
 twelfth_pass,dsmac,detailed route on the new trees before ECO (own extraction),-1.344,,,0,0,
+thirteenth_pass,dsmac_group,sign-off of a clean build of bfc9546 on the new trees (17.851 mW),0.105,0,0.083,,0,950094
+thirteenth_pass,dsmac,sign-off of a clean build of bfc9546: SIGNOFF FAIL on one pin's capacitance (600.8 fF against 600),0.134,0,0.041,,0,574994
