@@ -113,7 +113,7 @@ and those of the top under the same path for ``dsmac``.
      - ``eco_setup.tcl`` with ``eco_top_antennas.tcl``, slow corner, buffering, design repair and register drivers
    * - ``top_eco_electrical``
      - ``5_route_electrical.odb``
-     - ``eco_electrical.tcl`` with ``eco_top_antennas.tcl``, ``TOP_ECO_REPEATER_SPAN``
+     - ``eco_electrical.tcl`` with ``eco_top_antennas.tcl``, ``TOP_ECO_REPEATER_SPAN``, ``TOP_ECO_CAP_MARGIN``
    * - ``top_eco_hold``
      - ``5_route_hold.odb``
      - ``eco.tcl`` at the fast corner alone, hold only, ``TOP_LAST_HOLD_MARGIN``, ``TOP_LAST_HOLD_DONT_USE``
@@ -146,7 +146,7 @@ What runs again
      - none
    * - ``eco_last_antennas.tcl``
      - the top's last antenna rounds and its finishing
-   * - ``eco_electrical.tcl`` or ``TOP_ECO_REPEATER_SPAN``
+   * - ``eco_electrical.tcl``, ``TOP_ECO_REPEATER_SPAN`` or ``TOP_ECO_CAP_MARGIN``
      - the top's electrical round, last hold round, last antenna rounds and finishing
    * - ``TOP_LAST_HOLD_MARGIN`` (in ``flow/eco_top.mk`` or on the command line)
      - the top's last hold round and everything after it

@@ -61,10 +61,13 @@ $(call eco_results,dsmac)/5_route_setup.odb: $(call eco_results,dsmac)/5_route_f
 # An electrical round follows on sign-off's extraction of that result, where
 # every net carries its wires: repeaters along nets routed around the
 # partitions, and the next size for drivers still over their slew or
-# capacitance limit (eco_electrical.tcl).
+# capacitance limit or within TOP_ECO_CAP_MARGIN percent of the latter
+# (eco_electrical.tcl).
 TOP_ECO_REPEATER_SPAN ?= 2500
+TOP_ECO_CAP_MARGIN ?= 10
 top_eco_electrical = RUN_SCRIPT=$(call eco_script,eco_electrical.tcl) ECO_SDC=$(TOP_SDC) \
-  ECO_REPEATER_SPAN=$(TOP_ECO_REPEATER_SPAN) ECO_ANTENNA_TCL=$(call eco_script,eco_top_antennas.tcl)
+  ECO_REPEATER_SPAN=$(TOP_ECO_REPEATER_SPAN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
+  ECO_ANTENNA_TCL=$(call eco_script,eco_top_antennas.tcl)
 $(eval $(call stamp,top_eco_electrical,$(addprefix flow/scripts/,eco_extract.tcl eco_electrical.tcl unique_names.tcl \
   eco_top_antennas.tcl) $(TOP_SDC),top_eco_electrical))
 $(call eco_results,dsmac)/5_route_electrical.odb: $(call eco_results,dsmac)/5_route_setup.odb \

@@ -428,6 +428,68 @@ report_check_types -max_slew -max_capacitance -violators
 set over [eco_violating_nets $block]
 puts "eco_electrical: [dict size $over] nets over their slew or capacitance limit"
 
+# Drivers near their capacitance limit
+# The load that this round reads is the last round's extraction. Sign-off
+# reads a later one, with this round's own new wires beside the old, the
+# last hold round's cells and the last antenna step's diodes, each of which
+# can add to a net's load. A driver above (100 - ECO_CAP_MARGIN) percent of
+# its capacitance limit is therefore mended as one over it, by the size
+# step below (not by repeaters, which are for slew along long routes); clock
+# tree nets are left to the tree. The other rounds' repair_design keeps the
+# same margin (-cap_margin 10). A line of the report that is not read stops
+# the round.
+set cap_margin [expr { [info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10 }]
+proc eco_near_cap_nets { fraction } {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 100000000 -digits 4
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  set rows 0
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if { $line == "" || $line == "max capacitance" || [regexp {^-+$} $line]
+         || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $line -> name limit cap slack] } {
+      error "eco_electrical: capacitance report line not read: $line"
+    }
+    incr rows
+    if { $limit <= 0 || $cap <= $fraction * $limit } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      puts "eco_electrical: $name at $cap of $limit pF is not a cell pin, left alone"
+      continue
+    }
+    if { [sta::is_clock $pin] } {
+      puts "eco_electrical: $name at $cap of $limit pF is in a clock tree, left alone"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      puts "eco_electrical: $name at $cap of $limit pF has no net, left alone"
+      continue
+    }
+    puts [format "eco_electrical: %s drives %.4f of %.4f pF (%.1f%%)" $name $cap $limit [expr { 100.0 * $cap / $limit }]]
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  if { $rows == 0 } {
+    error "eco_electrical: the capacitance report lists no pin"
+  }
+  puts "eco_electrical: $rows driver pins read for capacitance"
+  return $nets
+}
+set near [eco_near_cap_nets [expr { 1.0 - $cap_margin / 100.0 }]]
+set near_only [dict create]
+dict for {name net} $near {
+  if { ![dict exists $over $name] } {
+    dict set near_only $name $net
+  }
+}
+puts "eco_electrical: [dict size $near_only] nets within $cap_margin% of their driver's capacitance limit and over no limit"
+
 # Long nets near their limits get repeaters along their route. A net routed
 # far around its pins but under its limits is left alone: in a first trial
 # of this round, every net with more than 1000 um of detour got a
@@ -485,7 +547,7 @@ puts "eco_electrical: $added repeaters on [dict size $repeated] nets"
 set sizes {1 2 4 8 16}
 set resized 0
 set buffered 0
-dict for {name net} $over {
+dict for {name net} [dict merge $over $near_only] {
   if { [dict exists $repeated $name] } {
     continue
   }
@@ -511,6 +573,10 @@ dict for {name net} $over {
       replace_cell [$inst getName] ${family}_$next
       puts "eco_electrical: [$inst getName] on $name, $master to ${family}_$next"
       incr resized
+      continue
+    }
+    if { [dict exists $near_only $name] } {
+      puts "eco_electrical: $name driven by [$inst getName] ($master), the largest size, near its limit and left alone"
       continue
     }
   }
