@@ -192,26 +192,31 @@ The run record *CI time* has the time of every part.
 Open items
 ----------
 
-These are the open items at release 1.0.1, brought up to date with the thirteenth pass. The run records *Eleventh pass*, *Tenth pass* and *Ninth pass* hold the
+These are the open items at release 1.0.1, brought up to date with the fourteenth pass. The run records *Eleventh pass*, *Tenth pass* and *Ninth pass* hold the
 builds of release 1.0.1, of its candidate and of release 1.0.
 
 Power goals
    The locked limits carry power goals on the bench's workload at the typical corner: at most 19.0 mW for
    ``dsmac_group`` and at most 92.0 mW for ``dsmac`` with its four partitions. Release 1.0.1 drew 25.146 mW and
    119.26 mW, because both levels' clock trees were built of ``sg13g2_buf_16``. On the redesigned trees the
-   thirteenth pass, one make call from an empty folder on bfc9546, gave 17.851 mW for the partition, which sign-off
-   passed, and 86.113 mW for the top, whose goals check passed while its sign-off failed the electrical check on one pin
-   (run record *Thirteenth pass*). ``signoff/pending`` lists no item.
+   fourteenth pass, one ``make -j2 signoff`` from an empty folder on fb2ec04, gave SIGNOFF PASS at both levels with
+   17.851 mW for the partition and 86.113 mW for the top with its partitions, and its project reports and hand-off
+   passed (run record *Fourteenth pass*). ``signoff/pending`` lists no item.
 
-The top's capacitance on the new trees
-   In the thirteenth pass the top's sign-off failed one item: ``wire16862/X``, an ``sg13g2_buf_2`` from design repair
-   on the wire from ``scan_in[44]`` to partition ``u_group3``, drives 600.8 fF at slow against 600 fF, in both modes.
-   The top is therefore not signed off on the new trees, and its release run, reports and hand-off have not run on them.
+Release 1.1
+   Not made. The top's release run has not run on the new trees; the partition's passed in the thirteenth pass.
+
+The electrical round's slew list
+   The top's electrical round takes its slew misses from OpenSTA's ``report_check_types -violators``, which leaves out
+   a miss as small as 0.8 fF of capacitance that its full listing marks as violated (run record *Fourteenth pass*).
+   Capacitance is read from the full listing with a 10% margin; slew is not, so a slew miss of that smallness would
+   be left to sign-off. Sign-off's slew items pass at every corner in the fourteenth pass.
 
 Top hold at fast
    The top's ECO rounds load both corners, and ``at_mean_arrival`` then picks another reference register for the port
    budgets than sign-off picks at fast alone. A last round at fast alone mends what they leave, with the longest delay
-   cells barred since it cannot see setup at slow. The top's fast hold slack is +0.024 ns, its slow setup +0.147 ns.
+   cells barred since it cannot see setup at slow. The top's fast hold slack is +0.024 ns in release 1.0.1 and
+   +0.037 ns in the fourteenth pass, its slow setup +0.147 and +0.125 ns.
 
 The build of 7d04445
    Make built the top's ECO stages and ran both levels' sign-off and the partition's release run on 4b8e35d, in the
@@ -220,7 +225,9 @@ The build of 7d04445
    ran on 7d04445 (run record *Eleventh pass*). In that scheme a change to ``flow/eco_top.mk`` reran every ECO round
    of the top (2 h 19 min), and a build folder served only the clone that wrote it. The stamps now name files relative
    to the checkout and each round has its own (Stamps, above), tested with stand-ins only. Both levels were built from an empty
-   folder by one make call in the thirteenth pass, on bfc9546, as far as the top's failed sign-off.
+   folder by one make call in the thirteenth pass, on bfc9546, as far as the top's failed sign-off, and in the
+   fourteenth pass through sign-off, reports and hand-off (that call started on e81f27b and its clone moved to fb2ec04
+   before any stage read a changed file).
 
 The band's Metal3 column
    The routed wires leave 184 of 681 Metal3 tracks free at the fullest line (x 2588.4 um) on the 1.0.1 candidate and

@@ -342,3 +342,8 @@ Open: the band's Metal3 column above the reorder window's SRAM (x 2360 to 2630 u
 fullest line in the 1.0.1 candidate's routed wires (198 in release 1.0), but the global router, which holds back 30% of
 Metal3 there, has only 9 of 686 left on both, so a later ECO that needs more east-west wires there will route them
 around the partitions, as nine nets were in 1.0.1. The top's hold slack at fast is +0.024 ns.
+
+On the new clock trees, commit fb2ec04 gives SIGNOFF PASS at both levels (run ``fourteenth_pass``, one ``make -j2
+signoff`` from an empty folder): the partition at 17.851 mW, the top with its partitions at 86.113 mW, top setup
++0.125 ns at slow and hold +0.037 ns at fast, with the project's reports and the hand-off passed. It is not a release:
+the top's release run has not run on it.

@@ -74,6 +74,12 @@ Passes
      - one ``make -j2 signoff release`` call from an empty folder on bfc9546 (new trees, ctl divider)
      - SIGNOFF PASS, 28 checks; release run 29; 17.851 mW
      - SIGNOFF FAIL on one pin's capacitance at slow (600.8 fF against 600 fF); 86.113 mW, goals met
+   * - fourteenth (*Fourteenth pass*)
+     - one ``make -j2 signoff`` call from an empty folder, started on e81f27b and moved to fb2ec04 before any changed
+       file was read: the top's electrical round reads the full capacitance listing, with a 10% margin
+     - SIGNOFF PASS, 28 checks; 17.851 mW, equal to the thirteenth pass
+     - SIGNOFF PASS, 29 checks; 86.113 mW, goals met; worst capacitance 267.1 fF of 300; reports and hand-off passed.
+       No release run
 
 The run table holds each run's stage, slack, overflow, DRC count and area.
 

@@ -72,3 +72,5 @@ twelfth_pass,dsmac_group,sign-off on the new clock tree (17.862 mW; first run fa
 twelfth_pass,dsmac,detailed route on the new trees before ECO (own extraction),-1.344,,,0,0,
 thirteenth_pass,dsmac_group,sign-off of a clean build of bfc9546 on the new trees (17.851 mW),0.105,0,0.083,,0,950094
 thirteenth_pass,dsmac,sign-off of a clean build of bfc9546: SIGNOFF FAIL on one pin's capacitance (600.8 fF against 600),0.134,0,0.041,,0,574994
+fourteenth_pass,dsmac_group,sign-off of a clean build of fb2ec04 (17.851 mW),0.105,0,0.083,,0,950094
+fourteenth_pass,dsmac,sign-off of a clean build of fb2ec04: SIGNOFF PASS (86.113 mW; worst capacitance 267.1 fF of 300),0.125,0,0.037,,0,575170

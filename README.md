@@ -20,7 +20,7 @@ it misses, so against today's limits the block is not signed off. The RTL is fro
 | 1.0.1 candidate (not released) | d757489 | tenth pass: clean clone of e8295e5 with `make -j2 signoff release`, restarted on 7ed8a44; the top's GDS merge and a last hold round ran by hand (runs/tenth_pass.rst). SIGNOFF PASS at both levels; clock report FAIL (ctl sinks at 5.112 ns) | flow calls safe under `make -j`; antenna values in both abstracts and no blanket diodes at the top; a last hold round of the top at fast alone; hand-off SDC resolved per corner with its check; power by class and in shift, shift IR; the IR split's strap test; tests for the surviving mutants; the band's Metal3 column measured |
 | 1.0.1 | 7d04445 | eleventh pass: `make -j2 signoff release` on 4b8e35d in the tenth pass's clone and build, the top's last antenna step and finishing by hand on 7d04445, then the top's sign-off, release run, reports and hand-off on 7d04445 (runs/eleventh_pass.rst) | everything of the candidate; the ctl divider's other loads behind a buffer (ctl sinks back under the 5.1 ns cap); antenna rounds after the top's last hold round |
 
-No tag is made: a release is named by its commit here. The commits after 7d04445 change the clock trees of both levels (1f7f5e9) and their reports, the build stamps (9005c2a), the top's core pads (96a4b28), the ctl divider and a comment in the partition's shift constraints (bfc9546), and add the current-density report and unit benches and probes; the rest are records, documents, the locked limits and the pending list.
+No tag is made: a release is named by its commit here. The commits after 7d04445 change the clock trees of both levels (1f7f5e9) and their reports, the build stamps (9005c2a), the top's core pads (96a4b28), the ctl divider and a comment in the partition's shift constraints (bfc9546), the top's electrical round (fb2ec04), and add the current-density report and unit benches and probes; the rest are records, documents, the locked limits and the pending list.
 
 ## Targets
 
@@ -37,8 +37,8 @@ signoff` runs it. The eleventh pass ran the partition's on 4b8e35d, whose partit
 | Group insertion | ≤ 3.0 ns, skew ≤ 0.5 ns | 1.425 to 1.568 ns, skew 0.143 ns | eleventh pass, `make clock-report` |
 | Gray pointer buses, 32 | bit ≤ 6.0 ns, spread ≤ 1.0 ns | worst bit 0.472 ns, spread 0.150 ns | eleventh pass, `make gray-report` |
 | Static IR drop | ≤ 3% a rail, 1.5% a level | 0.149% (VDD), 0.157% (VSS) together | eleventh pass, `make ir-split` |
-| **Power, partition** | **≤ 19.0 mW** | **25.146 mW, missed** (new tree, not released: 17.862 mW) | eleventh pass (twelfth pass), `signoff run signoff/dsmac_group.toml` |
-| **Power, top with partitions** | **≤ 92.0 mW** | **119.26 mW, missed** (new trees, top not signed off: 86.113 mW) | eleventh pass (thirteenth pass), `signoff run signoff/dsmac.toml` |
+| **Power, partition** | **≤ 19.0 mW** | **25.146 mW, missed** (new tree, signed off, not released: 17.851 mW) | eleventh pass (fourteenth pass), `signoff run signoff/dsmac_group.toml` |
+| **Power, top with partitions** | **≤ 92.0 mW** | **119.26 mW, missed** (new trees, signed off, not released: 86.113 mW) | eleventh pass (fourteenth pass), `signoff run signoff/dsmac.toml` |
 | Die area, partition and top | ≤ 1,950,000 and 11,140,000 um2 | 1,944,420 and 11,107,466 um2 | eleventh pass, both `signoff run` |
 | Outline | top about 3.5:1, channels ≤ 30 um | 3.49:1, channels 30 um | tenth pass, `make check-floorplan` |
 | Synthesized cells, partition and top | ≤ 1.5 × 36,000 and 1.5 × 22,000 | 36,845 and 16,306 | eleventh pass, both `signoff run` |
@@ -51,7 +51,11 @@ pass ([runs/twelfth_pass.rst](runs/twelfth_pass.rst)). The thirteenth pass built
 one `make -j2 signoff release` from an empty folder ([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)). There the
 partition gave SIGNOFF PASS at 17.851 mW and passed its release run. The top drew 86.113 mW against its 92.0 mW goal
 and sign-off's goals check passed, but the top's sign-off failed its electrical check on one pin (`wire16862/X`,
-600.8 fF against 600 fF at the slow corner, both modes), so the top is not signed off and its release run did not run.
+600.8 fF against 600 fF at the slow corner, both modes). The top's electrical round takes every driver above 90% of
+its capacitance limit to the next size. The fourteenth pass built commit fb2ec04 with one `make -j2 signoff`
+from an empty folder ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)): SIGNOFF PASS at both levels, the
+partition at 17.851 mW and the top with its partitions at 86.113 mW, the top's worst capacitance 267.1 fF of 300, and
+every project report and the hand-off passed. The release runs were not run in that pass, so release 1.1 is not made.
 [signoff/pending](signoff/pending) lists no item: neither power goal is carried there as open.
 
 ## Building and testing
@@ -62,7 +66,7 @@ make -j2 signoff release FLOW_THREADS=14 JOBS=8
 
 builds both levels from a clean checkout, signs them off, writes the reports and hand-off, and runs the release bars.
 `FLOW_THREADS` is each flow call's thread count and `JOBS` each sign-off run's. It took about 6 hours on 15 cores
-(tenth pass). [doc/flow.rst](doc/flow.rst) describes every command, the folders and the stamps.
+(tenth pass); `make -j2 signoff` alone took 2 h 36 min on another 15-core machine (fourteenth pass). [doc/flow.rst](doc/flow.rst) describes every command, the folders and the stamps.
 
 | Command | What it does |
 |---|---|
@@ -78,8 +82,9 @@ content of its inputs changes, not their dates.
 
 Details are in [doc/flow.rst](doc/flow.rst) (Open items) and [doc/integration.rst](doc/integration.rst) (Status).
 
-- Power: both levels meet their goals at sign-off on the new trees (thirteenth pass: 17.851 and 86.113 mW); `signoff/pending` lists no item.
-- The top is not signed off on the new trees: one pin over its capacitance limit at slow (600.8 fF against 600 fF, thirteenth pass), so release 1.1 is not made and the top's release run, reports and hand-off have not run on them.
+- Power: both levels meet their goals and give SIGNOFF PASS on the new trees (fourteenth pass: 17.851 and 86.113 mW); `signoff/pending` lists no item.
+- Release 1.1 is not made: the top's release run has not run on the new trees (the partition's passed in the thirteenth pass).
+- The top's electrical round still reads its slew misses from OpenSTA's `-violators` report, which left out the 0.8 fF capacitance miss of the thirteenth pass, so a slew miss as small may be left too; slew passes at sign-off (fourteenth pass).
 - The partitions' core sinks spread 0.44 ns where they spread 0.31; the top's core pads now centre the clock window (tested on release 1.0.1's input only).
 - Top hold at fast (+0.024 ns in release 1.0.1) rests on a last ECO round at fast alone.
 - Build stamps name files relative to the checkout and each ECO round has its own; shown with stand-ins for the tools, not yet on a real build.
