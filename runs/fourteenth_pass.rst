@@ -179,6 +179,18 @@ Not run in this pass
 
 The release runs of both levels (``make release``) were not run, so release 1.1 is not made.
 
+Repeat from a clean clone of aab80c9
+------------------------------------
+
+A second ``make -j2 signoff FLOW_THREADS=14 JOBS=8`` ran from 20:13 in a fresh clone of aab80c9 with an empty build
+folder, placed beside the locked limits so that sign-off's lock check applied. The partition gave SIGNOFF PASS with 29
+checks and the top with 30, the lock check passing at both (0 of 221 locked files missing or changed). The electrical
+round again read 11 nets within 10% and resized 7 drivers and buffered 6. Every item of both sign-off reports reads as
+in the first build, apart from the coverage items, whose text differs past its first 90 characters (not read further),
+and the top's levels item, which names the partition report's folder; the top's worst capacitance is again 267.1 fF of
+300, and ``runs/signoff.csv`` came out equal to the committed one. Its project reports and hand-off were still running
+when this record was written, at 22:57, and their result is not recorded.
+
 Result
 ------
 

@@ -55,7 +55,8 @@ and sign-off's goals check passed, but the top's sign-off failed its electrical 
 its capacitance limit to the next size. The fourteenth pass built commit fb2ec04 with one `make -j2 signoff`
 from an empty folder ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)): SIGNOFF PASS at both levels, the
 partition at 17.851 mW and the top with its partitions at 86.113 mW, the top's worst capacitance 267.1 fF of 300, and
-every project report and the hand-off passed. The release runs were not run in that pass, so release 1.1 is not made.
+every project report and the hand-off passed. A repeat from a clean clone of aab80c9, with sign-off's lock check, gave
+SIGNOFF PASS at both levels with the same figures. The release runs were not run, so release 1.1 is not made.
 [signoff/pending](signoff/pending) lists no item: neither power goal is carried there as open.
 
 ## Building and testing
